@@ -1,0 +1,186 @@
+=========================
+Maragheh-NS Design Review
+=========================
+
+1 Review of the plan
+====================
+
+Before design work began, the plan was reviewed against the requirements by reviewers who had no part
+in it. They worked concrete cases through it step by step, recomputed its budgets and reported only
+faults that they could show with a failing case. Every fix below is part of Maragheh-NS
+Specification. The covering runs are the testbench's runs (workload, bist, bist_fault, resets,
+backpressure, errors, degrees and batches), the throughput model, the floorplan check in CI and the
+layout runs recorded in the runs table. Table 1 lists the findings.
+
+.. list-table:: Table 1. Findings on the plan
+   :header-rows: 1
+   :widths: 7 33 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - A bench batch (4 seeds, about 170 samples) needs four dependent memory round trips of about
+       44 cycles and about 105 read beats on one AR channel. A context was held 280 to 320 cycles,
+       so two contexts gave 1.06 to 1.22 samples per cycle per tile against 1.25. The budget had
+       checked bandwidth only.
+     - high
+     - Run-ahead of the next batch through the cache, lanes and fetch while both contexts are busy.
+       Gather reads only picks of batches that hold a context. The throughput budget gains a latency
+       row, and the model must show 1.4 per tile before the RTL (Specification, sections 6.2
+       and 9.1).
+     - throughput model figure, workload run (bench_samples_per_kcycle at least 5,000)
+   * - DR-2
+     - With linear probing, a node of batch 21 was stored one entry past its home, which batch 20
+       held. When batch 20 finished and its bitmap cleared, a second sample of the node found the
+       home empty, was stored again, gave a second first-seen record and was expanded twice. About 1
+       to 3% of bench batches were hit.
+     - high
+     - No probe chains. A probe touches one entry, and an entry that holds another node is a counted
+       collision whose node is not stored (Specification, section 5.4).
+     - batches run, directed case of two contexts on one entry across the end of a batch
+   * - DR-3
+     - 83% of bench samples are hop 2. At 1.25 samples per cycle a tile makes 1.03 hop-2 records per
+       cycle, and a 1R1W 64 x 64 queue passes one record per cycle, which capped a tile at 1.21.
+     - high
+     - Records go straight to the tile's record port when it has room. The hop-2 queue holds only
+       what the port cannot take (Specification, section 6.5).
+     - workload run, backpressure run filling and draining the hop-2 queue
+   * - DR-4
+     - With the tiles down to the south edge only the 27 um foot of the spine was free. The 1,244
+       memory pins and the north tiles' 622 bus wires needed more vertical tracks than that, and no
+       port register could sit in front of a tile.
+     - high
+     - A south strip over the whole width holds the memory port registers, with the pins spread
+       along the whole south edge. The die was recomputed to H about 245 um and W about 340 um
+       (Specification, section 10).
+     - floorplan check in CI (pin sides, register placement), first global route of the top without
+       overflow
+   * - DR-5
+     - With linear probing 3% of probes needed three or more dependent reads (up to 22 on the bench,
+       255 at full configuration), so their results came later than three cycles. Two new nodes with
+       even home entries also met in one bank half the time.
+     - medium
+     - One entry per probe, forwarding from every insertion in flight, two probes per cycle in
+       different banks, a four-item pairing window (Specification, section 5.4).
+     - RTL assertion of the three-cycle result in every run, batches run with back-to-back probes of
+       one node and of two nodes on one entry
+   * - DR-6
+     - Every macro has its pins on one long side. The pin sides total 358 um, against 355 um for the
+       west, north and south edges of the planned 137 x 81 um tile before corners and spacing.
+     - medium
+     - Macros stand in columns, unrotated, in R0 and MY pairs with their pin sides facing a logic
+       channel. The tile outline comes from that arrangement and the measured cell area at 54%
+       (Specification, section 10).
+     - tile floorplan run (legal macro placement, halos, pin access), floorplan check in CI
+   * - DR-7
+     - The same seeds at full rate and with ``sample_tready`` low for 200 cycles put two colliding
+       nodes in swapped entries. The index fields and first bits differed, and a bench that compares
+       exact sets failed a correct design.
+     - medium
+     - The index is the frontier index, not an entry. The specification names the fields that
+       depend on arrival order, and the bench compares each batch up to renaming (Specification,
+       sections 4.2 and 5.4).
+     - backpressure run, checked by the same rules as the workload run
+   * - DR-8
+     - ``rst_n`` alone in mid-traffic returned the core's copy of the configuration to defaults while
+       the APB registers kept f1 = 10. Seeds were sampled with default fanouts and bases while a read
+       still showed 10. ``presetn`` alone did the reverse.
+     - medium
+     - The core holds the configuration, and reads return the core copy. After ``rst_n`` the core is
+       unconfigured and keeps ``seed_tready`` low until a configuration with ENABLE is applied
+       (Specification, sections 2.3 and 3).
+     - resets run, each reset alone in mid-traffic, then an access in the first cycle after release
+   * - DR-9
+     - With ``mem0_arvalid`` high, ``rst_n`` falls. A synchronous-reset port register clears two
+       edges later, or never with ``clk`` stopped, so ARVALID stays high while ARESETn is low, and
+       ``seed_tready`` can complete a handshake into logic in reset.
+     - medium
+     - ``seed_tready``, ``sample_tvalid``, ``memN_arvalid`` and ``memN_rready`` are ANDed after their
+       edge registers with the asynchronously asserted reset (Specification, section 2.3).
+     - resets run, assertions on those outputs at every cycle offset of the reset's assertion
+   * - DR-10
+     - Degree 4 with fanout 10 started j at -6, an empty range that wraps to a huge 24-bit offset and
+       reads another node's edges.
+     - low
+     - K = min(f, d). A degree of at most f takes offsets 0 to d-1, and degree 0 gives no pick
+       (Specification, section 5.3).
+     - degrees run with degrees 0, 1, f-1, f and f+1, model cases
+   * - DR-11
+     - The locked cell ceilings (52,000 per tile, 28,000 for the top) are twice the estimates, and
+       the size check allows 1.5 times the ceiling, so a 78,000-cell tile would pass.
+     - medium
+     - Not changed. The ceiling guards against synthesis settings, which alone move the count by
+       half. The estimates stay the targets. LANES is set within 3 to 5 after the first synthesis to
+       come nearest 26,000 cells per tile, and counts are reported against 26,000 and 14,000.
+     - cell count of the first synthesis in the runs table, targets table in the repository
+       overview
+
+2 Further cases
+===============
+
+A second reading of the plan against its own hazards found five more cases, each with a fix in the
+specification. Table 2 lists them.
+
+.. list-table:: Table 2. Further cases
+   :header-rows: 1
+   :widths: 7 33 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - While both contexts are busy, the run-ahead batch keeps allocating prefetch rows for its
+       beats. If it could take all 128 rows, no ACTIVE batch could allocate a row, no context would
+       free up, and the run-ahead batch would never be read. The tile hangs.
+     - high
+     - A RUNAHEAD batch holds at most 64 rows. It makes at most S f1 <= 64 picks and fits the
+       72-entry run-ahead FIFO, and it never holds a lane. Rows are freed one at a time after their
+       last pick, and ACTIVE batches always get the rest (Specification, section 6.3).
+     - workload run, degrees run at f1 = 16 with large degrees (one row per pick), backpressure run
+       holding both contexts
+   * - R2-2
+     - A configuration change or a disable waits for an idle core, but a steady seed stream never
+       leaves it idle, so the sampler can be neither stopped nor reconfigured.
+     - high
+     - A pending request stops seed acceptance, closes the partial batch with a close marker, drains
+       the tiles and the packer, then applies. The APB write completes at once, and STATUS[0] shows
+       the request (Specification, section 3.2).
+     - batches run with APPLY and disable under a continuous seed stream, bist run started under
+       traffic
+   * - R2-3
+     - A ``presetn`` pulse while a request is in flight clears the staging registers or lets software
+       write them while the core still copies them, so the running core loads cleared or mixed
+       configuration.
+     - high
+     - ``presetn`` does not reset the staging registers. The acknowledge marks the request as taken
+       until the copy is complete, and after ``presetn`` STATUS[0] stays 1 until the acknowledge is
+       seen low. Staging writes are refused throughout (Specification, section 3.3).
+     - resets run with ``presetn`` in each cycle of the handshake, checking the applied
+       configuration by readback and by the records
+   * - R2-4
+     - The end-of-batch record leaves ahead of records of its own batch, or a hop-2 record leaves
+       ahead of its parent's hop-1 record, when records pass each other in the record output or a
+       node-end marker passes the picks of its node.
+     - high
+     - The end-of-batch record is made only when the batch is closed, its pending count is zero and
+       nothing of it is in flight. A node's picks and marker share one pick FIFO, and the pairing
+       window never moves a probe ahead of a seed token or marker. ``ns_rec_out`` sends a record
+       straight only if its context has nothing waiting in the hop-2 queue (Specification,
+       sections 4.3 and 6.5).
+     - backpressure run, workload run, the bench's order check on every record
+   * - R2-5
+     - A dedup that misses duplicates, for example because a flag update is not forwarded to the
+       next probe of the same node, marks extra records first-seen and expands extra nodes. The
+       bench's rule that a duplicate follows a first-seen record still holds, and the fault passes.
+     - medium
+     - The hop-1-seen flags are flops beside the bitmaps, set and read in one stage, and every
+       insertion in flight is forwarded. The bench also bounds extra first-seen records and extra
+       expansions by the batch's collision count and checks when a duplicate hop-1 record may be
+       expanded (Specification, section 5.4).
+     - batches run with back-to-back probes of one node, degrees run, workload run under the record
+       rules

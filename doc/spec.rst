@@ -1,0 +1,1015 @@
+=========================
+Maragheh-NS Specification
+=========================
+
+1 Overview
+==========
+
+Maragheh-NS is the multi-hop neighbor sampler of a GNN training accelerator, built in ASAP7 for a
+900 MHz core clock. The top level ``maragheh_ns`` holds a spine of ordinary logic and four instances
+of one hardened partition, ``ns_tile``. The chip carries two Maragheh-NS blocks, one for each
+feature-gather engine.
+
+Seed nodes arrive on a 64-bit AXI4-Stream. The spine groups them into mini-batches and deals whole
+batches to the tiles. A tile expands every seed to at most f1 hop-1 neighbors and every hop-1 node to
+at most f2 hop-2 neighbors, using Floyd's algorithm to pick distinct offsets into the node's neighbor
+list. Each tile reads row pointers and neighbor lists over its own AXI4 read port, deduplicates the
+sampled nodes of a batch and emits one 64-bit record per sampled node. The spine packs eight records
+into each beat of a 512-bit AXI4-Stream. Configuration, status and memory BIST results are reached
+over APB on a separate, asynchronous clock.
+
+1.1 Data flow
+-------------
+
+A node passes the tile units in the order given in Table 1.
+
+.. list-table:: Table 1. Path of a node through a tile
+   :header-rows: 1
+   :widths: 6 22 72
+
+   * - Step
+     - Unit
+     - Action
+   * - 1
+     - ``ns_work_sched``
+     - Takes a seed from the spine, or a first-seen hop-1 node from the hop-1 queue, and hands it
+       on with its batch slot, hop and parent index.
+   * - 2
+     - ``ns_rowptr_cache``
+     - Looks up the node's edge index and degree, reading the row pointer from memory on a miss.
+   * - 3
+     - ``ns_lane``
+     - Picks min(fanout, degree) distinct offsets with Floyd's algorithm, one per cycle.
+   * - 4
+     - ``ns_fetch``
+     - Allocates a prefetch row for every distinct 32-byte beat the picks touch and reads the beat.
+   * - 5
+     - ``ns_gather``
+     - Reads each picked 32-bit neighbor id from the prefetch buffer once its beat has arrived.
+   * - 6
+     - ``ns_dedup``
+     - Probes the batch's hash table, decides first-seen or duplicate, and writes expanded hop-1
+       nodes to the hop-1 queue, which returns them to step 1.
+   * - 7
+     - ``ns_rec_out``
+     - Sends two records per cycle to the spine, parking records in the hop-2 queue when the spine
+       cannot take them.
+
+1.2 Names
+---------
+
+The names in Table 2 are fixed. The locked limits, the constraints and the layout scripts use them.
+
+.. table:: Table 2. Fixed names
+
+   ===============  ==========================================================================
+   Item             Name
+   ===============  ==========================================================================
+   Top level        ``maragheh_ns``
+   Partition        ``ns_tile``, instances ``u_tile0`` (west, south), ``u_tile1`` (west, north),
+                    ``u_tile2`` (east, south), ``u_tile3`` (east, north)
+   Clocks           ``clk`` (core), ``pclk`` (APB)
+   Resets           ``rst_n``, ``presetn``, both active low
+   Modes            ``func``, ``shift``, ``bist``
+   Lanes            tile parameter ``LANES``, 4 planned, 3 to 5 accepted
+   ===============  ==========================================================================
+
+1.3 Targets
+-----------
+
+Table 3 lists the targets that the block is built and signed off against. Figures marked as
+estimates are planning values that synthesis or layout replaces.
+
+.. table:: Table 3. Targets
+
+   ==========================================  ==================================================
+   Target                                      Value
+   ==========================================  ==================================================
+   Core clock at SS, 0.63 V, 100 C             900 MHz (1,111 ps)
+   APB clock                                   100 MHz, asynchronous
+   Sustained rate on the bench workload        at least 5 sampled neighbors per cycle
+   Cells per tile, spine                       26,000 and 14,000 (estimates)
+   SRAM instances                              40 (10 per tile)
+   Memory BIST                                 March C- (10N), all 40 SRAMs, within 50,000 cycles
+   Scan chain length                           at most 700 flops, identical in every tile
+   Setup slack on every SRAM pin path          55 ps in ``func`` at SS
+   Tile utilization                            54%
+   Channel between tiles of a column           at most 10 um
+   SLVT cells                                  at most 25%
+   Static IR drop                              3% per rail (2% top, 1% tile)
+   ==========================================  ==================================================
+
+2 Clocks, modes and resets
+==========================
+
+2.1 Clocks
+----------
+
+Both clocks enter at their own pins and are asynchronous to each other. Table 4 gives their periods.
+
+.. table:: Table 4. Clocks
+
+   =========  =============  ===========  ======================================================
+   Clock      func, bist     shift        Use
+   =========  =============  ===========  ======================================================
+   ``clk``    1,111 ps       10 ns        spine, tiles, SRAMs, BIST, memory ports and streams
+   ``pclk``   10 ns          10 ns        APB register file, pclk halves of the crossings
+   =========  =============  ===========  ======================================================
+
+Clock uncertainty is 33 ps for setup and 8 ps for hold on both clocks.
+
+2.2 Modes
+---------
+
+Each mode has its own constraint set. Table 5 states what each mode holds.
+
+.. table:: Table 5. Modes
+
+   ========  ==========================================================================
+   Mode      Conditions
+   ========  ==========================================================================
+   func      ``scan_en`` = 0, ``scan_mode`` = 0, memory collars in functional position
+   shift     ``scan_en`` = 1, ``scan_mode`` = 1, both clocks at 100 MHz, collars hold chip
+             enables low
+   bist      ``scan_en`` = 0, ``scan_mode`` = 0, collars in test position, ``clk`` at 900 MHz
+   ========  ==========================================================================
+
+2.3 Resets
+----------
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer in its own
+domain. These two synchronizers are the only flops with an asynchronous reset, because no ASAP7 scan
+flop has one. They stay off the scan chains, and ``scan_mode`` = 1 routes the raw pin to the reset
+network. Every other flop resets synchronously. The spine passes the synchronized ``rst_n`` to the
+tiles through two further registers (the reset pipeline), and the tile registers it once more at its
+edge.
+
+A reset of one domain alone has the effects listed in Table 6.
+
+.. list-table:: Table 6. Effect of one reset alone
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Item
+     - ``rst_n`` alone
+     - ``presetn`` alone
+   * - Cleared
+     - every ``clk`` flop, including the dealer, batch numbers, tiles, packer, counters, BIST
+       results, the ``clk`` halves of the crossings and the core copy of the configuration
+       (ENABLE 0, f1 = f2 = 1, seed 0, bases 0, CONFIGURED 0)
+     - the APB state machine, the request registers and the ``pclk`` halves of the synchronizers
+   * - Kept
+     - the staging registers and the APB state machine
+     - the staging registers, the core copy and all sampling, which runs on
+   * - Ports held off
+     - ``seed_tready``, ``sample_tvalid``, every ``memN_arvalid`` and ``memN_rready`` fall in the
+       cycle ``rst_n`` falls, even with ``clk`` stopped
+     - ``apb_pready`` stays low while the ``pclk`` domain is in reset
+   * - After release
+     - the core is unconfigured and keeps ``seed_tready`` low until a configuration with ENABLE = 1
+       is applied
+     - a request that the core has taken is completed, and STATUS[0] reads 1 until the core's
+       acknowledge is seen low (section 3.3)
+
+``rst_n`` is also ARESETn of the four memory ports and both streams. No read response from before a
+reset can therefore arrive after it. The four port outputs named in Table 6 are ANDed, after their edge
+registers, with the asynchronously asserted output of the ``rst_n`` synchronizer, which a
+synchronous-reset register alone could not do.
+
+2.4 Minimum reset length
+------------------------
+
+A reset must stay asserted until every flop, pipeline and crossing handshake that it clears has
+settled. For ``rst_n`` the ``clk`` side and the ``pclk`` side proceed in parallel from the assertion,
+as Table 7 shows.
+
+.. table:: Table 7. Settling after ``rst_n`` asserts
+
+   ==================================================================  ========  ========
+   Step                                                                clk       pclk
+   ==================================================================  ========  ========
+   Spine flops take the synchronized reset at the next edge            1
+   Reset pipeline (2 registers) and the tile's edge register           3
+   First ``pclk`` edge samples the core-reset flag                               1
+   Second synchronizer stage                                                     1
+   APB side ends a read with PSLVERR and withdraws requests                      1
+   Allowance for synchronizer resolution                                         1
+   **Total**                                                           **4**     **4**
+   ==================================================================  ========  ========
+
+The ``clk`` side needs 4 cycles (4.4 ns) and the ``pclk`` side 4 cycles (40 ns). The withdrawn
+request is low before the core's own synchronizers leave reset, because those leave reset only two
+``clk`` edges after ``rst_n`` rises. The minimum length of ``rst_n`` is therefore set to
+**8 pclk cycles (80 ns)**, twice the derived 40 ns. ``clk`` must run for at least 4 cycles while
+``rst_n`` is low.
+
+For ``presetn`` the derivation is shorter. Every ``pclk`` flop takes its reset at the first ``pclk``
+edge, and the release synchronizer holds the domain in reset for two more edges after ``presetn``
+rises. The request registers are therefore low for at least 20 ns, against the 3 ``clk`` cycles
+(3.3 ns) that the core's synchronizer and handshake stage need to see them low. The derived minimum
+is one ``pclk`` cycle. The minimum length of ``presetn`` is also set to **8 pclk cycles (80 ns)**, so
+that one rule serves both pins.
+
+The testbench's resets run applies each reset alone and both together at exactly this length, in
+mid-traffic, from a random start state and in each cycle of a crossing handshake.
+
+3 Configuration
+===============
+
+3.1 Staging and core copy
+-------------------------
+
+The core holds the configuration that sampling uses. APB writes go to staging registers in the
+``pclk`` domain, and a request copies all of them into the core at once. APB reads of the
+configuration registers return the core copy, which is what the sampler uses. The
+registers, their fields and the access rules are given in Maragheh-NS Interface, section 2.
+
+``presetn`` does not reset the staging registers. Their content after power-up is undefined, so
+software writes every staging register before the first APPLY.
+
+3.2 Request handshake
+---------------------
+
+A CTRL write with APPLY = 1 or BIST_START = 1 raises a four-phase request with a two-flop
+synchronizer in each direction. The APB write itself completes without wait state, and STATUS[0]
+(APPLY_PENDING) shows the request in flight. The request is served in these steps:
+
+1. The core sees the request, takes it and raises its acknowledge.
+2. The core stops accepting seeds (``seed_tready`` low). If a batch is open, the dealer closes it by
+   sending a close marker to that batch's tile.
+3. The core waits until every tile reports idle and the packer has sent every record, end-of-batch
+   records included.
+4. For APPLY, the core copies every staging register in one ``clk`` cycle, sets CONFIGURED and
+   pulses ``cfg_clear`` to the tiles, which clears the row-pointer cache valid bits. For BIST_START,
+   the tiles run the memory BIST (section 8.1). With both bits set in one write, the copy comes first
+   and the BIST follows within the same request.
+5. Having seen the acknowledge high, the ``pclk`` side lowers the request.
+6. The core lowers its acknowledge once its work is complete and the request is low.
+7. The ``pclk`` side sees the acknowledge low and clears STATUS[0]. Seed acceptance resumes if the
+   core's ENABLE is 1.
+
+A pending APPLY with ENABLE = 0 (a disable) follows the same steps, and ``seed_tready`` then stays
+low. Batch numbers continue across a request, since only ``rst_n`` clears them.
+
+The acknowledge rises when the core takes the request and falls only after the copy or the BIST is
+complete. Staging and CTRL writes receive PSLVERR while STATUS[0] is 1, and STATUS[0] stays 1 until
+the acknowledge has fallen. The staging data is therefore stable during every cycle in which the core
+may copy it.
+
+3.3 Requests across resets
+--------------------------
+
+A ``presetn`` pulse during a request lowers the request register and refills the ``pclk`` halves of
+the synchronizers. Because the acknowledge synchronizer resets to the busy value, STATUS[0] reads 1
+after the release until the core's acknowledge has been seen low through the synchronizer. A request
+that the core has already taken runs to completion with the staging values, which ``presetn`` leaves
+in place. While ``clk`` runs, a request made at least one ``pclk`` cycle before ``presetn`` asserts
+has always been taken. The core can thus never copy cleared or changing staging data.
+
+An ``rst_n`` pulse during a request cancels it. The core drops its handshake state, the ``pclk`` side
+sees the core-reset flag, withdraws the request and clears STATUS[0] once the acknowledge is low.
+After the release the core copy holds its defaults and CONFIGURED is 0, and software must apply its
+configuration again.
+
+4 Batches and records
+=====================
+
+4.1 Batches
+-----------
+
+A mini-batch is the scope of deduplication. Its seed limit S follows from the fanouts:
+
+.. math::
+
+   S = \min\left(4, \left\lfloor \frac{256}{1 + f_1 + f_1 f_2} \right\rfloor\right)
+
+so that a batch holds at most 256 nodes and at most S f1 <= 64 hop-1 samples. Fanouts f1 and f2 range
+from 1 to 16. A FANOUT write with a fanout outside that range, or with 1 + f1 + f1 f2 > 256, is
+refused with PSLVERR and leaves the register unchanged. Table 8 gives S for some configurations.
+
+.. table:: Table 8. Seeds per batch
+
+   =====  =====  ================  =========
+   f1     f2     1 + f1 + f1 f2    S
+   =====  =====  ================  =========
+   1      1      3                 4
+   10     5      61                4 (bench)
+   8      8      73                3
+   10     10     111               2
+   15     15     241               1
+   16     14     241               1
+   16     15     257               refused
+   =====  =====  ================  =========
+
+A batch closes at the seed that carries TLAST, at its S-th seed, or on a close marker from a
+configuration or BIST request. The dealer numbers batches 0, 1, 2 and so on (10 bits, wrapping) in the
+order of their first seeds, and ``rst_n`` clears the count. It deals whole batches, round robin, to
+tiles that report a free batch slot. The seed position is the order of a seed within its batch
+(0 to S-1).
+
+4.2 Record format
+-----------------
+
+Every record is 64 bits wide. Table 9 gives its fields.
+
+.. list-table:: Table 9. Record fields
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:61
+     - kind
+     - 0 null, 1 seed, 2 hop 1, 3 hop 2, 4 end of batch. Values 5 to 7 are never sent.
+   * - 60
+     - first
+     - the node's first occurrence in its batch, as dedup saw it (seed, hop 1, hop 2)
+   * - 59
+     - expanded
+     - 1 for a hop-1 record whose node was expanded to hop 2, and for every seed record
+   * - 58:53
+     - frontier
+     - frontier index of an expanded hop-1 node (0 to 63, in order of expansion within the batch),
+       else 0
+   * - 52:47
+     - parent
+     - seed, its own seed position. Hop 1, the seed position of its parent seed. Hop 2, the frontier
+       index of its parent.
+   * - 46:42
+     - reserved
+     - 0
+   * - 41:32
+     - batch
+     - batch number
+   * - 31:0
+     - node
+     - node id, or the tail of an end-of-batch record
+
+The end-of-batch record (kind 4) has first, expanded, frontier and parent at 0 and the batch number
+set. Its tail is given in Table 10.
+
+.. table:: Table 10. End-of-batch tail
+
+   =======  ==================================================================================
+   Bits     Meaning
+   =======  ==================================================================================
+   15:0     records of the batch other than this one, saturating at 65,535
+   27:16    dedup collisions of the batch, saturating at 4,095
+   30:28    0
+   31       error flag, set when a memory response error touched the batch
+   =======  ==================================================================================
+
+A null record is all zeros. For every batch, the multiset of (kind, node id, parent node id) is exact
+for the seeds, their hop-1 samples and the hop-2 samples of every expanded hop-1 node. A node expanded
+twice after a collision repeats the same picks and is compared once. The first bits,
+the frontier numbering, the hop-2 parent indices, the collision count and the record count depend on
+arrival order at dedup. The testbench compares them per batch up to renaming, with the rules of
+section 5.4.
+
+4.3 Record order
+----------------
+
+Within one batch, records leave the block in this order:
+
+* a seed record before the hop-1 records of that seed,
+* a hop-1 record before the hop-2 records of its expansion,
+* the end-of-batch record after every other record of the batch.
+
+Records of different batches interleave freely. Section 6.5 shows how the tile keeps the rule, and
+the packer keeps each tile's order when it builds a beat.
+
+5 Sampling
+==========
+
+5.1 Graph memory
+----------------
+
+The graph lies in read memory in compressed sparse row form. The row pointer of node n is a 64-bit
+little-endian word at byte address rowptr_base + 8 n, holding the edge index in bits [39:0] and the
+degree in bits [63:40]. Neighbor e of node n is a 32-bit word at col_base + 4 (edge(n) + e). Both
+bases are 32-byte aligned, and addresses wrap at 40 bits. A 32-byte beat holds four row pointers or
+eight neighbor ids. The beat address is the byte address with bits [4:0] cleared, and the word within
+the beat is address[4:3] for row pointers and address[4:2] for neighbors.
+
+5.2 Random stream
+-----------------
+
+The offsets that a node's expansion picks are a function of the configuration, the batch number, the
+hop and the node id alone. The lane that runs the expansion and the time at which it runs have no
+effect. The reference model therefore predicts every expansion bit for bit. The stream is built from a
+32-bit xorshift with logical shifts:
+
+::
+
+   xs(x)   x = x ^ (x << 13)
+           x = x ^ (x >> 17)
+           x = x ^ (x << 5)
+
+   key     k = node ^ cfg_seed ^ {hop[1:0], batch[9:0], 20'b0}
+           k = 32'h9E3779B9 if k == 0
+   state   s0 = xs(xs(k))
+   word i  w_i = xs(s_i),  s_(i+1) = w_i
+
+The hop is 1 for the expansion of a seed, whose picks are hop-1 samples, and 2 for the expansion of a
+hop-1 node.
+
+5.3 Floyd selection
+-------------------
+
+For a node of degree d and a fanout f, the expansion picks K = min(f, d) distinct offsets:
+
+* If d <= f, the picks are offsets 0, 1, ..., d-1 in that order and no random word is used.
+* Otherwise, for i = 0 to f-1, let j = d - f + i and t = (w_i[31:8] x (j + 1)) >> 24, a 24 x 24-bit
+  product whose result lies in [0, j]. Pick i is j if t equals one of picks 0 to i-1, and t otherwise.
+* Degree 0 gives no pick.
+
+The product does not depend on the picks held and is pipelined ahead of the compare. Only the
+compare of t against up to 16 held picks and the insert close in one cycle.
+
+5.4 Deduplication
+-----------------
+
+Dedup hashes each node id to a bank and an entry:
+
+::
+
+   h[8:0] = node[8:0] ^ node[17:9] ^ node[26:18] ^ {4'b0, node[31:27]}
+   bank   = h[8]
+   entry  = h[7:0]
+
+Each of the two bank SRAMs (256 x 34) holds one node per entry as {1 valid mark, ctx, node[31:0]}.
+Each batch context keeps a 512-bit occupancy bitmap in flops, and a 512-bit array of hop-1-seen flags
+sits beside the bitmaps. One probe is made per seed and per sampled node, and it touches exactly one
+entry. Table 11 gives its outcome.
+
+.. list-table:: Table 11. Probe outcomes
+   :header-rows: 1
+   :widths: 30 26 14 14 16
+
+   * - Entry state
+     - Outcome
+     - SRAM access
+     - Collision
+     - First bit
+   * - clear in both bitmaps
+     - first-seen, stored
+     - write
+     - no
+     - 1
+   * - set in the other context's bitmap
+     - first-seen, not stored
+     - none
+     - counted
+     - 1
+   * - set in the own bitmap, same node
+     - duplicate
+     - read
+     - no
+     - 0
+   * - set in the own bitmap, other node
+     - first-seen, not stored
+     - read
+     - counted
+     - 1
+
+A stored entry takes the flag value (probe is hop 1). Expansion then follows these rules:
+
+* A seed is always expanded, by the work scheduler, and sets no flag.
+* A first-seen hop-1 probe, stored or not, is expanded.
+* A duplicate hop-1 probe whose flag is clear sets the flag and is expanded. Its record has
+  first = 0 and expanded = 1.
+* A duplicate hop-1 probe whose flag is set is not expanded.
+* A hop-2 probe is never expanded and sets no flag.
+
+A node that is not stored is first-seen again when sampled again, so a hop-1 node can be expanded
+twice after a collision. Because randomness is keyed by node, the second expansion repeats the first
+one's picks.
+
+The result of a probe is due three cycles after it is launched, which an RTL assertion checks. Up to
+two probes launch per cycle when they fall in different banks, and a window of up to four waiting
+items pairs them. The effects are those of launching the probes one at a time in launch order. A
+probe sees the bitmap bit, the entry and the flag as left by every earlier probe, including one in
+the previous cycle, through forwarding from every insertion in flight. The flags are set and read in
+one pipeline stage, and back-to-back probes of one node always see each other. The window may launch a
+probe ahead of an older one only when the two fall in different banks, which makes them different
+nodes, and never ahead of a seed token or a node-end marker.
+
+When a batch finishes, its bitmap clears in one cycle. The SRAMs never need clearing, and no probe
+depends on another entry.
+
+The testbench holds the records of each batch, in tile output order, to these consequences of the
+rules:
+
+* every duplicate record follows a first-seen record of its node, and no first-seen record follows a
+  duplicate of its node,
+* a first-seen hop-1 record is always expanded,
+* a duplicate hop-1 record is expanded only if it is the first duplicate hop-1 record of its node
+  and the node's stored record (its last first-seen record before the first duplicate) is not a
+  hop-1 record,
+* the collision count is at least the number of first-seen records beyond one per node, and at most
+  the number of first-seen records less one for every node that has a duplicate record.
+
+5.5 Response errors
+-------------------
+
+A read beat with RRESP other than OKAY or with RLAST = 0 is a response error. Every response error is
+counted in RESP_ERRORS. A failed row-pointer read gives the node degree 0, does not fill the cache,
+and sets the error flag of the node's batch. A failed neighbor beat marks its prefetch row with an
+error, every pick that reads that row is dropped, and the batch's error flag is set. The batch still
+finishes and sends its end-of-batch record.
+
+6 Tile
+======
+
+6.1 Units
+---------
+
+The tile is one hardened partition with every signal port registered inside it. Its units are given
+in Table 12 in data-flow order.
+
+.. list-table:: Table 12. Tile units
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Unit
+     - Function and sizes
+     - Memories
+   * - ``ns_work_sched``
+     - 3 batch slots (at most 2 ACTIVE with a dedup context, 1 RUNAHEAD). Node sources by priority:
+       hop-1 queue, seeds of ACTIVE batches, seeds of the RUNAHEAD batch. Hop-1 queue reservation.
+     -
+   * - ``ns_rowptr_cache``
+     - direct mapped, 256 entries, index node[7:0], tag node[31:8]. Valid bits in flops, cleared by
+       ``rst_n``, ``cfg_clear`` and the end of BIST. Lookups in order through a 16-entry pending FIFO.
+       A fill writes data and tag in the same cycle.
+     - ``fakeram_256x64`` data, ``fakeram7_256x32`` tags
+   * - ``ns_lane`` x LANES
+     - Floyd selection, one pick per cycle, 16 held entries, double-buffered so that one node's picks
+       leave while the next node's selection runs. Each pick carries first-of-beat, last-of-beat and
+       a leader index. A node-end marker follows the last pick of every node.
+     -
+   * - ``ns_fetch``
+     - merges up to 2 lane emissions per cycle. Allocates a prefetch row on each first-of-beat pick
+       (128 rows, free bitmap, freed one at a time in any order). A RUNAHEAD batch holds at most 64
+       rows. All picks of one node and its marker go to one pick FIFO.
+     - ``fakeregfile_128x64`` x 4 (prefetch buffer, row r holds beat r, bank b holds words 2b and
+       2b+1)
+   * - ``ns_axi_rd``
+     - one AR channel (cache misses before neighbor beats), ARLEN 0, 64-entry in-order tag FIFO
+       steering each R beat to a cache fill or a prefetch row.
+     -
+   * - ``ns_gather``
+     - active pick FIFO (64 entries) and run-ahead pick FIFO (72 entries). Reads up to 2 picks per
+       cycle whose rows are valid and in different banks, frees a row after its last pick, passes
+       probes, seed tokens and node-end markers to dedup.
+     -
+   * - ``ns_dedup``
+     - section 5.4. Per context, pending count, frontier counter, record count and collision count.
+       Emits the end-of-batch record and clears the bitmap when the batch finishes.
+     - ``fakeram7_256x34`` x 2 (hash banks)
+   * - ``ns_frontier_q`` x 2
+     - FIFOs with pointers in flops. Hop-1 queue entries {node, ctx, frontier index, slot}. Hop-2
+       queue entries are records.
+     - ``fakeregfile_64x64`` x 2
+   * - ``ns_rec_out``
+     - two records per cycle to the spine, straight from dedup or from the hop-2 queue.
+     -
+   * - ``ns_mbist``
+     - March C- with two data backgrounds on all ten macros at once, pass bit per macro.
+     - collar on every macro
+
+The ten SRAM wrappers, each a macro with its BIST collar mux, are instantiated at the tile level. Each
+unit reaches its memories through plain memory ports, and ``ns_mbist`` drives the test side of every
+collar.
+
+6.2 Batch slots and run-ahead
+-----------------------------
+
+Two dependent memory round trips separate a seed from its first hop-1 probe. To keep them off the
+time a dedup context is held, the tile runs the next batch ahead. A slot is FREE, RUNAHEAD or ACTIVE
+(holding context 0 or 1). Seeds of a new batch take a free slot, and ``batch_ready`` is high while a
+slot is free. A RUNAHEAD batch passes through the cache, the lanes and fetch like any other, but its
+picks wait in the run-ahead pick FIFO and gather does not read them. The batch becomes ACTIVE when a
+context is free and the hop-1 queue can reserve its entries (section 6.4). On activation its seed
+probe tokens, one per seed in seed order, go to gather ahead of any of its picks, and gather reads
+its picks only after every seed token known so far has been sent.
+
+A context is thus held from the batch's first probe to its last hop-2 probe, two round trips shorter
+than the whole batch.
+
+6.3 Prefetch rows
+-----------------
+
+Rows are allocated per lane on the first pick of each beat, and later picks of the same node in that
+beat use the leader's row. A row is freed on its own as soon as gather has read its last pick. Two
+lanes never use one row. The RUNAHEAD batch may hold at most 64 of the 128 rows. The argument that
+every batch holding a context always gets rows runs as follows.
+
+1. A RUNAHEAD batch expands only its seeds. It makes at most S f1 <= 64 picks and at most 64 row
+   allocations, and its picks and markers fill at most S f1 + S <= 68 of the 72 run-ahead FIFO
+   entries. Neither the cap nor the FIFO stops it, and it never holds a lane waiting for fetch.
+2. At least 64 rows are therefore always free or held by ACTIVE batches.
+3. A row of an ACTIVE batch is freed without any new allocation. Its picks already sit in the active
+   pick FIFO, gather reads them in order once their beats have arrived, and dedup never waits on the
+   hop-1 queue (section 6.4). Every read is answered, because the memory ports follow AXI and a
+   response error still completes the row.
+4. Every allocation of an ACTIVE batch therefore succeeds in bounded time. ACTIVE batches finish,
+   their contexts and hop-1 reservations return, and the RUNAHEAD batch becomes ACTIVE in turn.
+
+Back-pressure on the sample stream can stall this chain for as long as ``sample_tready`` stays low,
+but it cannot close a cycle of waits.
+
+Once a RUNAHEAD batch turns ACTIVE, its entries still in the run-ahead FIFO are read in order, and a
+new RUNAHEAD batch queues behind them. Its picks may then find the FIFO full for a while, which
+delays but never blocks, since the older entries all belong to ACTIVE batches.
+
+6.4 Hop-1 queue reservation
+---------------------------
+
+Dedup writes every expanded hop-1 node to the 64-entry hop-1 queue, and the work scheduler returns
+those nodes to the lanes. The loop from the queue through the cache, lanes, fetch and gather back to
+dedup is a cycle of bounded buffers, so dedup must never wait for room in the queue. A batch expands
+at most one node per hop-1 probe, at most S f1 nodes. A RUNAHEAD batch becomes ACTIVE only when
+
+::
+
+   avail = 64 - sum over ACTIVE contexts c of (S f1 - popped[c])
+   avail >= S f1
+
+where popped[c] counts the entries that the scheduler has taken for context c. The entries in the
+queue never exceed the sum of the reservations, which is at most 64. A write always finds room, and
+the loop cannot deadlock. The reservation uses the configured S even for a batch closed early by
+TLAST. With the bench fanouts (S f1 = 40), a second batch activates once the first has popped 16
+entries.
+
+6.5 Record output
+-----------------
+
+Dedup produces the records of each batch in an order that meets section 4.3. A seed record leaves
+dedup when the seed's token passes, and none of the seed's picks may enter dedup before that token.
+A hop-1 record and the hop-1 queue write of its node happen in the same cycle, and the node's hop-2
+picks reach dedup only after that. The end-of-batch record is made only when the batch is closed,
+all its seed tokens have passed, its pending count (seed tokens plus expanded hop-1 results minus
+node-end markers) is zero and nothing of the batch is in flight. Since a node's picks and its marker
+travel in one pick FIFO, no marker passes a pick of its own node.
+
+``ns_rec_out`` keeps that order per context. A record from dedup goes straight to the spine only if
+its context has no record waiting in the hop-2 queue. Otherwise it is written behind them, and the
+queue head leaves first. Slot 0 of the record port precedes slot 1. When the queue cannot take two
+more records, dedup stalls.
+
+6.6 Memories
+------------
+
+Every macro has its pins on one of its long sides. Table 13 lists the ten macros of a tile with their
+index, which also numbers their BIST pass bits.
+
+.. table:: Table 13. Tile macros
+
+   =====  ========================  ==================  ==============  ===========
+   Index  Use                       Macro               Size (um)       Power (mW)
+   =====  ========================  ==================  ==============  ===========
+   0      row-pointer data          fakeram_256x64      16.72 x 42.0    3.0
+   1      row-pointer tags          fakeram7_256x32     8.36 x 42.0     3.0
+   2      dedup bank 0              fakeram7_256x34     8.93 x 42.0     3.0
+   3      dedup bank 1              fakeram7_256x34     8.93 x 42.0     3.0
+   4-7    prefetch banks 0 to 3     fakeregfile_128x64  8.36 x 33.6     1.5 each
+   8      hop-1 queue               fakeregfile_64x64   8.36 x 28.0     1.5
+   9      hop-2 queue               fakeregfile_64x64   8.36 x 28.0     1.5
+   =====  ========================  ==================  ==============  ===========
+
+Every piece of state that lives in an SRAM is qualified by flops (cache valid bits, dedup bitmaps,
+queue pointers), which ``rst_n``, the end of BIST and, for the cache, a configuration change clear.
+
+7 Spine
+=======
+
+7.1 Units
+---------
+
+The spine is ordinary logic at the top level. It contains:
+
+* the seed dealer, which assembles batches, numbers them, sends close markers and deals batches
+  round robin to tiles with ``batch_ready`` high,
+* the record packer, which takes up to 8 tile record slots per cycle into a 16-record staging buffer
+  and back-pressures a tile whose records it cannot take,
+* an edge register on every top-level port, with a two-entry skid buffer on each valid and ready
+  channel,
+* the APB register file in ``pclk``,
+* the crossings, BIST start and result collection (40 pass bits and a cycle count),
+* the reset synchronizers and the reset pipeline, and the response-error and batch counters.
+
+A sample beat leaves when 8 records are staged, when an end-of-batch record is among the first 8
+staged, or after 16 cycles without a new record while a partial beat is staged. Null records pad the
+end of a partial beat.
+
+7.2 Crossings
+-------------
+
+No crossing carries a multi-bit value without a synchronized control that qualifies it. Table 14
+lists them.
+
+.. table:: Table 14. Clock-domain crossings
+
+   ====================  =============  ===================================================
+   Crossing              Direction      Method
+   ====================  =============  ===================================================
+   request               pclk to clk    level, two-flop synchronizer
+   staging data          pclk to clk    held stable by the request, copied under it
+   acknowledge           clk to pclk    level, two-flop synchronizer
+   read request          pclk to clk    level, two-flop synchronizer, address held
+   read acknowledge      clk to pclk    level, two-flop synchronizer
+   read data             clk to pclk    32-bit holding register, stable while acknowledged
+   core-reset flag       clk to pclk    level, two-flop synchronizer
+   ====================  =============  ===================================================
+
+8 Test
+======
+
+8.1 Memory BIST
+---------------
+
+BIST is started over APB (section 3.2), runs in all four tiles at once at 900 MHz and reports a pass
+bit per SRAM instance and a cycle count. Each tile's ``ns_mbist`` runs March C- on its ten macros in
+parallel, one operation per cycle per macro:
+
+::
+
+   up(w0)  up(r0,w1)  up(r1,w0)  down(r0,w1)  down(r1,w0)  up(r0)
+
+The test runs twice, once with a solid background (all 0, then all 1) and once with a checkerboard
+that alternates between neighboring bits and between even and odd addresses. The smaller macros
+finish each element early and wait for the 256-word ones. The length follows from the deepest macro:
+
+::
+
+   operations per word      1 + 2 + 2 + 2 + 2 + 1   = 10
+   one background           10 x 256                = 2,560 cycles
+   two backgrounds          2 x 10 x 256            = 5,120 cycles
+   pipeline                 start and done registers, test register, read,
+                            compare and a 3-cycle drain, about 10 cycles
+   total                    about 5,130 cycles (estimate)
+
+The estimate is a tenth of the 50,000-cycle limit. The measured figure is BIST_CYCLES from the
+testbench's bist run. At the end each tile clears the flops that qualify its SRAM contents. The
+collar mux sits on the same SRAM pins as the functional path, and both keep 55 ps of setup slack at
+SS.
+
+The BIST instance number is 10 x tile + macro index (Table 13). Tile 2's dedup bank 1, for example,
+is instance 23. The bist_fault run injects a stuck bit into chosen instances and checks that their
+pass bits fall and no others.
+
+8.2 Scan
+--------
+
+Scan uses muxed-D flops (ASAP7 SDFH), whose QN output inverts the data between neighboring flops of a
+chain. Each chain runs on one clock, ``clk`` or ``pclk``, at 100 MHz in ``shift``, and no lockup latch
+is needed. Clock gates take ``scan_en`` on their SE pin, and while ``scan_en`` is high every memory
+collar holds its chip enables low. Table 15 gives the chain plan.
+
+.. table:: Table 15. Scan chains
+
+   ==================  ==========  =========================  =============
+   Domain              Chains      Port index                 Limit
+   ==================  ==========  =========================  =============
+   tile t, ``clk``     8 per tile  8 t + c for chain c        700 flops
+   spine ``clk``       1           32                         700 flops
+   spine ``pclk``      1           33                         700 flops
+   ==================  ==========  =========================  =============
+
+The tile's chains are stitched once in the partition and are identical in all four instances by
+construction. The plan totals 34 chains. The chain count of a domain is ceil(flops / 700), and it is
+checked against the flop count of the first synthesis. If a tile holds more than 5,600 scan flops or
+a spine domain more than 700, chains are added, in equal numbers in every tile, and the scan port
+widens to match. Note that the spine's ``clk`` edge registers alone hold about 1,800 port bits, and
+their skid buffers about as many again (estimates). The single spine ``clk`` chain is therefore the
+first to be checked.
+
+9 Budgets
+=========
+
+9.1 Throughput
+--------------
+
+The target is 5 sampled neighbors per cycle for the block, 1.25 per tile. The bench workload runs on a
+graph of 65,536 nodes whose out-degrees follow a power law with exponent 2.0 between 4 and 2,048 (mean
+about 24.6) and whose neighbor ids are uniform. Degree n is min(2048, floor(2^43 / (2^41 - 511 u)))
+where u is the result of applying xs to 0x2545F491 n + 1 times. Neighbor id e is
+xs(xs(xs(e + 0x9E3779B9)))[15:0]. The row pointers lie at 0x10_0000_0000 and the neighbor array at
+0x20_0000_0000. The bench memory answers 40 cycles after the AR handshake, then one beat per cycle.
+The fanouts are 10 and 5, which gives S = 4.
+
+From the graph, a bench batch averages about 29.5 hop-1 and 141.7 hop-2 samples (171 in all), 33.5
+row-pointer reads and 72 neighbor beats, before dedup and cache hits. Table 16 gives the capacity of
+each tile resource against that demand. Its figures are derived from the graph and the plan, not
+measured.
+
+.. list-table:: Table 16. Throughput budget per tile (bench workload)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Resource
+     - Capacity per cycle
+     - Demand per sample
+     - Samples per cycle
+   * - memory read beats
+     - 1
+     - 0.62 (row pointers and neighbor beats)
+     - 1.6
+   * - dedup probes
+     - 2, in different banks
+     - 1.02 (seeds included)
+     - about 1.6 after bank conflicts (estimate)
+   * - lane picks
+     - LANES = 4
+     - 1, plus one marker per node (5.1 picks per node)
+     - 3.3
+   * - fetch merge
+     - 2 emissions
+     - 1.2 (picks and markers)
+     - 1.7
+   * - records to the spine
+     - 2
+     - 1.03 (seed and end-of-batch records included)
+     - 1.9
+   * - batch latency (Little's law)
+     - 2 contexts of 171 samples
+     - context held about 200 cycles with run-ahead (estimate)
+     - about 1.7
+
+Without run-ahead a context would be held for four dependent round trips of about 44 cycles each plus
+the batch's read beats, 280 to 320 cycles, which gives only 1.1 to 1.2 samples per cycle per tile.
+The cycle-level model of the tile includes every pipeline stage, the round trips, bank conflicts and
+the hop-1 reservation, and must show at least 1.4 samples per cycle per tile before the RTL is
+written.
+
+model figure: to be filled from the throughput model run
+
+The testbench's workload run measures the sustained rate of the whole block (bench_samples_per_kcycle,
+at least 5,000) and records the activity used for power analysis.
+
+9.2 Timing at SS
+----------------
+
+Timing is closed at the SS corner (0.63 V, 100 C) with the derates in Table 17.
+
+.. table:: Table 17. Timing terms
+
+   ======================================  =================================================
+   Term                                    Value
+   ======================================  =================================================
+   ``clk`` period                          1,111 ps
+   Setup uncertainty                       33 ps
+   Hold uncertainty                        8 ps
+   On-chip variation                       5% (late 1.05, early 0.95) on cells and nets
+   SRAM views (typical only)               10% (late 1.10, early 0.90)
+   SRAM access                             218 ps, 240 ps derated
+   SRAM setup and hold                     50 ps each, 55 ps derated
+   Scan flop clock to QN, setup (SS)       about 90 ps and 35 ps (estimates)
+   ======================================  =================================================
+
+Every path to or from an SRAM pin keeps 55 ps of setup slack in ``func`` with BIST and scan logic in
+place. A path that starts at an SRAM output has 1,111 - 33 - 240 - 35 - 55 = 748 ps for logic and
+wire at late derate, about 710 ps before derate. A path into an SRAM pin has
+1,111 - 33 - 90 - 55 - 55 = 878 ps, about 835 ps before derate, which the collar mux shares with the
+functional logic. The dedup probe compares the read entry with the probe's node and selects any
+insertion in flight within the 748 ps that follow the read.
+
+Since the SRAM views are typical only, every figure that depends on them is an estimate until a
+characterized view exists.
+
+9.3 Tile port budgets
+---------------------
+
+Every tile port is registered inside the tile, and the tile spends at most 30% of the period on the
+path between the port and its register:
+
+::
+
+   tile share     0.30 x 1,111 ps = 333 ps
+   spine share    0.70 x 1,111 ps = 778 ps   (input and output delay of the tile)
+   tile path      333 - 33 uncertainty = 300 ps
+
+An input's wire, buffers and register setup, and an output's clock-to-QN, buffers and wire, must each
+fit in 300 ps inside the tile. The spine's 778 ps hold the launching register's clock-to-QN, the wires
+along the spine and the capturing register's setup. The minimum input and output delay is 0 ps, so
+hold at the tile ports is checked against the spine's shortest path in flat timing.
+
+9.4 Top port budgets
+--------------------
+
+The top-level ports take the external delays set in the requirements. Every top port is registered in
+the spine at its edge, and Table 18 derives the time left inside the block.
+
+.. table:: Table 18. Top port budgets
+
+   =============================  ========  ===========  ===========  =============================
+   Interface                      Edge      Clock        External     Internal (period - ext - 33)
+   =============================  ========  ===========  ===========  =============================
+   ``memN_*`` (N = 0 to 3)        south     ``clk``      555 ps       523 ps
+   ``seed_*``                     west      ``clk``      500 ps       578 ps
+   ``sample_*``                   notch     ``clk``      390 ps       688 ps
+   ``apb_*``                      west      ``pclk``     4.5 ns       5,467 ps
+   ``scan_*`` (``shift``)         west      both         4.5 ns       5,467 ps
+   =============================  ========  ===========  ===========  =============================
+
+For outputs the internal figure also holds the clock latency of the edge register, which the top
+tree matches to the tile's insertion delay (section 11), and for ``seed_tready``, ``sample_tvalid``,
+``memN_arvalid`` and ``memN_rready`` one AND gate. With a latency of about 200 ps (estimate) the
+memory port outputs keep about 320 ps for clock-to-QN, the gate and the wire to the pin. Ports take a
+BUFx4 driver and a 5 fF load.
+
+10 Floorplan
+============
+
+10.1 First estimate
+-------------------
+
+Each macro has all its pins on one long side (42, 33.6 or 28 um, on M4). The pin sides of a tile's
+ten macros total 358 um, more than a tile edge can take, so the macros stand in columns, unrotated,
+with their pin sides facing a logic channel. The tile outline follows from that arrangement and the
+cell area at 54% utilization. The first estimate, made before any synthesis, runs as follows:
+
+::
+
+   SRAM area per tile      3,395 um2 (Table 13)
+   cell area per tile      about 3,000 um2 for 26,000 cells (estimate)
+   tile area at 54%        (3,395 + 3,000) / 0.54 = 11,840, about 12,000 um2
+   tile height h           5 macro columns of two, tallest 42 + 33.6 = 75.6 um
+                           plus halos, about 82 um
+   tile width              12,000 / 82, about 146 um
+   east column under the notch
+                           strip + 2 h + 10 <= 0.8 H
+                           22 + 164 + 10 = 196 um, so H >= 245 um
+   die width W             1.4 H, about 340 um
+   spine width             340 - 2 x 146 - edge clearance, about 38 um
+   notch                   W / 4 x H / 5, about 86 x 49 um
+
+The south strip (about 22 um, estimate) holds the memory port registers. The die comes to about
+80,000 um2 in this estimate. The outline is set from the measured tile. Once the first synthesis
+gives the tile's cell area, the same steps fix the tile and die outlines, which join the limits at
+RTL freeze.
+
+10.2 Tile
+---------
+
+The ten macros form five columns of two. The four 42 um macros each head a column over a 33.6 um
+prefetch bank, and the two queues fill the fifth. Columns stand in R0 and MY pairs so that two pin
+sides face one logic channel, and the fifth column faces the channel next to the tile's spine-facing
+edge. Every tile signal pin lies on that edge, 651 pins over its height (about 82 um in the first
+estimate) on the horizontal layers, with the memory port group at its south end. Tiles route M1 to
+M6 and keep their supply grid at or below M6.
+
+10.3 Die and pins
+-----------------
+
+The die is the 1.4:1 rectangle W x H with its north-east corner (W/4 by H/5) cut out for the
+feature-gather engine, drawn as a polygon. Table 19 places the main regions.
+
+.. table:: Table 19. Die regions
+
+   =====================  ==========================================================================
+   Region                 Placement
+   =====================  ==========================================================================
+   south strip            whole width along the south edge, memory port registers of all tiles
+   west column            ``u_tile0`` (south) and ``u_tile1`` (north), R0, at most 10 um apart
+   east column            ``u_tile2`` and ``u_tile3``, mirrored about the spine (MY), below the notch
+   spine                  full-height strip between the columns, carrying the north tiles' buses
+                          down to the south strip
+   APB and seed input     top of the west column
+   sample packer          between the spine and the notch
+   =====================  ==========================================================================
+
+The 1,244 memory port pins (4 x 311) spread along the whole south edge on the vertical layers, an
+average pitch of about 0.27 um. The 515 sample stream pins lie on both notch edges. The seed stream,
+APB, test pins, ``pclk`` and both resets lie on the west edge, and ``clk`` enters on the south edge at
+the spine. The top routes signals up to M7, and M8 and M9 carry its supply.
+
+11 Clocking
+===========
+
+Each tile builds its own ``clk`` tree from its clock pin. The SRAM clock pins (``clk``, ``wclk`` and
+``rclk``) are sinks of the same tree as the registers, with no branch or skew budget of their own,
+so the SRAM budgets of section 9.2 hold without a skew term. Clock gating uses the ICG wrapper
+``ns_clock_gate``.
+
+The top ``clk`` tree starts at the pin at the foot of the spine and runs up the spine, with branches
+to the south strip, the four tiles' clock pins, the APB and seed corner and the packer. The tile's
+measured insertion delay is taken as the latency of its clock pin, and the top tree is balanced
+against it, so the spine's registers and the tiles' port registers see ``clk`` at the same time. This
+keeps the tile port budgets of section 9.3 free of skew.
+
+``pclk`` drives a small tree at the west edge for the APB block and the ``pclk`` halves of the
+crossings. In ``shift`` both trees carry their 100 MHz shift clocks. ``scan_en`` gets its own buffer
+tree. If the constraints limit clock slew, the slew is measured on the final layout at every pin of
+both trees, in every corner and mode, and the tree is built to meet the limit at SS.
+
+12 Power
+========
+
+The SRAMs dissipate 3 mW per 256-word instance and 1.5 mW per smaller one (estimates on abstract
+models), 21 mW per tile and 84 mW for the block. The static IR drop limit of 3% per rail is split
+between the levels, whose drops add. The top's grid (M8 and M9, down to the tile pins) takes 2%, and
+the tile's grid (up to M6) takes 1%. At the SS supply of 0.63 V these are 12.6 mV and 6.3 mV. The
+activity for the power analysis comes from the testbench's workload run.

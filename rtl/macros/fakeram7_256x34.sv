@@ -1,0 +1,49 @@
+// ---------------------------------------------------------------------------
+// fakeram7_256x34.sv: behavioural model of the 256x34 SRAM macro
+// ---------------------------------------------------------------------------
+module fakeram7_256x34 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [33:0] wd_in,
+  output logic [33:0] rd_out
+);
+
+  localparam int WIDTH = 34;
+  localparam int DEPTH = 256;
+
+  logic [WIDTH-1:0] mem [DEPTH];
+  logic             fault;
+
+  // Fault injection
+  // +sram_fault=TEXT sticks bit 0 of word 5 at 1 in every instance whose path contains TEXT.
+  initial begin : arm_fault
+    string pattern;
+    string path;
+    fault = 1'b0;
+    path  = $sformatf("%m");
+    if ($value$plusargs("sram_fault=%s", pattern) && pattern.len() > 0) begin
+      for (int i = 0; i + pattern.len() <= path.len(); i++) begin
+        if (path.substr(i, i + pattern.len() - 1) == pattern) begin
+          fault = 1'b1;
+        end
+      end
+    end
+    if (fault) begin
+      $display("%m: bit 0 of word 5 stuck at 1");
+    end
+  end
+
+  // Write, or read
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end else begin
+        rd_out <= mem[addr_in] | WIDTH'(fault && addr_in == 8'd5);
+      end
+    end
+  end
+
+endmodule

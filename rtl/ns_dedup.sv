@@ -1,0 +1,617 @@
+// ---------------------------------------------------------------------------
+// ns_dedup.sv: per-batch hash deduplication of sampled nodes
+// ---------------------------------------------------------------------------
+module ns_dedup
+  import ns_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         clear,
+
+  input  logic [1:0]                   probe_valid,
+  input  probe_t [1:0]                 probe_item,
+  output logic                         probe_ready,
+  input  logic [CONTEXTS-1:0]          pick_error,
+
+  input  logic [CONTEXTS-1:0]          ctx_valid,
+  input  logic [CONTEXTS-1:0][1:0]     ctx_slot,
+  input  logic [CONTEXTS-1:0][BATCH_W-1:0] ctx_batch,
+  input  logic [CONTEXTS-1:0]          ctx_closed,
+  input  logic [CONTEXTS-1:0][2:0]     ctx_seed_count,
+  output logic                         ctx_done,
+  output logic                         ctx_done_id,
+
+  output logic                         hq_wr_valid,
+  output hop1_t                        hq_wr_data,
+
+  output logic [1:0]                   out_valid,
+  output logic [1:0][RECORD_W-1:0]     out_rec,
+  output logic [1:0]                   out_ctx,
+  input  logic                         out_room,
+
+  output logic [1:0]                   ram_ce,
+  output logic [1:0]                   ram_we,
+  output logic [1:0][7:0]              ram_addr,
+  output logic [1:0][33:0]             ram_wdata,
+  input  logic [1:0][33:0]             ram_rdata,
+
+  output logic                         idle
+);
+
+  localparam int WINDOW  = 4;
+  localparam int ENTRIES = 256;
+
+  // -------------------------------------------------------------------------
+  // Pairing window
+  // -------------------------------------------------------------------------
+  logic [WINDOW-1:0]        win_valid_q;
+  probe_t [WINDOW-1:0]      win_item_q;
+  logic [WINDOW-1:0][8:0]   win_hash_q;
+  logic [2:0]               win_count_q;
+
+  logic [WINDOW-1:0]        win_probe;
+  logic [WINDOW-1:0]        win_marker;
+  logic [WINDOW-1:0]        win_seed;
+  logic [WINDOW-1:0]        win_hop1;
+  logic [WINDOW-1:0]        win_bank;
+
+  always_comb begin
+    for (int i = 0; i < WINDOW; i++) begin
+      win_marker[i] = win_item_q[i].kind == PROBE_MARKER;
+      win_probe[i]  = !win_marker[i];
+      win_seed[i]   = win_item_q[i].kind == PROBE_SEED;
+      win_hop1[i]   = win_item_q[i].kind == PROBE_HOP1;
+      win_bank[i]   = win_hash_q[i][8];
+    end
+  end
+
+  function automatic logic [8:0] node_hash(input logic [NODE_W-1:0] node);
+    node_hash = node[8:0] ^ node[17:9] ^ node[26:18] ^ {4'b0, node[31:27]};
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Batch end detection
+  // -------------------------------------------------------------------------
+  logic [CONTEXTS-1:0][6:0]  pending_q;
+  logic [CONTEXTS-1:0][2:0]  seeds_out_q;
+  logic [CONTEXTS-1:0][3:0]  inflight_q;
+  logic [CONTEXTS-1:0]       done_hold_q;
+  logic [CONTEXTS-1:0]       done_ready;
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      done_ready[c] = ctx_valid[c] && ctx_closed[c] && !done_hold_q[c]
+                   && seeds_out_q[c] == ctx_seed_count[c]
+                   && pending_q[c] == '0 && inflight_q[c] == '0;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Issue selection
+  // -------------------------------------------------------------------------
+  // The oldest item always issues. A younger item joins it when it needs the
+  // other bank (or no bank), never passes a seed token, and a node-end marker
+  // never passes a probe, so pending counts stay ordered. At most one hop-1
+  // probe issues per cycle because the hop-1 queue takes one write a cycle.
+  logic                     issue_a;
+  logic                     issue_b;
+  logic [1:0]               pick_b;
+  logic                     issue_eob;
+  logic                     eob_ctx;
+  logic [WINDOW-1:1]        b_ok;
+
+  always_comb begin
+    for (int k = 1; k < WINDOW; k++) begin
+      b_ok[k] = win_valid_q[k]
+             && !(win_probe[0] && win_probe[k] && win_bank[0] == win_bank[k])
+             && !(win_hop1[0] && win_hop1[k]);
+      for (int j = 1; j < k; j++) begin
+        if (win_seed[j] || (win_marker[k] && win_probe[j])) begin
+          b_ok[k] = 1'b0;
+        end
+      end
+    end
+  end
+
+  assign issue_eob = out_room && (done_ready != '0);
+  assign eob_ctx   = !done_ready[0];
+  assign issue_a   = out_room && win_valid_q[0];
+  assign issue_b   = issue_a && !issue_eob && (b_ok != '0);
+
+  always_comb begin
+    pick_b = 2'd3;
+    if (b_ok[1]) begin
+      pick_b = 2'd1;
+    end else if (b_ok[2]) begin
+      pick_b = 2'd2;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Window update
+  // -------------------------------------------------------------------------
+  logic [WINDOW-1:0]        win_keep;
+  logic [WINDOW-1:0]        win_valid_d;
+  probe_t [WINDOW-1:0]      win_item_d;
+  logic [WINDOW-1:0][8:0]   win_hash_d;
+  logic [2:0]               win_count_d;
+  logic [1:0]               arrive;
+
+  assign arrive = probe_ready ? probe_valid : 2'b00;
+
+  always_comb begin
+    int n;
+    for (int j = 0; j < WINDOW; j++) begin
+      win_keep[j] = win_valid_q[j]
+                 && !(issue_a && j == 0)
+                 && !(issue_b && j == int'(pick_b));
+    end
+
+    win_valid_d = '0;
+    win_item_d  = win_item_q;
+    win_hash_d  = win_hash_q;
+    n = 0;
+    for (int j = 0; j < WINDOW; j++) begin
+      if (win_keep[j]) begin
+        win_valid_d[n] = 1'b1;
+        win_item_d[n]  = win_item_q[j];
+        win_hash_d[n]  = win_hash_q[j];
+        n = n + 1;
+      end
+    end
+    for (int l = 0; l < 2; l++) begin
+      if (arrive[l] && n < WINDOW) begin
+        win_valid_d[n] = 1'b1;
+        win_item_d[n]  = probe_item[l];
+        win_hash_d[n]  = node_hash(probe_item[l].node);
+        n = n + 1;
+      end
+    end
+    win_count_d = 3'(n);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      win_valid_q <= '0;
+      win_item_q  <= '0;
+      win_hash_q  <= '0;
+      win_count_q <= '0;
+      probe_ready <= 1'b0;
+    end else begin
+      win_valid_q <= win_valid_d;
+      win_item_q  <= win_item_d;
+      win_hash_q  <= win_hash_d;
+      win_count_q <= win_count_d;
+      probe_ready <= win_count_d <= 3'(WINDOW - 2);
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Stage 1: issue register, lanes by bank
+  // -------------------------------------------------------------------------
+  // Probes travel in the lane of their bank; markers and end-of-batch items
+  // take whichever lane is left. older_q names the lane of the older item.
+  typedef struct packed {
+    logic               valid;
+    logic               eob;
+    probe_t             item;
+    logic [7:0]         index;
+  } lane_t;
+
+  lane_t [1:0]              s1_q;
+  logic                     s1_older_q;
+  lane_t [1:0]              s1_d;
+  logic                     s1_older_d;
+
+  probe_t                   item_a;
+  probe_t                   item_b;
+  logic                     lane_a;
+  logic                     probe_b;
+
+  assign item_a  = win_item_q[0];
+  assign item_b  = win_item_q[pick_b];
+  assign probe_b = issue_b && win_probe[pick_b];
+
+  always_comb begin
+    if (win_probe[0]) begin
+      lane_a = win_bank[0];
+    end else if (probe_b) begin
+      lane_a = !win_bank[pick_b];
+    end else begin
+      lane_a = 1'b0;
+    end
+
+    s1_d = '0;
+    s1_older_d = lane_a;
+    if (issue_a) begin
+      s1_d[lane_a].valid = 1'b1;
+      s1_d[lane_a].item  = item_a;
+      s1_d[lane_a].index = win_hash_q[0][7:0];
+    end
+    if (issue_b) begin
+      s1_d[!lane_a].valid = 1'b1;
+      s1_d[!lane_a].item  = item_b;
+      s1_d[!lane_a].index = win_hash_q[pick_b][7:0];
+    end
+    if (issue_eob) begin
+      s1_d[!lane_a].valid    = 1'b1;
+      s1_d[!lane_a].eob      = 1'b1;
+      s1_d[!lane_a].item.ctx = eob_ctx;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_q       <= '0;
+      s1_older_q <= 1'b0;
+    end else begin
+      s1_q       <= s1_d;
+      s1_older_q <= s1_older_d;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Occupancy bitmaps and stage 1 lookup
+  // -------------------------------------------------------------------------
+  logic [CONTEXTS-1:0][1:0][ENTRIES-1:0] bitmap_q;
+  logic [1:0]               s1_probe;
+  logic [1:0][1:0]          s1_bit;
+  logic [1:0]               s1_own;
+  logic [1:0]               s1_other;
+  logic [1:0]               s1_store;
+  logic [1:0]               s1_read;
+  logic                     clear_ctx_valid;
+  logic                     clear_ctx;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      s1_probe[b] = s1_q[b].valid && !s1_q[b].eob && s1_q[b].item.kind != PROBE_MARKER;
+      s1_bit[b][0] = bitmap_q[0][b][s1_q[b].index];
+      s1_bit[b][1] = bitmap_q[1][b][s1_q[b].index];
+      s1_own[b]   = s1_bit[b][s1_q[b].item.ctx];
+      s1_other[b] = s1_bit[b][!s1_q[b].item.ctx];
+      s1_store[b] = s1_probe[b] && !s1_own[b] && !s1_other[b];
+      s1_read[b]  = s1_probe[b] && s1_own[b];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      bitmap_q <= '0;
+    end else begin
+      if (clear_ctx_valid) begin
+        bitmap_q[clear_ctx] <= '0;
+      end
+      for (int b = 0; b < 2; b++) begin
+        if (s1_store[b]) begin
+          bitmap_q[s1_q[b].item.ctx][b][s1_q[b].index] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Stage 2: hash RAM access
+  // -------------------------------------------------------------------------
+  lane_t [1:0]              s2_q;
+  logic                     s2_older_q;
+  logic [1:0]               s2_store_q;
+  logic [1:0]               s2_read_q;
+  logic [1:0]               s2_other_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_q       <= '0;
+      s2_older_q <= 1'b0;
+      s2_store_q <= '0;
+      s2_read_q  <= '0;
+      s2_other_q <= '0;
+    end else begin
+      s2_q       <= s1_q;
+      s2_older_q <= s1_older_q;
+      s2_store_q <= s1_store;
+      s2_read_q  <= s1_read;
+      s2_other_q <= s1_probe & s1_other & ~s1_own;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      ram_ce[b]    = s2_store_q[b] || s2_read_q[b];
+      ram_we[b]    = s2_store_q[b];
+      ram_addr[b]  = s2_q[b].index;
+      ram_wdata[b] = {s2_q[b].item.ctx, 1'b1, s2_q[b].item.node};
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Stage 3: compare, hop-1 flags, record build
+  // -------------------------------------------------------------------------
+  lane_t [1:0]              s3_q;
+  logic                     s3_older_q;
+  logic [1:0]               s3_store_q;
+  logic [1:0]               s3_read_q;
+  logic [1:0]               s3_other_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_q       <= '0;
+      s3_older_q <= 1'b0;
+      s3_store_q <= '0;
+      s3_read_q  <= '0;
+      s3_other_q <= '0;
+    end else begin
+      s3_q       <= s2_q;
+      s3_older_q <= s2_older_q;
+      s3_store_q <= s2_store_q;
+      s3_read_q  <= s2_read_q;
+      s3_other_q <= s2_other_q;
+    end
+  end
+
+  logic [1:0][ENTRIES-1:0]  flag_q;
+  logic [CONTEXTS-1:0][INDEX_W-1:0] frontier_q;
+  logic [CONTEXTS-1:0][15:0] record_count_q;
+  logic [CONTEXTS-1:0][11:0] collision_count_q;
+  logic [CONTEXTS-1:0]      error_q;
+
+  logic [1:0]               s3_probe;
+  logic [1:0]               s3_marker;
+  logic [1:0]               s3_seed;
+  logic [1:0]               s3_hop1;
+  logic [1:0]               s3_flag;
+  logic [1:0]               s3_match;
+  logic [1:0]               s3_dup;
+  logic [1:0]               s3_collide;
+  logic [1:0]               s3_expand;
+  logic [1:0]               s3_has_record;
+  logic [1:0]               s3_flag_write;
+  logic [1:0][RECORD_W-1:0] s3_record;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      logic [1:0]         kind;
+      logic               ctx;
+      logic [INDEX_W-1:0] parent;
+      logic [NODE_W-1:0]  node;
+      logic [BATCH_W-1:0] batch;
+      logic [INDEX_W-1:0] frontier;
+      kind   = s3_q[b].item.kind;
+      ctx    = s3_q[b].item.ctx;
+      parent = s3_q[b].item.parent;
+      node   = s3_q[b].item.node;
+      batch  = ctx_batch[ctx];
+
+      s3_probe[b]   = s3_q[b].valid && !s3_q[b].eob && kind != PROBE_MARKER;
+      s3_marker[b]  = s3_q[b].valid && !s3_q[b].eob && kind == PROBE_MARKER;
+      s3_seed[b]    = s3_probe[b] && kind == PROBE_SEED;
+      s3_hop1[b]    = s3_probe[b] && kind == PROBE_HOP1;
+      s3_flag[b]    = flag_q[b][s3_q[b].index];
+      s3_match[b]   = ram_rdata[b] == {ctx, 1'b1, node};
+      s3_dup[b]     = s3_read_q[b] && s3_match[b];
+      s3_collide[b] = s3_other_q[b] || (s3_read_q[b] && !s3_match[b]);
+      s3_expand[b]  = s3_hop1[b] && !(s3_dup[b] && s3_flag[b]);
+      s3_flag_write[b] = s3_store_q[b] || (s3_dup[b] && s3_hop1[b]);
+      s3_has_record[b] = s3_probe[b] || (s3_q[b].valid && s3_q[b].eob);
+      frontier = s3_expand[b] ? frontier_q[ctx] : '0;
+
+      case (kind)
+        PROBE_SEED: s3_record[b] = make_record(KIND_SEED, !s3_dup[b], 1'b1, '0,
+                                               parent, batch, node);
+        PROBE_HOP1: s3_record[b] = make_record(KIND_HOP1, !s3_dup[b], s3_expand[b], frontier,
+                                               parent, batch, node);
+        default:    s3_record[b] = make_record(KIND_HOP2, !s3_dup[b], 1'b0, '0,
+                                               parent, batch, node);
+      endcase
+      if (s3_q[b].eob) begin
+        s3_record[b] = {KIND_EOB, 2'b00, {2 * INDEX_W{1'b0}}, 5'd0, batch,
+                        error_q[ctx], 3'b000, collision_count_q[ctx], record_count_q[ctx]};
+      end
+    end
+  end
+
+  // Flags are read and written only in this stage, so a probe sees the flag
+  // of any earlier probe of the same entry however close behind it follows.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flag_q <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (s3_flag_write[b]) begin
+          flag_q[b][s3_q[b].index] <= s3_hop1[b];
+        end
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Per-context batch counters
+  // -------------------------------------------------------------------------
+  logic [1:0]               s3_eob;
+
+  assign s3_eob = {s3_q[1].valid && s3_q[1].eob, s3_q[0].valid && s3_q[0].eob};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_q         <= '0;
+      seeds_out_q       <= '0;
+      inflight_q        <= '0;
+      done_hold_q       <= '0;
+      frontier_q        <= '0;
+      record_count_q    <= '0;
+      collision_count_q <= '0;
+      error_q           <= '0;
+    end else begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        logic [6:0]  pending;
+        logic [2:0]  seeds;
+        logic [3:0]  inflight;
+        logic [16:0] records;
+        logic [12:0] collisions;
+        logic        eob_here;
+        pending    = pending_q[c];
+        seeds      = seeds_out_q[c];
+        inflight   = inflight_q[c];
+        records    = {1'b0, record_count_q[c]};
+        collisions = {1'b0, collision_count_q[c]};
+        eob_here   = 1'b0;
+
+        for (int l = 0; l < 2; l++) begin
+          if (arrive[l] && probe_item[l].ctx == 1'(c)) begin
+            inflight = inflight + 4'd1;
+          end
+        end
+        for (int b = 0; b < 2; b++) begin
+          if (s3_q[b].item.ctx == 1'(c)) begin
+            if (s3_probe[b] || s3_marker[b]) begin
+              inflight = inflight - 4'd1;
+            end
+            if (s3_seed[b] || s3_expand[b]) begin
+              pending = pending + 7'd1;
+            end
+            if (s3_marker[b]) begin
+              pending = pending - 7'd1;
+            end
+            if (s3_seed[b]) begin
+              seeds = seeds + 3'd1;
+            end
+            if (s3_probe[b]) begin
+              records = records + 17'd1;
+            end
+            if (s3_probe[b] && s3_collide[b]) begin
+              collisions = collisions + 13'd1;
+            end
+            if (s3_eob[b]) begin
+              eob_here = 1'b1;
+            end
+          end
+        end
+
+        inflight_q[c] <= inflight;
+        if (eob_here) begin
+          pending_q[c]         <= '0;
+          seeds_out_q[c]       <= '0;
+          frontier_q[c]        <= '0;
+          record_count_q[c]    <= '0;
+          collision_count_q[c] <= '0;
+          error_q[c]           <= 1'b0;
+        end else begin
+          pending_q[c]         <= pending;
+          seeds_out_q[c]       <= seeds;
+          frontier_q[c]        <= frontier_q[c] + INDEX_W'(s3_expand != '0 && s3_q[s3_expand[1]].item.ctx == 1'(c));
+          record_count_q[c]    <= records[16] ? 16'hFFFF : records[15:0];
+          collision_count_q[c] <= collisions[12] ? 12'hFFF : collisions[11:0];
+          error_q[c]           <= error_q[c] || pick_error[c]
+                               || (arrive[0] && probe_item[0].ctx == 1'(c) && probe_item[0].error)
+                               || (arrive[1] && probe_item[1].ctx == 1'(c) && probe_item[1].error);
+        end
+
+        // A new batch can take the context only after it is released, so the
+        // finished batch is never detected twice.
+        if (issue_eob && eob_ctx == 1'(c)) begin
+          done_hold_q[c] <= 1'b1;
+        end else if (!ctx_valid[c]
+                     || (arrive[0] && probe_item[0].ctx == 1'(c) && probe_item[0].kind == PROBE_SEED)
+                     || (arrive[1] && probe_item[1].ctx == 1'(c) && probe_item[1].kind == PROBE_SEED)) begin
+          done_hold_q[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Stage 4: outputs
+  // -------------------------------------------------------------------------
+  logic                     first_lane;
+  logic                     second_lane;
+  logic                     p4_eob_q;
+  logic                     p4_eob_ctx_q;
+
+  assign first_lane  = s3_older_q;
+  assign second_lane = !s3_older_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid    <= '0;
+      out_rec      <= '0;
+      out_ctx      <= '0;
+      hq_wr_valid  <= 1'b0;
+      hq_wr_data   <= '0;
+      p4_eob_q     <= 1'b0;
+      p4_eob_ctx_q <= 1'b0;
+    end else begin
+      if (s3_has_record[first_lane]) begin
+        out_valid    <= {s3_has_record[second_lane], 1'b1};
+        out_rec[0]   <= s3_record[first_lane];
+        out_ctx[0]   <= s3_q[first_lane].item.ctx;
+        out_rec[1]   <= s3_record[second_lane];
+        out_ctx[1]   <= s3_q[second_lane].item.ctx;
+      end else begin
+        out_valid    <= {1'b0, s3_has_record[second_lane]};
+        out_rec[0]   <= s3_record[second_lane];
+        out_ctx[0]   <= s3_q[second_lane].item.ctx;
+        out_rec[1]   <= '0;
+        out_ctx[1]   <= 1'b0;
+      end
+
+      hq_wr_valid <= s3_expand != '0;
+      hq_wr_data  <= '0;
+      for (int b = 0; b < 2; b++) begin
+        if (s3_expand[b]) begin
+          hq_wr_data.slot     <= ctx_slot[s3_q[b].item.ctx];
+          hq_wr_data.frontier <= frontier_q[s3_q[b].item.ctx];
+          hq_wr_data.ctx      <= s3_q[b].item.ctx;
+          hq_wr_data.node     <= s3_q[b].item.node;
+        end
+      end
+
+      p4_eob_q     <= s3_eob != '0;
+      p4_eob_ctx_q <= s3_q[s3_eob[1]].item.ctx;
+    end
+  end
+
+  assign ctx_done        = p4_eob_q;
+  assign ctx_done_id     = p4_eob_ctx_q;
+  assign clear_ctx_valid = p4_eob_q;
+  assign clear_ctx       = p4_eob_ctx_q;
+
+  assign idle = !(win_valid_q != '0 || s1_q[0].valid || s1_q[1].valid
+             || s2_q[0].valid || s2_q[1].valid || s3_q[0].valid || s3_q[1].valid
+             || out_valid != '0);
+
+  // -------------------------------------------------------------------------
+  // Checks
+  // -------------------------------------------------------------------------
+`ifndef SYNTHESIS
+  logic [2:0][1:0]              issued_probe;
+  logic [2:0][1:0][NODE_W-1:0]  issued_node;
+  logic [2:0][1:0][2:0]         issued_kind;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issued_probe <= '0;
+      issued_node  <= '0;
+      issued_kind  <= '0;
+    end else begin
+      issued_probe <= {issued_probe[1:0], s1_probe};
+      issued_node  <= {issued_node[1:0], s1_q[1].item.node, s1_q[0].item.node};
+      issued_kind  <= {issued_kind[1:0], 3'(s1_q[1].item.kind) + 3'd1, 3'(s1_q[0].item.kind) + 3'd1};
+    end
+  end
+
+  // Every probe issued into stage 1 leaves as a record exactly three cycles later
+  for (genvar b = 0; b < 2; b++) begin : g_result_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      issued_probe[2][b] |->
+        (out_valid[0] && out_rec[0][NODE_W-1:0] == issued_node[2][b] && out_rec[0][63:61] == issued_kind[2][b])
+     || (out_valid[1] && out_rec[1][NODE_W-1:0] == issued_node[2][b] && out_rec[1][63:61] == issued_kind[2][b]));
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(s3_hop1[0] && s3_hop1[1]));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    probe_ready |-> win_count_q <= 3'(WINDOW - 2));
+`endif
+
+endmodule

@@ -1,0 +1,314 @@
+// ---------------------------------------------------------------------------
+// ns_fetch.sv: lane emission merge and prefetch row allocation
+// ---------------------------------------------------------------------------
+module ns_fetch
+  import ns_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic                                clk,
+  input  logic                                rst_n,
+
+  input  logic [SLOTS-1:0][1:0]               slot_state,
+
+  input  logic [LANES-1:0]                    em_valid,
+  output logic [LANES-1:0]                    em_ready,
+  input  logic [LANES-1:0]                    em_marker,
+  input  logic [LANES-1:0]                    em_error,
+  input  logic [LANES-1:0]                    em_first,
+  input  logic [LANES-1:0]                    em_last,
+  input  logic [LANES-1:0]                    em_runahead,
+  input  logic [LANES-1:0][1:0]               em_slot,
+  input  logic [LANES-1:0][1:0]               em_hop,
+  input  logic [LANES-1:0][INDEX_W-1:0]       em_parent,
+  input  logic [LANES-1:0][34:0]              em_base,
+  input  logic [LANES-1:0][DEGREE_W:0]        em_offset,
+  input  logic [LANES-1:0][3:0]               em_index,
+  input  logic [LANES-1:0][3:0]               em_leader,
+
+  output logic                                beat_valid,
+  input  logic                                beat_ready,
+  output logic [34:0]                         beat_base,
+  output logic [21:0]                         beat_offset,
+  output logic [ROW_W-1:0]                    beat_row,
+
+  input  logic                                row_fill_valid,
+  input  logic [ROW_W-1:0]                    row_fill_row,
+  input  logic                                row_fill_error,
+  input  logic [BEAT_W-1:0]                   fill_data,
+
+  output logic [3:0]                          pf_wen,
+  output logic [3:0][ROW_W-1:0]               pf_waddr,
+  output logic [3:0][63:0]                    pf_wdata,
+
+  output logic [1:0]                          act_wr_valid,
+  output pick_t [1:0]                         act_wr_item,
+  input  logic [6:0]                          act_free,
+  output logic [1:0]                          ra_wr_valid,
+  output pick_t [1:0]                         ra_wr_item,
+  input  logic [6:0]                          ra_free,
+  output logic [1:0]                          ra_node_done,
+
+  output logic [ROWS-1:0]                     row_valid,
+  output logic [ROWS-1:0]                     row_error,
+  input  logic [1:0]                          free_valid,
+  input  logic [1:0][ROW_W-1:0]               free_row,
+
+  output logic                                idle
+);
+
+  localparam int LANE_W = $clog2(LANES);
+
+  // -------------------------------------------------------------------------
+  // Row states
+  // -------------------------------------------------------------------------
+  // Two bits per row (used, filled): 00 free, 10 waiting for data, 11 data
+  // valid, 01 response error.
+  logic [ROWS-1:0] row_used;
+  logic [ROWS-1:0] row_filled;
+  logic [6:0]      runahead_rows;
+
+  // -------------------------------------------------------------------------
+  // Leader row table
+  // -------------------------------------------------------------------------
+  logic [LANES-1:0][MAX_FANOUT-1:0][ROW_W-1:0] leader_row;
+
+  // -------------------------------------------------------------------------
+  // Free row search
+  // -------------------------------------------------------------------------
+  logic             free_found;
+  logic [ROW_W-1:0] free_first;
+
+  always_comb begin
+    free_found = 1'b0;
+    free_first = '0;
+    for (int r = ROWS - 1; r >= 0; r--) begin
+      if (!row_used[r] && !row_filled[r]) begin
+        free_found = 1'b1;
+        free_first = ROW_W'(r);
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Lane classification
+  // -------------------------------------------------------------------------
+  // A node requested while its batch was run-ahead keeps all its picks and
+  // its marker in the run-ahead FIFO, even if the batch activates meanwhile.
+  logic [LANES-1:0] to_runahead;
+  logic [LANES-1:0] needs_row;
+  logic [LANES-1:0] runahead_alloc;
+  logic [6:0]       act_space;
+  logic [6:0]       ra_space;
+  logic             alloc_ok;
+  logic             runahead_ok;
+  logic             runahead_present;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      to_runahead[l]    = em_runahead[l];
+      needs_row[l]      = !em_marker[l] && em_first[l];
+      runahead_alloc[l] = 1'b0;
+      for (int s = 0; s < SLOTS; s++)
+        if (em_slot[l] == 2'(s) && slot_state[s] == SLOT_RUNAHEAD)
+          runahead_alloc[l] = 1'b1;
+    end
+    runahead_present = 1'b0;
+    for (int s = 0; s < SLOTS; s++)
+      if (slot_state[s] == SLOT_RUNAHEAD)
+        runahead_present = 1'b1;
+  end
+
+  // Writes still in the output registers are not yet counted by the FIFOs.
+  assign act_space   = act_free - 7'(act_wr_valid[0]) - 7'(act_wr_valid[1]);
+  assign ra_space    = ra_free - 7'(ra_wr_valid[0]) - 7'(ra_wr_valid[1]);
+  assign alloc_ok    = beat_ready && free_found;
+  assign runahead_ok = runahead_rows < 7'd64;
+
+  // -------------------------------------------------------------------------
+  // Merge
+  // -------------------------------------------------------------------------
+  logic [LANE_W-1:0] turn;
+  logic [LANES-1:0]  take;
+  logic              alloc;
+  logic [LANE_W-1:0] alloc_lane;
+
+  always_comb begin
+    int unsigned       taken;
+    int unsigned       taken_act;
+    int unsigned       taken_ra;
+    logic [LANE_W-1:0] l;
+    logic              eligible;
+
+    taken      = 0;
+    taken_act  = 0;
+    taken_ra   = 0;
+    take       = '0;
+    alloc      = 1'b0;
+    alloc_lane = '0;
+    for (int k = 0; k < LANES; k++) begin
+      l = LANE_W'((int'(turn) + k) % LANES);
+      eligible = em_valid[l] && taken < 2;
+      if (to_runahead[l])
+        eligible = eligible && ra_space > 7'(taken_ra);
+      else
+        eligible = eligible && act_space > 7'(taken_act);
+      if (needs_row[l])
+        eligible = eligible && !alloc && alloc_ok && (!runahead_alloc[l] || runahead_ok);
+      if (eligible) begin
+        take[l] = 1'b1;
+        if (to_runahead[l])
+          taken_ra = taken_ra + 1;
+        else
+          taken_act = taken_act + 1;
+        taken = taken + 1;
+        if (needs_row[l]) begin
+          alloc      = 1'b1;
+          alloc_lane = l;
+        end
+      end
+    end
+  end
+
+  assign em_ready = take;
+
+  // -------------------------------------------------------------------------
+  // Pick items
+  // -------------------------------------------------------------------------
+  pick_t [LANES-1:0] item;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      item[l].marker   = em_marker[l];
+      item[l].slot     = em_slot[l];
+      item[l].hop      = em_hop[l];
+      item[l].parent   = em_parent[l];
+      item[l].row      = needs_row[l] ? free_first : leader_row[l][em_leader[l]];
+      item[l].word     = em_offset[l][2:0];
+      item[l].last_use = em_last[l] && !em_marker[l];
+      item[l].error    = em_error[l] && em_marker[l];
+    end
+  end
+
+  // The first taken item of a FIFO goes to its write port 0, a second to 1.
+  logic [1:0] next_act_valid;
+  logic [1:0] next_ra_valid;
+  pick_t      next_act_item [2];
+  pick_t      next_ra_item [2];
+
+  always_comb begin
+    logic act_used;
+    logic ra_used;
+
+    act_used         = 1'b0;
+    ra_used          = 1'b0;
+    next_act_valid   = '0;
+    next_ra_valid    = '0;
+    next_act_item[0] = item[0];
+    next_act_item[1] = item[0];
+    next_ra_item[0]  = item[0];
+    next_ra_item[1]  = item[0];
+    for (int k = 0; k < LANES; k++) begin
+      logic [LANE_W-1:0] l;
+      l = LANE_W'((int'(turn) + k) % LANES);
+      if (take[l]) begin
+        if (to_runahead[l]) begin
+          next_ra_valid[ra_used]  = 1'b1;
+          next_ra_item[ra_used]   = item[l];
+          ra_used                 = 1'b1;
+        end else begin
+          next_act_valid[act_used] = 1'b1;
+          next_act_item[act_used]  = item[l];
+          act_used                 = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      act_wr_valid <= '0;
+      ra_wr_valid  <= '0;
+      turn         <= '0;
+    end else begin
+      act_wr_valid <= next_act_valid;
+      ra_wr_valid  <= next_ra_valid;
+      turn         <= (turn == LANE_W'(LANES - 1)) ? '0 : turn + LANE_W'(1);
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 2; i++)
+      ra_node_done[i] = ra_wr_valid[i] && ra_wr_item[i].marker;
+  end
+
+  always_ff @(posedge clk) begin
+    act_wr_item[0] <= next_act_item[0];
+    act_wr_item[1] <= next_act_item[1];
+    ra_wr_item[0]  <= next_ra_item[0];
+    ra_wr_item[1]  <= next_ra_item[1];
+  end
+
+  // -------------------------------------------------------------------------
+  // Beat request and leader rows
+  // -------------------------------------------------------------------------
+  assign beat_valid  = alloc;
+  assign beat_base   = em_base[alloc_lane];
+  assign beat_offset = em_offset[alloc_lane][DEGREE_W:3];
+  assign beat_row    = free_first;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++)
+      if (take[l] && needs_row[l])
+        leader_row[l][em_index[l]] <= free_first;
+  end
+
+  // -------------------------------------------------------------------------
+  // Row states
+  // -------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_used   <= '0;
+      row_filled <= '0;
+    end else begin
+      if (alloc)
+        row_used[free_first] <= 1'b1;
+      if (row_fill_valid) begin
+        row_filled[row_fill_row] <= 1'b1;
+        row_used[row_fill_row]   <= !row_fill_error;
+      end
+      for (int k = 0; k < 2; k++) begin
+        if (free_valid[k]) begin
+          row_used[free_row[k]]   <= 1'b0;
+          row_filled[free_row[k]] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign row_valid = row_filled & row_used;
+  assign row_error = row_filled & ~row_used;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      runahead_rows <= 7'd0;
+    else if (!runahead_present)
+      runahead_rows <= 7'd0;
+    else if (alloc && runahead_alloc[alloc_lane])
+      runahead_rows <= runahead_rows + 7'd1;
+  end
+
+  // -------------------------------------------------------------------------
+  // Prefetch writes
+  // -------------------------------------------------------------------------
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      pf_wen[b]   = row_fill_valid;
+      pf_waddr[b] = row_fill_row;
+      pf_wdata[b] = fill_data[64*b +: 64];
+    end
+  end
+
+  assign idle = !(|row_used) && !(|row_filled) && act_wr_valid == '0 && ra_wr_valid == '0;
+
+endmodule

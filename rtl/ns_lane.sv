@@ -1,0 +1,390 @@
+// ---------------------------------------------------------------------------
+// ns_lane.sv: Floyd neighbor selection, one pick per cycle
+// ---------------------------------------------------------------------------
+module ns_lane
+  import ns_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            rst_n,
+
+  input  logic [4:0]                      cfg_f1,
+  input  logic [4:0]                      cfg_f2,
+  input  logic [31:0]                     cfg_seed,
+  input  logic [SLOTS-1:0][BATCH_W-1:0]   slot_batch,
+
+  input  logic                            in_valid,
+  output logic                            in_ready,
+  input  logic [NODE_W-1:0]               in_node,
+  input  logic [1:0]                      in_slot,
+  input  logic [1:0]                      in_hop,
+  input  logic [INDEX_W-1:0]              in_parent,
+  input  logic [34:0]                     in_base,
+  input  logic [2:0]                      in_edge_low,
+  input  logic [DEGREE_W-1:0]             in_degree,
+  input  logic                            in_error,
+  input  logic                            in_runahead,
+
+  output logic                            em_valid,
+  input  logic                            em_ready,
+  output logic                            em_marker,
+  output logic [1:0]                      em_slot,
+  output logic [1:0]                      em_hop,
+  output logic [INDEX_W-1:0]              em_parent,
+  output logic                            em_error,
+  output logic                            em_runahead,
+  output logic [34:0]                     em_base,
+  output logic [DEGREE_W:0]               em_offset,
+  output logic [3:0]                      em_index,
+  output logic [3:0]                      em_leader,
+  output logic                            em_first,
+  output logic                            em_last,
+
+  output logic                            idle
+);
+
+  // -------------------------------------------------------------------------
+  // Sizes and helpers
+  // -------------------------------------------------------------------------
+  localparam int HELD      = MAX_FANOUT;
+  localparam int OFFSET_W  = DEGREE_W + 1;
+  localparam int PRODUCT_W = 2 * DEGREE_W;
+
+  localparam logic [31:0] ZERO_KEY = 32'h9E37_79B9;
+
+  function automatic logic [31:0] xorshift(input logic [31:0] x);
+    logic [31:0] y;
+    y = x ^ (x << 13);
+    y = y ^ (y >> 17);
+    y = y ^ (y << 5);
+    return y;
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Node under selection
+  // -------------------------------------------------------------------------
+  logic                  node_valid;
+  logic [1:0]            node_slot;
+  logic [1:0]            node_hop;
+  logic [INDEX_W-1:0]    node_parent;
+  logic                  node_error;
+  logic                  node_runahead;
+  logic [34:0]           node_base;
+  logic [2:0]            node_edge_low;
+  logic [4:0]            node_count;
+  logic                  node_direct;
+  logic                  node_wide;
+  logic [1:0]            warm;
+  logic [4:0]            issued;
+
+  logic [31:0]           random;
+  logic [DEGREE_W-1:0]   j_plus_one;
+  logic [OFFSET_W-1:0]   offset_j;
+
+  logic                  half;
+  logic                  mul_valid;
+  logic                  mul_last;
+  logic [35:0]           product_low;
+  logic [35:0]           product_high;
+
+  logic                  cmp_valid;
+  logic                  cmp_last;
+  logic [OFFSET_W-1:0]   offset_t;
+
+  // -------------------------------------------------------------------------
+  // Held set and emission
+  // -------------------------------------------------------------------------
+  logic [HELD-1:0][OFFSET_W-1:0] held_offset;
+  logic [HELD-1:0][3:0]          held_leader;
+  logic [HELD-1:0]               held_last;
+  logic [3:0]                    held_count;
+  logic [HELD-1:0]               top_beat;
+
+  logic                          out_valid;
+  logic [1:0]                    out_slot;
+  logic [1:0]                    out_hop;
+  logic [INDEX_W-1:0]            out_parent;
+  logic                          out_error;
+  logic                          out_runahead;
+  logic [34:0]                   out_base;
+  logic [4:0]                    out_count;
+  logic [4:0]                    out_position;
+
+  // -------------------------------------------------------------------------
+  // Handshakes
+  // -------------------------------------------------------------------------
+  logic finish;
+  logic entry_free;
+  logic accept;
+  logic issue_ready;
+  logic issue;
+  logic insert;
+  logic emit;
+
+  assign finish   = node_valid && !out_valid && (node_count == 5'd0 || (cmp_valid && cmp_last));
+  assign in_ready = !node_valid || finish;
+  assign accept   = in_valid && in_ready;
+  assign insert   = cmp_valid && (!cmp_last || !out_valid);
+  assign emit     = out_valid && em_ready;
+
+  // The held set of the emitting node is read out from entry 0 up while the
+  // next node fills it from entry 0 up, so a pick is issued only once the
+  // entry it will be written to has been emitted.
+  assign entry_free  = !out_valid || out_position > issued || out_position == out_count;
+  assign issue_ready = node_valid && warm == 2'd2 && issued != node_count && entry_free;
+  assign issue       = issue_ready && (!node_wide || half);
+
+  // -------------------------------------------------------------------------
+  // Key, fanout and first j
+  // -------------------------------------------------------------------------
+  logic [BATCH_W-1:0]  key_batch;
+  logic [31:0]         key_raw;
+  logic [31:0]         key;
+  logic [4:0]          fanout;
+  logic                direct;
+  logic [4:0]          count;
+  logic [DEGREE_W-1:0] degree_minus_count;
+
+  always_comb begin
+    key_batch = slot_batch[0];
+    for (int s = 1; s < SLOTS; s++)
+      if (in_slot == 2'(s))
+        key_batch = slot_batch[s];
+  end
+
+  assign key_raw = in_node ^ cfg_seed ^ {in_hop, key_batch, 20'd0};
+  assign key     = (key_raw == 32'd0) ? ZERO_KEY : key_raw;
+
+  assign fanout             = (in_hop == 2'd1) ? cfg_f1 : cfg_f2;
+  assign direct             = in_degree <= DEGREE_W'(fanout);
+  assign count              = direct ? in_degree[4:0] : fanout;
+  assign degree_minus_count = direct ? '0 : in_degree - DEGREE_W'(fanout);
+
+  // -------------------------------------------------------------------------
+  // Node register and random stream
+  // -------------------------------------------------------------------------
+  // The key is shifted once at the accept and twice more during warm-up, so
+  // the first pick is issued with w_0 in the register.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      node_valid <= 1'b0;
+      warm       <= 2'd0;
+      issued     <= 5'd0;
+    end else if (accept) begin
+      node_valid <= 1'b1;
+      warm       <= 2'd0;
+      issued     <= 5'd0;
+    end else begin
+      if (finish)
+        node_valid <= 1'b0;
+      if (warm != 2'd2)
+        warm <= warm + 2'd1;
+      if (issue)
+        issued <= issued + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      node_slot     <= in_slot;
+      node_hop      <= in_hop;
+      node_parent   <= in_parent;
+      node_error    <= in_error;
+      node_runahead <= in_runahead;
+      node_base     <= in_base;
+      node_edge_low <= in_edge_low;
+      node_count    <= count;
+      node_direct   <= direct;
+      node_wide     <= in_degree[DEGREE_W-1:12] != '0;
+      random        <= xorshift(key);
+      j_plus_one    <= degree_minus_count;
+    end else if (node_valid) begin
+      if (warm != 2'd2 || issue)
+        random <= xorshift(random);
+      if (warm == 2'd0 || issue)
+        j_plus_one <= j_plus_one + DEGREE_W'(1);
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Product pipeline
+  // -------------------------------------------------------------------------
+  // One 24 x 12 multiplier serves j + 1 below 4096 in one cycle. A node of
+  // degree 4096 or more takes two cycles per pick (low half, then high half),
+  // which saves a second multiplier for a rare case.
+  logic [11:0] multiplier_operand;
+  logic [35:0] multiplier;
+
+  assign multiplier_operand = half ? j_plus_one[23:12] : j_plus_one[11:0];
+  assign multiplier         = random[31:8] * multiplier_operand;
+
+  // t + edge[2:0] is formed by adding edge[2:0] at bit 24 of the product,
+  // so the compare stage gets the held-set value straight from a flop. The
+  // low 24 bits of the sum only carry into t.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [PRODUCT_W:0] product_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign product_sum = {1'b0, product_high, 12'd0}
+                     + {13'd0, product_low}
+                     + {(PRODUCT_W - 26)'(0), node_edge_low, 24'd0};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      half      <= 1'b0;
+      mul_valid <= 1'b0;
+      cmp_valid <= 1'b0;
+    end else begin
+      if (accept)
+        half <= 1'b0;
+      else if (issue_ready && node_wide)
+        half <= !half;
+      mul_valid <= issue;
+      if (insert || !cmp_valid)
+        cmp_valid <= mul_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mul_last     <= issued == node_count - 5'd1;
+    if (!half)
+      product_low <= multiplier;
+    product_high <= half ? multiplier : '0;
+    if (insert || !cmp_valid) begin
+      cmp_last <= mul_last;
+      offset_t <= product_sum[PRODUCT_W:24];
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Compare and insert
+  // -------------------------------------------------------------------------
+  logic [HELD-1:0]               held;
+  logic [HELD-1:0]               same_beat_t;
+  logic [HELD-1:0]               same_offset_t;
+  logic                          duplicate;
+  logic [OFFSET_W-1:0]           new_offset;
+  logic [HELD-1:0]               same_beat;
+  logic [3:0]                    leader;
+  logic                          new_in_top;
+  logic [HELD-1:0][OFFSET_W-1:0] next_offset;
+  logic [HELD-1:0][3:0]          next_leader;
+  logic [HELD-1:0]               next_last;
+
+  always_comb begin
+    for (int e = 0; e < HELD; e++) begin
+      held[e]          = 4'(e) < held_count;
+      same_beat_t[e]   = held[e] && held_offset[e][OFFSET_W-1:3] == offset_t[OFFSET_W-1:3];
+      same_offset_t[e] = same_beat_t[e] && held_offset[e][2:0] == offset_t[2:0];
+    end
+  end
+
+  // A node of degree at most the fanout forces the duplicate path, which
+  // then inserts j = i.
+  assign duplicate  = node_direct || (|same_offset_t);
+  assign new_offset = duplicate ? offset_j : offset_t;
+  assign same_beat  = duplicate ? top_beat : same_beat_t;
+  assign new_in_top = duplicate || offset_t[OFFSET_W-1:3] == offset_j[OFFSET_W-1:3];
+
+  always_comb begin
+    leader = held_count;
+    for (int e = HELD - 1; e >= 0; e--)
+      if (same_beat[e])
+        leader = 4'(e);
+  end
+
+  always_comb begin
+    next_offset = held_offset;
+    next_leader = held_leader;
+    next_last   = held_last & ~same_beat;
+    next_offset[held_count] = new_offset;
+    next_leader[held_count] = leader;
+    next_last[held_count]   = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (insert) begin
+      held_offset <= next_offset;
+      held_leader <= next_leader;
+      held_last   <= next_last;
+    end
+  end
+
+  // top_beat marks held entries in the beat of j. Every held value is below
+  // e + j, so the mask only grows until j enters a new beat, where it empties.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_count <= 4'd0;
+      top_beat   <= '0;
+    end else if (accept || finish) begin
+      held_count <= 4'd0;
+      top_beat   <= '0;
+    end else if (insert) begin
+      held_count <= held_count + 4'd1;
+      if (offset_j[2:0] == 3'd7)
+        top_beat <= '0;
+      else
+        top_beat <= top_beat | (HELD'(new_in_top) << held_count);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (node_valid && warm == 2'd0)
+      offset_j <= OFFSET_W'(j_plus_one) + OFFSET_W'(node_edge_low);
+    else if (insert)
+      offset_j <= offset_j + OFFSET_W'(1);
+  end
+
+  // -------------------------------------------------------------------------
+  // Emission
+  // -------------------------------------------------------------------------
+  logic out_marker;
+
+  assign out_marker = out_position == out_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid    <= 1'b0;
+      out_position <= 5'd0;
+    end else if (finish) begin
+      out_valid    <= 1'b1;
+      out_position <= 5'd0;
+    end else if (emit) begin
+      if (out_marker)
+        out_valid <= 1'b0;
+      else
+        out_position <= out_position + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (finish) begin
+      out_slot     <= node_slot;
+      out_hop      <= node_hop;
+      out_parent   <= node_parent;
+      out_error    <= node_error;
+      out_runahead <= node_runahead;
+      out_base     <= node_base;
+      out_count    <= node_count;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Outputs
+  // -------------------------------------------------------------------------
+  assign em_valid    = out_valid;
+  assign em_marker   = out_marker;
+  assign em_slot     = out_slot;
+  assign em_hop      = out_hop;
+  assign em_parent   = out_parent;
+  assign em_error    = out_error && out_marker;
+  assign em_runahead = out_runahead;
+  assign em_base     = out_base;
+  assign em_offset   = held_offset[out_position[3:0]];
+  assign em_index    = out_position[3:0];
+  assign em_leader   = held_leader[out_position[3:0]];
+  assign em_first    = held_leader[out_position[3:0]] == out_position[3:0];
+  assign em_last     = held_last[out_position[3:0]];
+
+  assign idle = !node_valid && !out_valid;
+
+endmodule

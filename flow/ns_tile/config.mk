@@ -1,0 +1,67 @@
+# ---------------------------------------------------------------------------
+# config.mk: flow settings of the sampler tile
+# ---------------------------------------------------------------------------
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TILE_FLOW    := $(PROJECT_ROOT)/flow/ns_tile
+SRAM_NAMES   := fakeram_256x64 fakeram7_256x32 fakeram7_256x34 fakeregfile_128x64 fakeregfile_64x64
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+export PLATFORM            = asap7
+export DESIGN_NAME         = ns_tile
+export DESIGN_NICKNAME     = ns_tile
+export WORK_HOME           = $(PROJECT_ROOT)/build/flow/ns_tile
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/ns_tile.v
+export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
+export SDC_FILE            = $(PROJECT_ROOT)/constraints/ns_tile_func.sdc
+export FLOW_SDC            = $(SDC_FILE)
+
+# ---------------------------------------------------------------------------
+# Libraries
+# ---------------------------------------------------------------------------
+# Synthesis maps to LVT and RVT. SLVT is loaded so that repair can swap it in
+# on the paths that need it.
+export ASAP7_USE_VT        = RVT LVT SLVT
+export CORNER              = WC
+export ADDITIONAL_LEFS     = $(foreach sram,$(SRAM_NAMES),$(FLOW_HOME)/platforms/asap7/lef/$(sram).lef)
+export ADDITIONAL_LIBS     = $(foreach sram,$(SRAM_NAMES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(sram).lib)
+export GDS_ALLOW_EMPTY     = fake.*
+
+# Corner lists for the timing views; the SRAMs have one view for all three.
+export WC_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TC_LIB_FILES        = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# The outline is computed from the macro columns and the cell area before the
+# floorplan is initialized, so DIE_AREA and CORE_AREA are set by that script.
+export PRE_FLOORPLAN_TCL   = $(TILE_FLOW)/outline.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TILE_FLOW)/macros.tcl
+export TILE_UTILIZATION    = 0.54
+export TILE_CHANNEL_UM     = 18.0
+export TILE_FIT_STRIP_UM   = 8.64
+export TILE_FIT_GAP_UM     = 4.32
+export TILE_FIT_SPINE_UM   = 30.0
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export PDN_TCL             = $(TILE_FLOW)/pdn.tcl
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+export PRE_IO_PLACEMENT_TCL = $(TILE_FLOW)/pins.tcl
+export IO_PLACER_H          = M4 M6
+export IO_PLACER_V          = M5
+export PLACE_DENSITY        = 0.62
+export TNS_END_PERCENT      = 100
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M6

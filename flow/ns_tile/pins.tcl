@@ -1,0 +1,42 @@
+# ---------------------------------------------------------------------------
+# pins.tcl: tile pins by interface on the spine-facing edge
+# ---------------------------------------------------------------------------
+# All pins sit on the east edge, which faces the spine in R0 (MY tiles mirror
+# it). Interfaces follow each other from the south, memory port first, each
+# given a stretch of the edge in proportion to its pins.
+set interfaces {
+    {mem_*}
+    {rec_*}
+    {seed_* batch_ready}
+    {cfg_*}
+    {clk rst_n scan_* idle resp_error bist_*}
+}
+
+set block  [ord::get_db_block]
+set die    [$block getDieArea]
+set micron [$block getDbUnitsPerMicron]
+set margin 2.0
+set span   [expr {double([$die dy]) / $micron - 2 * $margin}]
+
+set groups {}
+set total  0
+foreach patterns $interfaces {
+    set names {}
+    foreach pattern $patterns {
+        foreach bterm [$block getBTerms] {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend names [$bterm getName]
+            }
+        }
+    }
+    lappend groups [lsort -unique -dictionary $names]
+    incr total [llength [lindex $groups end]]
+}
+
+set start $margin
+foreach names $groups {
+    set length [expr {$span * [llength $names] / $total}]
+    set end    [expr {$start + $length}]
+    set_io_pin_constraint -pin_names $names -region [format "right:%.3f-%.3f" $start $end]
+    set start $end
+}

@@ -1,0 +1,161 @@
+# ---------------------------------------------------------------------------
+# maragheh_ns.toml: sign-off configuration of the top level
+# ---------------------------------------------------------------------------
+include = "signoff/maragheh_ns.limits.toml"
+design  = "design.json"
+
+# ---------------------------------------------------------------------------
+# Build results
+# ---------------------------------------------------------------------------
+[files]
+synth = "build/flow/maragheh_ns/synth/maragheh_ns.v"
+def   = "build/flow/maragheh_ns/results/asap7/maragheh_ns/base/6_final.def"
+gds   = "build/flow/maragheh_ns/results/asap7/maragheh_ns/base/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Port budgets outside their locked modes
+# ---------------------------------------------------------------------------
+# The scan chains' end flops are timed in every mode, at the shift share of
+# the period; the data ports keep their functional budgets while shifting.
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func", "bist"]
+input_pct  = [0, 45]
+output_pct = [0, 45]
+
+[[timing.port]]
+name      = "mem*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name      = "seed_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = "sample_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.390]
+output_ns = [0.0, 0.390]
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/maragheh_ns_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/maragheh_ns_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/maragheh_ns_bist.sdc"]
+
+# ---------------------------------------------------------------------------
+# Hardened tile
+# ---------------------------------------------------------------------------
+# Each view is written in a session that holds its corner alone.
+[[macro]]
+name = "ns_tile"
+lef  = "build/flow/ns_tile/results/asap7/ns_tile/base/ns_tile.lef"
+gds  = "build/flow/ns_tile/results/asap7/ns_tile/base/6_final.gds"
+lib  = { slow = "build/flow/ns_tile/results/asap7/ns_tile/base/ns_tile_WC.lib", typical = "build/flow/ns_tile/results/asap7/ns_tile/base/ns_tile_TC.lib", fast = "build/flow/ns_tile/results/asap7/ns_tile/base/ns_tile_BC.lib" }
+
+# ---------------------------------------------------------------------------
+# SRAM macros inside the tile
+# ---------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib" }
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x34.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x34.lib" }
+model = ["rtl/macros/fakeram7_256x34.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in", "scan_out"]
+stage  = "layout"
+reason = "spine flops become SDFH scan flops after the floorplan and are stitched by location after global placement"
+
+# ---------------------------------------------------------------------------
+# Resets
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "bist"]
+reason = "asserted asynchronously, released through the clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+modes  = ["func", "bist"]
+reason = "asserted asynchronously, released through the pclk reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "scan_mode bypasses both reset synchronizers, so the pins drive the reset networks directly while shifting"
+
+# ---------------------------------------------------------------------------
+# pclk to clk
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_cdc.request_q", "u_read_cdc.request_q"]
+reason = "configuration and read requests, four-phase handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.stage_enable", "u_apb_regs.stage_apply", "u_apb_regs.stage_bist", "u_apb_regs.stage_f1", "u_apb_regs.stage_f2", "u_apb_regs.stage_seed", "u_apb_regs.stage_rowptr_base", "u_apb_regs.stage_col_base"]
+reason = "staging registers, captured by the core only while the synchronized request is high; writes to them are refused while it is pending"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_read_cdc.index_q"]
+reason = "register index of an APB read, held from before the request is raised until its acknowledge"
+
+# ---------------------------------------------------------------------------
+# clk to pclk
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_ctrl.ack_q", "u_read_cdc.ack_q", "u_reset_ctrl.up_q", "u_reset_ctrl.u_clk_reset_sync.sync_q"]
+reason = "acknowledges of both handshakes, and the core's reset state for APB status and error responses"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_read_cdc.hold_q"]
+reason = "read value, loaded once per request before the acknowledge rises and read by pclk only while the synchronized acknowledge is high"

@@ -1,0 +1,83 @@
+# ---------------------------------------------------------------------------
+# ns_tile.toml: sign-off configuration of the sampler tile
+# ---------------------------------------------------------------------------
+include = "signoff/ns_tile.limits.toml"
+design  = "designs/ns_tile.json"
+
+# ---------------------------------------------------------------------------
+# Build results
+# ---------------------------------------------------------------------------
+[files]
+synth = "build/flow/ns_tile/synth/ns_tile.v"
+def   = "build/flow/ns_tile/results/asap7/ns_tile/base/6_final.def"
+gds   = "build/flow/ns_tile/results/asap7/ns_tile/base/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+# Every port is registered inside the tile, which spends at most 30% of the
+# period on it; the spine's wires take the other 70%.
+[[timing.port]]
+name       = "*"
+input_pct  = [0, 70]
+output_pct = [0, 70]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5.0
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/ns_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ns_tile_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/ns_tile_bist.sdc"]
+
+# ---------------------------------------------------------------------------
+# SRAM macros
+# ---------------------------------------------------------------------------
+# The platform ships typical views only, so each is derated by 10% in the SDC.
+[[macro]]
+name  = "fakeram_256x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib" }
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x34.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x34.lib" }
+model = ["rtl/macros/fakeram7_256x34.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in", "scan_out"]
+stage  = "layout"
+reason = "flops become SDFH scan flops after the floorplan and are stitched by location after global placement"

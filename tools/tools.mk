@@ -1,0 +1,128 @@
+# ---------------------------------------------------------------------------
+# tools.mk: synthesis and layout commands of this team
+# ---------------------------------------------------------------------------
+TOOLS_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD   ?= $(TOOLS_ROOT)/build/flow
+FLOW_HOME    ?= /opt/orfs/flow
+ASAP7_LIBS   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+GATESYN      ?= gatesyn
+LAYPNR       ?= /usr/local/bin/laypnr
+OPENROAD     ?= openroad
+
+LANES          ?= 4
+SYNTH_THREADS  ?= 8
+SYNTH_EFFORT   ?= medium
+SYNTH_VT       ?= L R
+FLOW_CORES     ?= 8
+
+SRAMS     := fakeram_256x64 fakeram7_256x32 fakeram7_256x34 fakeregfile_128x64 fakeregfile_64x64
+SRAM_LIBS := $(foreach sram,$(SRAMS),$(ASAP7_LIBS)/$(sram).lib)
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(TOOLS_ROOT)/design.json'))['files']))")
+RTL_PATHS := $(addprefix $(TOOLS_ROOT)/,$(RTL_FILES))
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+# Both levels use the same script; the spine sees the tile as a black box.
+SYNTH_COMMON = SYNTH_LIB_DIR=$(ASAP7_LIBS) SYNTH_VT="$(SYNTH_VT)" SYNTH_THREADS=$(SYNTH_THREADS) \
+               SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_FILES="$(RTL_PATHS)" SYNTH_MACRO_LIBS="$(SRAM_LIBS)"
+
+TILE_SYNTH := $(FLOW_BUILD)/ns_tile/synth
+TILE_VIEWS := $(FLOW_BUILD)/ns_tile/results/asap7/ns_tile/base
+TOP_SYNTH  := $(FLOW_BUILD)/maragheh_ns/synth
+
+$(TILE_SYNTH)/ns_tile.v: $(RTL_PATHS) $(TOOLS_ROOT)/constraints/ns_tile_func.sdc $(TOOLS_ROOT)/tools/synth.tcl
+	mkdir -p $(TILE_SYNTH)
+	$(SYNTH_COMMON) SYNTH_TOP=ns_tile SYNTH_OUT_DIR=$(TILE_SYNTH) SYNTH_PARAMS="LANES=$(LANES)" \
+	SYNTH_BLACKBOXES="" SYNTH_RESETS=rst_n SYNTH_SDC=$(TOOLS_ROOT)/constraints/ns_tile_func.sdc \
+	$(GATESYN) $(TOOLS_ROOT)/tools/synth.tcl > $(TILE_SYNTH)/synth.log 2>&1
+
+$(TOP_SYNTH)/maragheh_ns.v: $(RTL_PATHS) $(TOOLS_ROOT)/constraints/maragheh_ns_func.sdc $(TOOLS_ROOT)/tools/synth.tcl
+	mkdir -p $(TOP_SYNTH)
+	$(SYNTH_COMMON) SYNTH_TOP=maragheh_ns SYNTH_OUT_DIR=$(TOP_SYNTH) SYNTH_PARAMS="" \
+	SYNTH_MACRO_LIBS="$(SRAM_LIBS) $(wildcard $(TILE_VIEWS)/ns_tile_WC.lib)" \
+	SYNTH_BLACKBOXES=ns_tile SYNTH_RESETS="rst_n presetn" SYNTH_SDC=$(TOOLS_ROOT)/constraints/maragheh_ns_func.sdc \
+	$(GATESYN) $(TOOLS_ROOT)/tools/synth.tcl > $(TOP_SYNTH)/synth.log 2>&1
+
+.PHONY: synth-tile synth-top
+synth-tile: $(TILE_SYNTH)/ns_tile.v
+synth-top: $(TOP_SYNTH)/maragheh_ns.v
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+# The stock flow runs on the router, which takes OpenROAD's commands. The netlist and
+# SDC are copied into the results by hand and marked old, so the flow does not run
+# its own synthesis step; a new netlist removes the first database instead, and make
+# restarts from there. Otherwise each call restarts at the first stage that changed.
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+            OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_CORES) PNR_TOOL=laypnr
+
+TILE_RESULTS := $(FLOW_BUILD)/ns_tile/results/asap7/ns_tile/base
+TOP_RESULTS  := $(FLOW_BUILD)/maragheh_ns/results/asap7/maragheh_ns/base
+
+$(TILE_RESULTS)/1_2_yosys.v: $(TILE_SYNTH)/ns_tile.v $(TOOLS_ROOT)/constraints/ns_tile_func.sdc
+	mkdir -p $(TILE_RESULTS)
+	cp $(TOOLS_ROOT)/constraints/ns_tile_func.sdc $(TILE_RESULTS)/1_2_yosys.sdc
+	cp $(TILE_SYNTH)/ns_tile.v $@
+	rm -f $(TILE_RESULTS)/1_synth.odb
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH)/maragheh_ns.v $(TOOLS_ROOT)/constraints/maragheh_ns_func.sdc
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOOLS_ROOT)/constraints/maragheh_ns_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	cp $(TOP_SYNTH)/maragheh_ns.v $@
+	rm -f $(TOP_RESULTS)/1_synth.odb
+
+TILE_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(TOOLS_ROOT)/flow/ns_tile/config.mk \
+            -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
+TOP_FLOW  = $(FLOW_MAKE) DESIGN_CONFIG=$(TOOLS_ROOT)/flow/maragheh_ns/config.mk \
+            -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+.PHONY: tile-floorplan tile-place top-floorplan top-place
+tile-floorplan: $(TILE_RESULTS)/1_2_yosys.v
+	$(TILE_FLOW) floorplan
+tile-place: $(TILE_RESULTS)/1_2_yosys.v
+	$(TILE_FLOW) place
+
+top-floorplan: $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_FLOW) floorplan
+top-place: $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_FLOW) place
+
+# Tile views for the top: abstract and one timing view per corner, each written
+# in a session that holds that corner alone.
+TILE_VIEW_STAGE ?= 3_place
+TILE_CORNERS    ?= WC TC BC
+
+.PHONY: tile-views
+tile-views:
+	for corner in $(TILE_CORNERS); do \
+	    $(TILE_FLOW) ABSTRACT_SOURCE=$(TILE_VIEW_STAGE) CORNERS=$$corner do-generate_abstract || exit 1; \
+	done
+
+# ---------------------------------------------------------------------------
+# Pictures
+# ---------------------------------------------------------------------------
+# The router's databases are read by OpenROAD only as DEF.
+%.def: %.odb
+	echo "read_db $<; write_def $@" > $@.tcl
+	$(LAYPNR) -exit $@.tcl > $@.log 2>&1
+
+# The picture is drawn at a width where cells still show, then scaled down.
+SRAM_LEFS   := $(foreach sram,$(SRAMS),$(FLOW_HOME)/platforms/asap7/lef/$(sram).lef)
+IMAGE_STAGE ?= 3_place
+IMAGE_WIDTH ?= 800
+IMAGE_DRAW  ?= 2400
+
+.PHONY: tile-image top-image
+tile-image: $(TILE_RESULTS)/$(IMAGE_STAGE).def
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) IMAGE_LEFS="$(SRAM_LEFS)" IMAGE_DEF=$< \
+	IMAGE_PNG=$(TILE_RESULTS)/image.png IMAGE_WIDTH=$(IMAGE_DRAW) \
+	$(OPENROAD) -exit $(TOOLS_ROOT)/flow/image.tcl > $(TILE_RESULTS)/image.log 2>&1
+	magick $(TILE_RESULTS)/image.png -resize $(IMAGE_WIDTH)x -colors 16 -strip $(TOOLS_ROOT)/doc/images/ns_tile_place.png
+top-image: $(TOP_RESULTS)/$(IMAGE_STAGE).def
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) IMAGE_LEFS="$(TILE_VIEWS)/ns_tile.lef" IMAGE_DEF=$< \
+	IMAGE_PNG=$(TOP_RESULTS)/image.png IMAGE_WIDTH=$(IMAGE_DRAW) \
+	$(OPENROAD) -exit $(TOOLS_ROOT)/flow/image.tcl > $(TOP_RESULTS)/image.log 2>&1
+	magick $(TOP_RESULTS)/image.png -resize $(IMAGE_WIDTH)x -colors 16 -strip $(TOOLS_ROOT)/doc/images/maragheh_ns_place.png

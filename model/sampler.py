@@ -431,7 +431,8 @@ def _check_first_bits(fields, end):
     for position, f in enumerate(fields):
         node = f["node"]
         kind = f["kind"]
-        state = history.setdefault(node, {"ones": 0, "stored_kind": None,
+        state = history.setdefault(node, {"ones": 0, "last_first_kind": None,
+                                          "stored_kind": None,
                                           "hop1_after_store": False})
 
         # first-seen records precede every duplicate of a node

@@ -4,13 +4,12 @@
 # -----------------------------------------------------------------------------
 
 import argparse
-import random
 import time
 from collections import deque
 
 from graph import BenchGraph, NODES, ROWPTR_BASE, COL_BASE
 from sampler import (Config, DedupTable, BatchRecords, KIND_SEED, KIND_HOP1,
-                     KIND_HOP2, dedup_bank, expansion_picks, check_batch)
+                     KIND_HOP2, dedup_bank, expansion_picks, check_batch, xs)
 
 # -----------------------------------------------------------------------------
 # Latencies in clk cycles
@@ -65,14 +64,11 @@ class Batch:
         self.seeds = []
         self.closed = False
         self.to_cache = 0
-        self.tokens_queued = 0
         self.tokens_taken = 0
         self.tokens_out = 0
         self.pending = 0
         self.in_flight = 0
         self.popped = 0
-        self.hop1_picks = 0
-        self.seeds_looked_up = 0
         self.rows = 0
         self.records = BatchRecords(number)
         self.arrived = now
@@ -130,7 +126,7 @@ class Tile:
         self.config = config
         self.options = options
         self.now = 0
-        self.seed_stream = random.Random(options.seed)
+        self.seed_state = options.seed
 
         # work scheduler
         self.slots = [None] * (options.contexts + 1)
@@ -170,6 +166,7 @@ class Tile:
         self.dedup_pipe = deque()
         self.hop1_queue = deque()
         self.done_events = deque()
+        self.records_out = 0
         self.finished = []
 
         # counters
@@ -216,7 +213,8 @@ class Tile:
         size = self.config.batch_max
         first = self.now + DEALER_STAGES
         for position in range(size):
-            node = self.seed_stream.randrange(NODES)
+            self.seed_state = xs(self.seed_state)
+            node = self.seed_state % NODES
             self.incoming.append((first + position, node, position == size - 1))
         self.dealer_busy_until = first + size
 
@@ -225,11 +223,7 @@ class Tile:
     # -------------------------------------------------------------------------
 
     def reserved(self, batch):
-        full = self.config.batch_max * self.config.f1
-        if self.options.reserve == "picks" and batch.closed \
-                and batch.seeds_looked_up == len(batch.seeds):
-            return batch.hop1_picks
-        return full
+        return self.config.batch_max * self.config.f1
 
     def schedule(self):
         now = self.now
@@ -242,7 +236,6 @@ class Tile:
             batch.closed = last
             if batch.state == ACTIVE:
                 self.tokens.append((now + 1, batch, len(batch.seeds) - 1))
-                batch.tokens_queued += 1
 
         # context done
         while self.done_events and self.done_events[0][0] <= now:
@@ -267,7 +260,6 @@ class Tile:
             batch.activated = now
             for position in range(len(batch.seeds)):
                 self.tokens.append((now + 1, batch, position))
-            batch.tokens_queued = len(batch.seeds)
 
         # one node a cycle to the cache
         if len(self.cache_pending) >= self.options.cache_pending:
@@ -353,9 +345,6 @@ class Tile:
         edge = self.graph.edge[node]
         offsets = expansion_picks(node, degree, self.config.fanout(hop),
                                   batch.number, hop, self.config.seed)
-        if hop == 1:
-            batch.seeds_looked_up += 1
-            batch.hop1_picks += len(offsets)
 
         kind = KIND_HOP1 if hop == 1 else KIND_HOP2
         col_word = self.config.col_base // 4
@@ -397,7 +386,7 @@ class Tile:
         for lane in self.lanes:
             if lane.floyd is None:
                 items = self.expansion(head)
-                picks = len(items) - 1
+                picks = sum(1 for item in items if not item.marker)
                 lane.floyd = items
                 lane.floyd_done = now + PRODUCT_STAGES + max(picks, 1) - 1
                 self.cache_pending.popleft()
@@ -552,7 +541,7 @@ class Tile:
 
     def dedup_issue(self):
         now = self.now
-        width = DEDUP_WIDTH - self.end_records_due
+        width = DEDUP_WIDTH
         issued = []
         skipped = False
         used_banks = set()
@@ -609,24 +598,28 @@ class Tile:
             if frontier is not None:
                 batch.pending += 1
                 self.hop1_queue.append((now + HOP1_STAGES, batch, item.node, frontier))
+        self.records_out = records
         self.stats["records"] += records
         self.stats["hop1_queue_peak"] = max(self.stats["hop1_queue_peak"], len(self.hop1_queue))
         assert records <= OUTPUT_WIDTH
         assert len(self.hop1_queue) <= self.options.hop1_queue
 
     def finish_batches(self):
-        self.end_records_due = 0
         for batch in self.slots:
             if batch is None or batch.state != ACTIVE or batch.finished is not None:
                 continue
             if not batch.closed or batch.tokens_out < len(batch.seeds) or batch.pending or batch.in_flight:
                 continue
+
+            # end of batch takes a free output slot
+            if self.records_out == OUTPUT_WIDTH:
+                continue
+            self.records_out += 1
             batch.finished = self.now
             batch.records.close()
             self.table.clear(batch.ctx)
             self.done_events.append((self.now + DONE_STAGES, batch))
             self.finished.append(batch)
-            self.end_records_due += 1
 
     # -------------------------------------------------------------------------
     # Occupancy
@@ -677,7 +670,7 @@ def check_records(graph, config, tile):
     return failures
 
 
-def report(lanes, cycles, stats, batches):
+def report(lanes, options, cycles, stats, batches):
     per_cycle = lambda name: stats[name] / cycles
     hold = sum(b.finished - b.activated for b in batches) / len(batches)
     wait = sum(b.activated - b.arrived for b in batches) / len(batches)
@@ -689,24 +682,26 @@ def report(lanes, cycles, stats, batches):
         ("samples per batch",              f"{samples:.1f}"),
         ("read beats per batch",           f"{beats:.1f} ({stats['ar_rowptr'] / len(batches):.1f} row pointers)"),
         ("AR channel busy",                f"{per_cycle('ar_rowptr') + per_cycle('ar_beat'):.3f}"),
-        ("contexts held (of 2)",           f"{per_cycle('contexts_busy'):.2f}"),
+        ("contexts held",                  f"{per_cycle('contexts_busy'):.2f} of {options.contexts}"),
         ("context hold, cycles",           f"{hold:.0f}"),
         ("arrival to activation, cycles",  f"{wait:.0f}"),
         ("run-ahead waits: context",       f"{per_cycle('wait_context'):.3f}"),
         ("run-ahead waits: reservation",   f"{per_cycle('wait_reserve'):.3f}"),
-        ("cache pending mean (of 16)",     f"{per_cycle('cache_pending_sum'):.1f}"),
+        ("cache pending mean",             f"{per_cycle('cache_pending_sum'):.1f} of {options.cache_pending}"),
         ("cache full, node waiting",       f"{per_cycle('cache_full'):.3f}"),
-        ("lanes busy (of LANES)",          f"{per_cycle('lane_busy'):.2f}"),
+        ("lanes busy",                     f"{per_cycle('lane_busy'):.2f} of {lanes}"),
         ("fetch items per cycle",          f"{per_cycle('fetch_items'):.2f}"),
         ("fetch stalls: AR taken",         f"{per_cycle('fetch_no_ar'):.3f}"),
         ("fetch stalls: no row",           f"{per_cycle('fetch_no_row'):.3f}"),
+        ("fetch stalls: FIFO full",        f"{per_cycle('fetch_fifo_full'):.3f}"),
         ("gather items per cycle",         f"{per_cycle('gather_items'):.2f}"),
         ("gather stalls: row not valid",   f"{per_cycle('gather_wait_row'):.3f}"),
         ("gather stalls: bank",            f"{per_cycle('gather_bank'):.3f}"),
+        ("gather stalls: window full",     f"{per_cycle('gather_window_full'):.3f}"),
         ("dedup items per cycle",          f"{per_cycle('dedup_items'):.2f}"),
         ("dedup single issue, bank",       f"{per_cycle('dedup_single_bank'):.3f}"),
         ("records per cycle",              f"{per_cycle('records'):.2f}"),
-        ("peak rows / hop-1 queue / FIFO", f"{stats['rows_peak']} / {stats['hop1_queue_peak']} / {stats['active_fifo_peak']}"),
+        ("peak rows, hop-1 queue, FIFO",   f"{stats['rows_peak']}, {stats['hop1_queue_peak']}, {stats['active_fifo_peak']}"),
     ]
     for name, value in rows:
         print(f"  {name:32s} {value}")
@@ -717,7 +712,8 @@ def main():
     parser.add_argument("--lanes", type=int, nargs="+", default=[3, 4, 5])
     parser.add_argument("--batches", type=int, default=300)
     parser.add_argument("--warm", type=int, default=20)
-    parser.add_argument("--seed", type=int, default=1, help="seed of the seed stream")
+    parser.add_argument("--seed", type=lambda text: int(text, 0), default=0x3C6EF372,
+                        help="xorshift state of the seed stream (nonzero)")
     parser.add_argument("--cache-pending", type=int, default=CACHE_PENDING)
     parser.add_argument("--active-fifo", type=int, default=ACTIVE_FIFO)
     parser.add_argument("--beat-queue", type=int, default=0,
@@ -728,8 +724,6 @@ def main():
     parser.add_argument("--hop1-queue", type=int, default=HOP1_QUEUE)
     parser.add_argument("--end-on-pick", action="store_true",
                         help="node end rides on the last pick, markers only for nodes without picks")
-    parser.add_argument("--reserve", choices=("full", "picks"), default="full",
-                        help="hop-1 queue reservation: S_max f1, or the batch's own hop-1 picks")
     parser.add_argument("--no-check", action="store_true", help="skip the record check")
     options = parser.parse_args()
 
@@ -738,7 +732,7 @@ def main():
     for lanes in options.lanes:
         begin = time.time()
         tile, cycles, stats, batches = run(graph, config, lanes, options)
-        report(lanes, cycles, stats, batches)
+        report(lanes, options, cycles, stats, batches)
         if not options.no_check:
             failures = check_records(graph, config, tile)
             print(f"  records of {len(tile.finished)} batches checked, {failures} failing")

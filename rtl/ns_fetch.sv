@@ -76,18 +76,55 @@ module ns_fetch
   // -------------------------------------------------------------------------
   // Free row search
   // -------------------------------------------------------------------------
+  // The lowest free row is searched a cycle ahead and held in free_first, so
+  // the merge starts from a flop. A second search leaves out the row held
+  // now, for the cycle that allocates it. A row that is freed becomes
+  // available one cycle later than it could.
+  localparam int GROUP   = 8;
+  localparam int GROUPS  = ROWS / GROUP;
+  localparam int GROUP_W = $clog2(GROUPS);
+
+  function automatic logic [ROW_W:0] lowest(input logic [ROWS-1:0] free);
+    logic [GROUPS-1:0]      group_free;
+    logic [GROUPS-1:0][2:0] group_first;
+    logic [GROUP_W-1:0]     first_group;
+
+    for (int g = 0; g < GROUPS; g++) begin
+      group_free[g]  = |free[g*GROUP +: GROUP];
+      group_first[g] = 3'd0;
+      for (int r = GROUP - 1; r >= 0; r--)
+        if (free[g*GROUP + r])
+          group_first[g] = 3'(r);
+    end
+    first_group = '0;
+    for (int g = GROUPS - 1; g >= 0; g--)
+      if (group_free[g])
+        first_group = GROUP_W'(g);
+    return {|group_free, first_group, group_first[first_group]};
+  endfunction
+
+  logic [ROWS-1:0]  row_free;
+  logic [ROWS-1:0]  row_free_other;
+  logic [ROW_W:0]   search_any;
+  logic [ROW_W:0]   search_other;
   logic             free_found;
   logic [ROW_W-1:0] free_first;
+  logic             alloc;
 
-  always_comb begin
-    free_found = 1'b0;
-    free_first = '0;
-    for (int r = ROWS - 1; r >= 0; r--) begin
-      if (!row_used[r] && !row_filled[r]) begin
-        free_found = 1'b1;
-        free_first = ROW_W'(r);
-      end
-    end
+  assign row_free       = ~(row_used | row_filled);
+  assign row_free_other = row_free & ~(ROWS'(free_found) << free_first);
+  assign search_any     = lowest(row_free);
+  assign search_other   = lowest(row_free_other);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      free_found <= 1'b0;
+    else
+      free_found <= alloc ? search_other[ROW_W] : search_any[ROW_W];
+  end
+
+  always_ff @(posedge clk) begin
+    free_first <= alloc ? search_other[ROW_W-1:0] : search_any[ROW_W-1:0];
   end
 
   // -------------------------------------------------------------------------
@@ -95,7 +132,6 @@ module ns_fetch
   // -------------------------------------------------------------------------
   // A node requested while its batch was run-ahead keeps all its picks and
   // its marker in the run-ahead FIFO, even if the batch activates meanwhile.
-  logic [LANES-1:0] to_runahead;
   logic [LANES-1:0] needs_row;
   logic [LANES-1:0] runahead_alloc;
   logic [6:0]       act_space;
@@ -106,7 +142,6 @@ module ns_fetch
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      to_runahead[l]    = em_runahead[l];
       needs_row[l]      = !em_marker[l] && em_first[l];
       runahead_alloc[l] = 1'b0;
       for (int s = 0; s < SLOTS; s++)
@@ -128,49 +163,80 @@ module ns_fetch
   // -------------------------------------------------------------------------
   // Merge
   // -------------------------------------------------------------------------
-  logic [LANE_W-1:0] turn;
-  logic [LANES-1:0]  take;
-  logic              alloc;
-  logic [LANE_W-1:0] alloc_lane;
+  // Up to two lanes are taken per cycle, in round-robin order from turn. The
+  // first is the first lane that could go alone, the second the next lane
+  // that still fits beside it (FIFO space, one row allocation per cycle).
+  logic [LANE_W-1:0]           turn;
+  logic [LANES-1:0][LANES-1:0] ahead;
+  logic [LANES-1:0]            single_ok;
+  logic [LANES-1:0]            pair_space;
+  logic [LANES-1:0]            first_take;
+  logic                        first_runahead;
+  logic                        first_alloc;
+  logic [LANES-1:0]            after_first;
+  logic [LANES-1:0]            second_ok;
+  logic [LANES-1:0]            second_take;
+  logic [LANES-1:0]            take;
+  logic [LANES-1:0]            alloc_take;
+  logic [LANE_W-1:0]           alloc_lane;
+
+  // lane m comes ahead of lane l in this cycle's order
+  always_comb begin
+    for (int m = 0; m < LANES; m++)
+      for (int l = 0; l < LANES; l++)
+        ahead[m][l] = (m - int'(turn) + LANES) % LANES < (l - int'(turn) + LANES) % LANES;
+  end
 
   always_comb begin
-    int unsigned       taken;
-    int unsigned       taken_act;
-    int unsigned       taken_ra;
-    logic [LANE_W-1:0] l;
-    logic              eligible;
-
-    taken      = 0;
-    taken_act  = 0;
-    taken_ra   = 0;
-    take       = '0;
-    alloc      = 1'b0;
-    alloc_lane = '0;
-    for (int k = 0; k < LANES; k++) begin
-      l = LANE_W'((int'(turn) + k) % LANES);
-      eligible = em_valid[l] && taken < 2;
-      if (to_runahead[l])
-        eligible = eligible && ra_space > 7'(taken_ra);
-      else
-        eligible = eligible && act_space > 7'(taken_act);
-      if (needs_row[l])
-        eligible = eligible && !alloc && alloc_ok && (!runahead_alloc[l] || runahead_ok);
-      if (eligible) begin
-        take[l] = 1'b1;
-        if (to_runahead[l])
-          taken_ra = taken_ra + 1;
-        else
-          taken_act = taken_act + 1;
-        taken = taken + 1;
-        if (needs_row[l]) begin
-          alloc      = 1'b1;
-          alloc_lane = l;
-        end
-      end
+    for (int l = 0; l < LANES; l++) begin
+      single_ok[l]  = em_valid[l]
+                   && (em_runahead[l] ? ra_space != 7'd0 : act_space != 7'd0)
+                   && (!needs_row[l] || (alloc_ok && (!runahead_alloc[l] || runahead_ok)));
+      pair_space[l] = em_runahead[l] ? ra_space > 7'd1 : act_space > 7'd1;
     end
   end
 
-  assign em_ready = take;
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      first_take[l] = single_ok[l];
+      for (int m = 0; m < LANES; m++)
+        if (ahead[m][l] && single_ok[m])
+          first_take[l] = 1'b0;
+    end
+  end
+
+  assign first_runahead = |(first_take & em_runahead);
+  assign first_alloc    = |(first_take & needs_row);
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      after_first[l] = 1'b0;
+      for (int m = 0; m < LANES; m++)
+        if (ahead[m][l] && first_take[m])
+          after_first[l] = 1'b1;
+      second_ok[l] = single_ok[l] && after_first[l]
+                  && (em_runahead[l] != first_runahead || pair_space[l])
+                  && !(needs_row[l] && first_alloc);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      second_take[l] = second_ok[l];
+      for (int m = 0; m < LANES; m++)
+        if (ahead[m][l] && second_ok[m])
+          second_take[l] = 1'b0;
+    end
+  end
+
+  assign take       = first_take | second_take;
+  assign alloc_take = take & needs_row;
+  assign alloc      = |alloc_take;
+  assign em_ready   = take;
+
+  always_comb begin
+    alloc_lane = '0;
+    for (int l = 0; l < LANES; l++)
+      if (alloc_take[l])
+        alloc_lane = LANE_W'(l);
+  end
 
   // -------------------------------------------------------------------------
   // Pick items
@@ -191,36 +257,29 @@ module ns_fetch
   end
 
   // The first taken item of a FIFO goes to its write port 0, a second to 1.
-  logic [1:0] next_act_valid;
-  logic [1:0] next_ra_valid;
-  pick_t      next_act_item [2];
-  pick_t      next_ra_item [2];
+  logic [1:0][LANES-1:0] act_port;
+  logic [1:0][LANES-1:0] ra_port;
+  logic [1:0]            next_act_valid;
+  logic [1:0]            next_ra_valid;
+  pick_t                 next_act_item [2];
+  pick_t                 next_ra_item [2];
+
+  assign act_port[0] = first_runahead ? second_take & ~em_runahead : first_take;
+  assign act_port[1] = first_runahead ? '0 : second_take & ~em_runahead;
+  assign ra_port[0]  = first_runahead ? first_take : second_take & em_runahead;
+  assign ra_port[1]  = first_runahead ? second_take & em_runahead : '0;
 
   always_comb begin
-    logic act_used;
-    logic ra_used;
-
-    act_used         = 1'b0;
-    ra_used          = 1'b0;
-    next_act_valid   = '0;
-    next_ra_valid    = '0;
-    next_act_item[0] = item[0];
-    next_act_item[1] = item[0];
-    next_ra_item[0]  = item[0];
-    next_ra_item[1]  = item[0];
-    for (int k = 0; k < LANES; k++) begin
-      logic [LANE_W-1:0] l;
-      l = LANE_W'((int'(turn) + k) % LANES);
-      if (take[l]) begin
-        if (to_runahead[l]) begin
-          next_ra_valid[ra_used]  = 1'b1;
-          next_ra_item[ra_used]   = item[l];
-          ra_used                 = 1'b1;
-        end else begin
-          next_act_valid[act_used] = 1'b1;
-          next_act_item[act_used]  = item[l];
-          act_used                 = 1'b1;
-        end
+    for (int i = 0; i < 2; i++) begin
+      next_act_valid[i] = |act_port[i];
+      next_ra_valid[i]  = |ra_port[i];
+      next_act_item[i]  = next_act_valid[i] ? '0 : item[0];
+      next_ra_item[i]   = next_ra_valid[i] ? '0 : item[0];
+      for (int l = 0; l < LANES; l++) begin
+        if (act_port[i][l])
+          next_act_item[i] = next_act_item[i] | item[l];
+        if (ra_port[i][l])
+          next_ra_item[i] = next_ra_item[i] | item[l];
       end
     end
   end
@@ -259,7 +318,7 @@ module ns_fetch
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++)
-      if (take[l] && needs_row[l])
+      if (alloc_take[l])
         leader_row[l][em_index[l]] <= free_first;
   end
 
@@ -294,7 +353,7 @@ module ns_fetch
       runahead_rows <= 7'd0;
     else if (!runahead_present)
       runahead_rows <= 7'd0;
-    else if (alloc && runahead_alloc[alloc_lane])
+    else if (|(alloc_take & runahead_alloc))
       runahead_rows <= runahead_rows + 7'd1;
   end
 

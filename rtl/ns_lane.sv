@@ -48,8 +48,27 @@ module ns_lane
   localparam int HELD      = MAX_FANOUT;
   localparam int OFFSET_W  = DEGREE_W + 1;
   localparam int PRODUCT_W = 2 * DEGREE_W;
+  localparam int SUM_W     = PRODUCT_W + 1;
+  localparam int ROWS_IN   = 27;
+  localparam int LEVELS_M  = 5;
+  localparam int LEVELS_C  = 2;
+  localparam int PREFIX    = 6;
 
   localparam logic [31:0] ZERO_KEY = 32'h9E37_79B9;
+
+  typedef logic [ROWS_IN-1:0][SUM_W-1:0] rows_t;
+
+  // one level of full adders: rows 3g .. 3g+2 become rows 2g and 2g+1
+  function automatic rows_t compress(input rows_t rows);
+    rows_t out;
+    out = '0;
+    for (int g = 0; g < ROWS_IN / 3; g++) begin
+      out[2*g]   = rows[3*g] ^ rows[3*g+1] ^ rows[3*g+2];
+      out[2*g+1] = ((rows[3*g] & rows[3*g+1]) | (rows[3*g] & rows[3*g+2])
+                   | (rows[3*g+1] & rows[3*g+2])) << 1;
+    end
+    return out;
+  endfunction
 
   function automatic logic [31:0] xorshift(input logic [31:0] x);
     logic [31:0] y;
@@ -72,7 +91,6 @@ module ns_lane
   logic [2:0]            node_edge_low;
   logic [4:0]            node_count;
   logic                  node_direct;
-  logic                  node_wide;
   logic [1:0]            warm;
   logic [4:0]            issued;
 
@@ -80,11 +98,12 @@ module ns_lane
   logic [DEGREE_W-1:0]   j_plus_one;
   logic [OFFSET_W-1:0]   offset_j;
 
-  logic                  half;
   logic                  mul_valid;
   logic                  mul_last;
-  logic [35:0]           product_low;
-  logic [35:0]           product_high;
+  logic [46:0]           partial_0;
+  logic [38:6]           partial_1;
+  logic [46:15]          partial_2;
+  logic [47:22]          partial_3;
 
   logic                  cmp_valid;
   logic                  cmp_last;
@@ -115,7 +134,6 @@ module ns_lane
   logic finish;
   logic entry_free;
   logic accept;
-  logic issue_ready;
   logic issue;
   logic insert;
   logic emit;
@@ -130,8 +148,7 @@ module ns_lane
   // next node fills it from entry 0 up, so a pick is issued only once the
   // entry it will be written to has been emitted.
   assign entry_free  = !out_valid || out_position > issued || out_position == out_count;
-  assign issue_ready = node_valid && warm == 2'd2 && issued != node_count && entry_free;
-  assign issue       = issue_ready && (!node_wide || half);
+  assign issue       = node_valid && warm == 2'd2 && issued != node_count && entry_free;
 
   // -------------------------------------------------------------------------
   // Key, fanout and first j
@@ -194,7 +211,6 @@ module ns_lane
       node_edge_low <= in_edge_low;
       node_count    <= count;
       node_direct   <= direct;
-      node_wide     <= in_degree[DEGREE_W-1:12] != '0;
       random        <= xorshift(key);
       j_plus_one    <= degree_minus_count;
     end else if (node_valid) begin
@@ -208,36 +224,74 @@ module ns_lane
   // -------------------------------------------------------------------------
   // Product pipeline
   // -------------------------------------------------------------------------
-  // One 24 x 12 multiplier serves j + 1 below 4096 in one cycle. A node of
-  // degree 4096 or more takes two cycles per pick (low half, then high half),
-  // which saves a second multiplier for a rare case.
-  logic [11:0] multiplier_operand;
-  logic [35:0] multiplier;
+  // r (j + 1) + edge[2:0] 2^24 is summed as 25 rows by a tree of full adders
+  // written out as gates: five levels down to four rows in the first stage,
+  // two more levels and a prefix carry network in the second. Bits 48:24 of
+  // the sum are t + edge[2:0], the held-set value of the pick.
+  rows_t product_rows;
 
-  assign multiplier_operand = half ? j_plus_one[23:12] : j_plus_one[11:0];
-  assign multiplier         = random[31:8] * multiplier_operand;
+  always_comb begin
+    product_rows = '0;
+    for (int k = 0; k < DEGREE_W; k++)
+      product_rows[k] = j_plus_one[k] ? SUM_W'(random[31:8]) << k : '0;
+    product_rows[DEGREE_W] = SUM_W'(node_edge_low) << 24;
+    for (int level = 0; level < LEVELS_M; level++)
+      product_rows = compress(product_rows);
+  end
 
-  // t + edge[2:0] is formed by adding edge[2:0] at bit 24 of the product,
-  // so the compare stage gets the held-set value straight from a flop. The
-  // low 24 bits of the sum only carry into t.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [PRODUCT_W:0] product_sum;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // Bits outside these ranges are always 0 after five levels.
+  always_ff @(posedge clk) begin
+    partial_0 <= product_rows[0][46:0];
+    partial_1 <= product_rows[1][38:6];
+    partial_2 <= product_rows[2][46:15];
+    partial_3 <= product_rows[3][47:22];
+  end
 
-  assign product_sum = {1'b0, product_high, 12'd0}
-                     + {13'd0, product_low}
-                     + {(PRODUCT_W - 26)'(0), node_edge_low, 24'd0};
+  // last two levels
+  rows_t sum_rows;
+
+  always_comb begin
+    sum_rows    = '0;
+    sum_rows[0] = SUM_W'(partial_0);
+    sum_rows[1] = SUM_W'({partial_1, 6'd0});
+    sum_rows[2] = SUM_W'({partial_2, 15'd0});
+    sum_rows[3] = SUM_W'({partial_3, 22'd0});
+    for (int level = 0; level < LEVELS_C; level++)
+      sum_rows = compress(sum_rows);
+  end
+
+  // Sklansky carries: after level l, bit i covers i down to the start of its
+  // block of 2^(l+1) bits.
+  logic [SUM_W-1:0]    generate_bit;
+  logic [SUM_W-1:0]    propagate_bit;
+  logic [SUM_W-1:0]    carry_group;
+  logic [SUM_W-1:0]    propagate_group;
+  logic [OFFSET_W-1:0] offset_next;
+
+  assign generate_bit  = sum_rows[0] & sum_rows[1];
+  assign propagate_bit = sum_rows[0] ^ sum_rows[1];
+
+  always_comb begin
+    carry_group     = generate_bit;
+    propagate_group = propagate_bit;
+    for (int level = 0; level < PREFIX; level++) begin
+      for (int i = 0; i < SUM_W; i++) begin
+        if (i[level]) begin
+          carry_group[i]     = carry_group[i]
+                             | (propagate_group[i] & carry_group[((i >> level) << level) - 1]);
+          propagate_group[i] = propagate_group[i] & propagate_group[((i >> level) << level) - 1];
+        end
+      end
+    end
+  end
+
+  assign offset_next = propagate_bit[SUM_W-1:24] ^ carry_group[SUM_W-2:23];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      half      <= 1'b0;
       mul_valid <= 1'b0;
       cmp_valid <= 1'b0;
     end else begin
-      if (accept)
-        half <= 1'b0;
-      else if (issue_ready && node_wide)
-        half <= !half;
       mul_valid <= issue;
       if (insert || !cmp_valid)
         cmp_valid <= mul_valid;
@@ -245,13 +299,10 @@ module ns_lane
   end
 
   always_ff @(posedge clk) begin
-    mul_last     <= issued == node_count - 5'd1;
-    if (!half)
-      product_low <= multiplier;
-    product_high <= half ? multiplier : '0;
+    mul_last <= issued == node_count - 5'd1;
     if (insert || !cmp_valid) begin
       cmp_last <= mul_last;
-      offset_t <= product_sum[PRODUCT_W:24];
+      offset_t <= offset_next;
     end
   end
 
@@ -337,9 +388,19 @@ module ns_lane
   // -------------------------------------------------------------------------
   // Emission
   // -------------------------------------------------------------------------
-  logic out_marker;
+  logic       out_marker;
+  logic [3:0] out_leader;
 
   assign out_marker = out_position == out_count;
+
+  // The leader of the entry on the outputs is read a cycle ahead, because
+  // the merge decides on it. Entry 0 always leads its own beat.
+  always_ff @(posedge clk) begin
+    if (finish)
+      out_leader <= 4'd0;
+    else if (emit && !out_marker)
+      out_leader <= held_leader[out_position[3:0] + 4'd1];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -381,8 +442,8 @@ module ns_lane
   assign em_base     = out_base;
   assign em_offset   = held_offset[out_position[3:0]];
   assign em_index    = out_position[3:0];
-  assign em_leader   = held_leader[out_position[3:0]];
-  assign em_first    = held_leader[out_position[3:0]] == out_position[3:0];
+  assign em_leader   = out_leader;
+  assign em_first    = out_leader == out_position[3:0];
   assign em_last     = held_last[out_position[3:0]];
 
   assign idle = !node_valid && !out_valid;

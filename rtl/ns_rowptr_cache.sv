@@ -92,6 +92,7 @@ module ns_rowptr_cache
   // -------------------------------------------------------------------------
   logic                 decide_valid;
   logic                 decide_equal;
+  logic                 decide_entry_valid;
   logic [NODE_W-1:0]    decide_node;
   logic [1:0]           decide_slot;
   logic                 decide_hop2;
@@ -136,7 +137,7 @@ module ns_rowptr_cache
   logic             tag_write;
 
   assign decide_index = decide_node[7:0];
-  assign decide_miss  = !(decide_equal && entry_valid[decide_index]);
+  assign decide_miss  = !(decide_equal && decide_entry_valid);
   assign pend_full    = &pend_live;
 
   always_comb begin
@@ -167,6 +168,9 @@ module ns_rowptr_cache
   // index stale, so that compare is dropped and the lookup misses.
   logic read_move;
   logic equal_now;
+  logic entry_clear;
+  logic valid_now;
+  logic valid_kept;
 
   assign read_move = read_valid && (!decide_valid || resolve);
   assign equal_now = (read_fresh ? tag_rdata[23:0] == read_node[NODE_W-1:8] : read_equal)
@@ -186,6 +190,19 @@ module ns_rowptr_cache
       else if (resolve)
         decide_valid <= 1'b0;
     end
+  end
+
+  // decide_entry_valid follows entry_valid[decide_index], so the decision
+  // does not wait for a read of all 256 valid bits.
+  assign entry_clear = cfg_clear || bist_clear;
+  assign valid_now   = !entry_clear
+                    && (entry_valid[read_node[7:0]] || (tag_write && decide_index == read_node[7:0]))
+                    && !(fill_valid && fill_error && fill_index == read_node[7:0]);
+  assign valid_kept  = !entry_clear && decide_entry_valid
+                    && !(fill_valid && fill_error && fill_index == decide_index);
+
+  always_ff @(posedge clk) begin
+    decide_entry_valid <= read_move ? valid_now : valid_kept;
   end
 
   always_ff @(posedge clk) begin
@@ -212,7 +229,7 @@ module ns_rowptr_cache
   // Valid bits
   // -------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (!rst_n || cfg_clear || bist_clear)
+    if (!rst_n || entry_clear)
       entry_valid <= '0;
     else begin
       if (tag_write)
@@ -299,7 +316,9 @@ module ns_rowptr_cache
   // -------------------------------------------------------------------------
   // Output to the lanes
   // -------------------------------------------------------------------------
-  logic out_error;
+  logic        out_error;
+  logic        lk_hop2;
+  logic [34:0] lk_edge;
 
   assign out_error = fill_take && fill_errors[fill_head];
 
@@ -316,15 +335,21 @@ module ns_rowptr_cache
     if (data_pending) begin
       lk_node     <= pend_node[pend_head];
       lk_slot     <= pend_slot[pend_head];
-      lk_hop      <= pend_hop2[pend_head] ? 2'd2 : 2'd1;
+      lk_hop2     <= pend_hop2[pend_head];
       lk_parent   <= pend_parent[pend_head];
-      lk_base     <= cfg_col_base[ADDR_W-1:5] + data_rdata[37:3];
+      lk_edge     <= data_rdata[37:3];
       lk_edge_low <= data_rdata[2:0];
       lk_degree   <= out_error ? '0 : data_rdata[63:40];
       lk_error    <= out_error;
       lk_runahead <= pend_runahead[pend_head];
     end
   end
+
+  // The column base is added behind the output register, as the SRAM read
+  // leaves no time for the sum before it. The base is static while any
+  // lookup is in flight.
+  assign lk_base = cfg_col_base[ADDR_W-1:5] + lk_edge;
+  assign lk_hop  = lk_hop2 ? 2'd2 : 2'd1;
 
   always_comb begin
     lk_valid = '0;

@@ -69,6 +69,7 @@ module ns_work_sched
   logic [SLOTS-1:0][MAX_SEEDS-1:0][NODE_W-1:0] seeds;
 
   logic                                       open_valid;
+  logic                                       req_hop2;
   logic [1:0]                                 open_slot;
 
   logic [2:0]                                 runahead_nodes;
@@ -183,13 +184,13 @@ module ns_work_sched
     if (h1_pop) begin
       req_node     <= h1_entry.node;
       req_slot     <= h1_entry.slot;
-      req_hop      <= 2'd2;
+      req_hop2     <= 1'b1;
       req_parent   <= h1_entry.frontier;
       req_runahead <= 1'b0;
     end else if (seed_expand) begin
       req_node     <= seeds[expand_slot][seeds_expanded[expand_slot][1:0]];
       req_slot     <= expand_slot;
-      req_hop      <= 2'd1;
+      req_hop2     <= 1'b0;
       req_parent   <= INDEX_W'(seeds_expanded[expand_slot]);
       req_runahead <= !active_seed_found;
     end
@@ -206,6 +207,8 @@ module ns_work_sched
                       - 3'(ra_node_done[0]) - 3'(ra_node_done[1]);
     end
   end
+
+  assign req_hop = req_hop2 ? 2'd2 : 2'd1;
 
   // -------------------------------------------------------------------------
   // Seed probe tokens
@@ -302,16 +305,17 @@ module ns_work_sched
         seeds[s][open_valid ? seed_count[s][1:0] : 2'd0] <= seed_node;
   end
 
+  // Batch numbers are read only for slots in use, so they have no reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      batch   <= '0;
+    if (seed_new)
+      batch[free_slot] <= seed_batch;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
       slot_context <= '0;
-    end else begin
-      if (seed_new)
-        batch[free_slot] <= seed_batch;
-      if (activate)
-        slot_context[runahead_slot] <= ctx_free_id;
-    end
+    else if (activate)
+      slot_context[runahead_slot] <= ctx_free_id;
   end
 
   // -------------------------------------------------------------------------

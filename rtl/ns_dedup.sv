@@ -47,7 +47,6 @@ module ns_dedup
   logic [WINDOW-1:0]        win_valid_q;
   probe_t [WINDOW-1:0]      win_item_q;
   logic [WINDOW-1:0][8:0]   win_hash_q;
-  logic [2:0]               win_count_q;
 
   logic [WINDOW-1:0]        win_probe;
   logic [WINDOW-1:0]        win_marker;
@@ -76,15 +75,7 @@ module ns_dedup
   logic [CONTEXTS-1:0][2:0]  seeds_out_q;
   logic [CONTEXTS-1:0][3:0]  inflight_q;
   logic [CONTEXTS-1:0]       done_hold_q;
-  logic [CONTEXTS-1:0]       done_ready;
-
-  always_comb begin
-    for (int c = 0; c < CONTEXTS; c++) begin
-      done_ready[c] = ctx_valid[c] && ctx_closed[c] && !done_hold_q[c]
-                   && seeds_out_q[c] == ctx_seed_count[c]
-                   && pending_q[c] == '0 && inflight_q[c] == '0;
-    end
-  end
+  logic [CONTEXTS-1:0]       done_ready_q;
 
   // -------------------------------------------------------------------------
   // Issue selection
@@ -113,8 +104,8 @@ module ns_dedup
     end
   end
 
-  assign issue_eob = out_room && (done_ready != '0);
-  assign eob_ctx   = !done_ready[0];
+  assign issue_eob = out_room && (done_ready_q != '0);
+  assign eob_ctx   = !done_ready_q[0];
   assign issue_a   = out_room && win_valid_q[0];
   assign issue_b   = issue_a && !issue_eob && (b_ok != '0);
 
@@ -170,18 +161,19 @@ module ns_dedup
     win_count_d = 3'(n);
   end
 
+  // The window entries keep their reset although the valid bits qualify them.
+  // The library flops have an inverted output only, and the reset gate takes
+  // up the inverter, so this window is smaller with the reset than without.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       win_valid_q <= '0;
       win_item_q  <= '0;
       win_hash_q  <= '0;
-      win_count_q <= '0;
       probe_ready <= 1'b0;
     end else begin
       win_valid_q <= win_valid_d;
       win_item_q  <= win_item_d;
       win_hash_q  <= win_hash_d;
-      win_count_q <= win_count_d;
       probe_ready <= win_count_d <= 3'(WINDOW - 2);
     end
   end
@@ -213,7 +205,7 @@ module ns_dedup
   assign probe_b = issue_b && win_probe[pick_b];
 
   always_comb begin
-    if (win_probe[0]) begin
+    if (win_valid_q[0] && win_probe[0]) begin
       lane_a = win_bank[0];
     end else if (probe_b) begin
       lane_a = !win_bank[pick_b];
@@ -221,31 +213,37 @@ module ns_dedup
       lane_a = 1'b0;
     end
 
-    s1_d = '0;
     s1_older_d = lane_a;
-    if (issue_a) begin
-      s1_d[lane_a].valid = 1'b1;
-      s1_d[lane_a].item  = item_a;
-      s1_d[lane_a].index = win_hash_q[0][7:0];
-    end
-    if (issue_b) begin
-      s1_d[!lane_a].valid = 1'b1;
-      s1_d[!lane_a].item  = item_b;
-      s1_d[!lane_a].index = win_hash_q[pick_b][7:0];
-    end
+    s1_d[lane_a].valid  = issue_a;
+    s1_d[lane_a].eob    = 1'b0;
+    s1_d[lane_a].item   = item_a;
+    s1_d[lane_a].index  = win_hash_q[0][7:0];
+    s1_d[!lane_a].valid = issue_b || issue_eob;
+    s1_d[!lane_a].eob   = issue_eob;
+    s1_d[!lane_a].item  = item_b;
+    s1_d[!lane_a].index = win_hash_q[pick_b][7:0];
     if (issue_eob) begin
-      s1_d[!lane_a].valid    = 1'b1;
-      s1_d[!lane_a].eob      = 1'b1;
       s1_d[!lane_a].item.ctx = eob_ctx;
     end
   end
 
+  // Only the valid and end-of-batch bits of a stage are reset
   always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      s1_q[b].item  <= s1_d[b].item;
+      s1_q[b].index <= s1_d[b].index;
+    end
     if (!rst_n) begin
-      s1_q       <= '0;
+      for (int b = 0; b < 2; b++) begin
+        s1_q[b].valid <= 1'b0;
+        s1_q[b].eob   <= 1'b0;
+      end
       s1_older_q <= 1'b0;
     end else begin
-      s1_q       <= s1_d;
+      for (int b = 0; b < 2; b++) begin
+        s1_q[b].valid <= s1_d[b].valid;
+        s1_q[b].eob   <= s1_d[b].eob;
+      end
       s1_older_q <= s1_older_d;
     end
   end
@@ -256,6 +254,7 @@ module ns_dedup
   logic [CONTEXTS-1:0][1:0][ENTRIES-1:0] bitmap_q;
   logic [1:0]               s1_probe;
   logic [1:0][1:0]          s1_bit;
+  logic [1:0][ENTRIES-1:0][1:0] s1_pair;
   logic [1:0]               s1_own;
   logic [1:0]               s1_other;
   logic [1:0]               s1_store;
@@ -265,13 +264,15 @@ module ns_dedup
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      s1_probe[b] = s1_q[b].valid && !s1_q[b].eob && s1_q[b].item.kind != PROBE_MARKER;
-      s1_bit[b][0] = bitmap_q[0][b][s1_q[b].index];
-      s1_bit[b][1] = bitmap_q[1][b][s1_q[b].index];
-      s1_own[b]   = s1_bit[b][s1_q[b].item.ctx];
-      s1_other[b] = s1_bit[b][!s1_q[b].item.ctx];
-      s1_store[b] = s1_probe[b] && !s1_own[b] && !s1_other[b];
-      s1_read[b]  = s1_probe[b] && s1_own[b];
+      s1_probe[b]  = s1_q[b].valid && !s1_q[b].eob && s1_q[b].item.kind != PROBE_MARKER;
+      for (int e = 0; e < ENTRIES; e++) begin
+        s1_pair[b][e] = {bitmap_q[1][b][e], bitmap_q[0][b][e]};
+      end
+      s1_bit[b] = s1_pair[b][s1_q[b].index];
+      s1_own[b]    = s1_bit[b][s1_q[b].item.ctx];
+      s1_other[b]  = s1_bit[b][!s1_q[b].item.ctx];
+      s1_store[b]  = s1_probe[b] && !s1_own[b] && !s1_other[b];
+      s1_read[b]   = s1_probe[b] && s1_own[b];
     end
   end
 
@@ -279,12 +280,13 @@ module ns_dedup
     if (!rst_n || clear) begin
       bitmap_q <= '0;
     end else begin
-      if (clear_ctx_valid) begin
-        bitmap_q[clear_ctx] <= '0;
-      end
-      for (int b = 0; b < 2; b++) begin
-        if (s1_store[b]) begin
-          bitmap_q[s1_q[b].item.ctx][b][s1_q[b].index] <= 1'b1;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        for (int b = 0; b < 2; b++) begin
+          if (clear_ctx_valid && clear_ctx == 1'(c)) begin
+            bitmap_q[c][b] <= '0;
+          end else if (s1_store[b] && s1_q[b].item.ctx == 1'(c)) begin
+            bitmap_q[c][b][s1_q[b].index] <= 1'b1;
+          end
         end
       end
     end
@@ -300,14 +302,24 @@ module ns_dedup
   logic [1:0]               s2_other_q;
 
   always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      s2_q[b].item  <= s1_q[b].item;
+      s2_q[b].index <= s1_q[b].index;
+    end
     if (!rst_n) begin
-      s2_q       <= '0;
+      for (int b = 0; b < 2; b++) begin
+        s2_q[b].valid <= 1'b0;
+        s2_q[b].eob   <= 1'b0;
+      end
       s2_older_q <= 1'b0;
       s2_store_q <= '0;
       s2_read_q  <= '0;
       s2_other_q <= '0;
     end else begin
-      s2_q       <= s1_q;
+      for (int b = 0; b < 2; b++) begin
+        s2_q[b].valid <= s1_q[b].valid;
+        s2_q[b].eob   <= s1_q[b].eob;
+      end
       s2_older_q <= s1_older_q;
       s2_store_q <= s1_store;
       s2_read_q  <= s1_read;
@@ -327,6 +339,8 @@ module ns_dedup
   // -------------------------------------------------------------------------
   // Stage 3: compare, hop-1 flags, record build
   // -------------------------------------------------------------------------
+  // Only the compare, the flag and the record fields follow the RAM output in
+  // this stage. The batch counters take the outcome one cycle later.
   lane_t [1:0]              s3_q;
   logic                     s3_older_q;
   logic [1:0]               s3_store_q;
@@ -334,14 +348,24 @@ module ns_dedup
   logic [1:0]               s3_other_q;
 
   always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      s3_q[b].item  <= s2_q[b].item;
+      s3_q[b].index <= s2_q[b].index;
+    end
     if (!rst_n) begin
-      s3_q       <= '0;
+      for (int b = 0; b < 2; b++) begin
+        s3_q[b].valid <= 1'b0;
+        s3_q[b].eob   <= 1'b0;
+      end
       s3_older_q <= 1'b0;
       s3_store_q <= '0;
       s3_read_q  <= '0;
       s3_other_q <= '0;
     end else begin
-      s3_q       <= s2_q;
+      for (int b = 0; b < 2; b++) begin
+        s3_q[b].valid <= s2_q[b].valid;
+        s3_q[b].eob   <= s2_q[b].eob;
+      end
       s3_older_q <= s2_older_q;
       s3_store_q <= s2_store_q;
       s3_read_q  <= s2_read_q;
@@ -349,10 +373,13 @@ module ns_dedup
     end
   end
 
+  // A batch of a valid configuration holds at most 256 records, so nine bits
+  // count records and collisions and the 16-bit and 12-bit fields never
+  // saturate.
   logic [1:0][ENTRIES-1:0]  flag_q;
   logic [CONTEXTS-1:0][INDEX_W-1:0] frontier_q;
-  logic [CONTEXTS-1:0][15:0] record_count_q;
-  logic [CONTEXTS-1:0][11:0] collision_count_q;
+  logic [CONTEXTS-1:0][8:0] record_count_q;
+  logic [CONTEXTS-1:0][8:0] collision_count_q;
   logic [CONTEXTS-1:0]      error_q;
 
   logic [1:0]               s3_probe;
@@ -405,7 +432,8 @@ module ns_dedup
       endcase
       if (s3_q[b].eob) begin
         s3_record[b] = {KIND_EOB, 2'b00, {2 * INDEX_W{1'b0}}, 5'd0, batch,
-                        error_q[ctx], 3'b000, collision_count_q[ctx], record_count_q[ctx]};
+                        error_q[ctx], 3'b000, 3'b000, collision_count_q[ctx],
+                        7'd0, record_count_q[ctx]};
       end
     end
   end
@@ -427,9 +455,50 @@ module ns_dedup
   // -------------------------------------------------------------------------
   // Per-context batch counters
   // -------------------------------------------------------------------------
+  typedef struct packed {
+    logic ctx;
+    logic probe;
+    logic marker;
+    logic seed;
+    logic expand;
+    logic collide;
+  } outcome_t;
+
   logic [1:0]               s3_eob;
+  outcome_t [1:0]           s4_q;
 
   assign s3_eob = {s3_q[1].valid && s3_q[1].eob, s3_q[0].valid && s3_q[0].eob};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s4_q <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        s4_q[b].ctx     <= s3_q[b].item.ctx;
+        s4_q[b].probe   <= s3_probe[b];
+        s4_q[b].marker  <= s3_marker[b];
+        s4_q[b].seed    <= s3_seed[b];
+        s4_q[b].expand  <= s3_expand[b];
+        s4_q[b].collide <= s3_probe[b] && s3_collide[b];
+      end
+    end
+  end
+
+  // The frontier index is needed by the very next expansion, so it counts in
+  // stage 3. At most one hop-1 probe is in the stage.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frontier_q <= '0;
+    end else begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (s3_eob != '0 && s3_q[s3_eob[1]].item.ctx == 1'(c)) begin
+          frontier_q[c] <= '0;
+        end else if (s3_expand != '0 && s3_q[s3_expand[1]].item.ctx == 1'(c)) begin
+          frontier_q[c] <= frontier_q[c] + 1'b1;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -437,84 +506,78 @@ module ns_dedup
       seeds_out_q       <= '0;
       inflight_q        <= '0;
       done_hold_q       <= '0;
-      frontier_q        <= '0;
+      done_ready_q      <= '0;
       record_count_q    <= '0;
       collision_count_q <= '0;
       error_q           <= '0;
     end else begin
       for (int c = 0; c < CONTEXTS; c++) begin
-        logic [6:0]  pending;
-        logic [2:0]  seeds;
-        logic [3:0]  inflight;
-        logic [16:0] records;
-        logic [12:0] collisions;
-        logic        eob_here;
-        pending    = pending_q[c];
-        seeds      = seeds_out_q[c];
-        inflight   = inflight_q[c];
-        records    = {1'b0, record_count_q[c]};
-        collisions = {1'b0, collision_count_q[c]};
-        eob_here   = 1'b0;
+        logic [1:0] arrived;
+        logic [1:0] retired;
+        logic [1:0] opened;
+        logic [1:0] closed;
+        logic [1:0] seeds;
+        logic [1:0] records;
+        logic [1:0] collisions;
+        logic       eob_here;
+        logic       erred;
+        logic       seed_arrived;
+        arrived      = '0;
+        retired      = '0;
+        opened       = '0;
+        closed       = '0;
+        seeds        = '0;
+        records      = '0;
+        collisions   = '0;
+        erred        = pick_error[c];
+        seed_arrived = 1'b0;
+        eob_here     = s3_eob != '0 && s3_q[s3_eob[1]].item.ctx == 1'(c);
 
         for (int l = 0; l < 2; l++) begin
           if (arrive[l] && probe_item[l].ctx == 1'(c)) begin
-            inflight = inflight + 4'd1;
+            arrived = arrived + 2'd1;
+            erred   = erred || probe_item[l].error;
+            seed_arrived = seed_arrived || probe_item[l].kind == PROBE_SEED;
           end
         end
         for (int b = 0; b < 2; b++) begin
-          if (s3_q[b].item.ctx == 1'(c)) begin
-            if (s3_probe[b] || s3_marker[b]) begin
-              inflight = inflight - 4'd1;
-            end
-            if (s3_seed[b] || s3_expand[b]) begin
-              pending = pending + 7'd1;
-            end
-            if (s3_marker[b]) begin
-              pending = pending - 7'd1;
-            end
-            if (s3_seed[b]) begin
-              seeds = seeds + 3'd1;
-            end
-            if (s3_probe[b]) begin
-              records = records + 17'd1;
-            end
-            if (s3_probe[b] && s3_collide[b]) begin
-              collisions = collisions + 13'd1;
-            end
-            if (s3_eob[b]) begin
-              eob_here = 1'b1;
-            end
+          if (s4_q[b].ctx == 1'(c)) begin
+            retired    = retired    + 2'(s4_q[b].probe || s4_q[b].marker);
+            opened     = opened     + 2'(s4_q[b].seed || s4_q[b].expand);
+            closed     = closed     + 2'(s4_q[b].marker);
+            seeds      = seeds      + 2'(s4_q[b].seed);
+            records    = records    + 2'(s4_q[b].probe);
+            collisions = collisions + 2'(s4_q[b].collide);
           end
         end
 
-        inflight_q[c] <= inflight;
+        inflight_q[c] <= inflight_q[c] + 4'(arrived) - 4'(retired);
         if (eob_here) begin
           pending_q[c]         <= '0;
           seeds_out_q[c]       <= '0;
-          frontier_q[c]        <= '0;
           record_count_q[c]    <= '0;
           collision_count_q[c] <= '0;
           error_q[c]           <= 1'b0;
         end else begin
-          pending_q[c]         <= pending;
-          seeds_out_q[c]       <= seeds;
-          frontier_q[c]        <= frontier_q[c] + INDEX_W'(s3_expand != '0 && s3_q[s3_expand[1]].item.ctx == 1'(c));
-          record_count_q[c]    <= records[16] ? 16'hFFFF : records[15:0];
-          collision_count_q[c] <= collisions[12] ? 12'hFFF : collisions[11:0];
-          error_q[c]           <= error_q[c] || pick_error[c]
-                               || (arrive[0] && probe_item[0].ctx == 1'(c) && probe_item[0].error)
-                               || (arrive[1] && probe_item[1].ctx == 1'(c) && probe_item[1].error);
+          pending_q[c]         <= pending_q[c] + 7'(opened) - 7'(closed);
+          seeds_out_q[c]       <= seeds_out_q[c] + 3'(seeds);
+          record_count_q[c]    <= record_count_q[c] + 9'(records);
+          collision_count_q[c] <= collision_count_q[c] + 9'(collisions);
+          error_q[c]           <= error_q[c] || erred;
         end
 
         // A new batch can take the context only after it is released, so the
         // finished batch is never detected twice.
         if (issue_eob && eob_ctx == 1'(c)) begin
           done_hold_q[c] <= 1'b1;
-        end else if (!ctx_valid[c]
-                     || (arrive[0] && probe_item[0].ctx == 1'(c) && probe_item[0].kind == PROBE_SEED)
-                     || (arrive[1] && probe_item[1].ctx == 1'(c) && probe_item[1].kind == PROBE_SEED)) begin
+        end else if (!ctx_valid[c] || seed_arrived) begin
           done_hold_q[c] <= 1'b0;
         end
+
+        done_ready_q[c] <= ctx_valid[c] && ctx_closed[c] && !done_hold_q[c]
+                        && !(issue_eob && eob_ctx == 1'(c))
+                        && seeds_out_q[c] == ctx_seed_count[c]
+                        && pending_q[c] == '0 && inflight_q[c] == '0;
       end
     end
   end
@@ -522,52 +585,61 @@ module ns_dedup
   // -------------------------------------------------------------------------
   // Stage 4: outputs
   // -------------------------------------------------------------------------
+  // The reserved bits of a hop-1 entry are constant zero and get no register.
   logic                     first_lane;
   logic                     second_lane;
   logic                     p4_eob_q;
   logic                     p4_eob_ctx_q;
+  logic [1:0]                     hq_slot_q;
+  logic [INDEX_W-1:0]             hq_frontier_q;
+  logic                           hq_ctx_q;
+  logic [NODE_W-1:0]              hq_node_q;
 
   assign first_lane  = s3_older_q;
   assign second_lane = !s3_older_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid    <= '0;
-      out_rec      <= '0;
-      out_ctx      <= '0;
-      hq_wr_valid  <= 1'b0;
-      hq_wr_data   <= '0;
-      p4_eob_q     <= 1'b0;
-      p4_eob_ctx_q <= 1'b0;
+      out_valid   <= '0;
+      hq_wr_valid <= 1'b0;
+      p4_eob_q    <= 1'b0;
     end else begin
       if (s3_has_record[first_lane]) begin
-        out_valid    <= {s3_has_record[second_lane], 1'b1};
-        out_rec[0]   <= s3_record[first_lane];
-        out_ctx[0]   <= s3_q[first_lane].item.ctx;
-        out_rec[1]   <= s3_record[second_lane];
-        out_ctx[1]   <= s3_q[second_lane].item.ctx;
+        out_valid <= {s3_has_record[second_lane], 1'b1};
       end else begin
-        out_valid    <= {1'b0, s3_has_record[second_lane]};
-        out_rec[0]   <= s3_record[second_lane];
-        out_ctx[0]   <= s3_q[second_lane].item.ctx;
-        out_rec[1]   <= '0;
-        out_ctx[1]   <= 1'b0;
+        out_valid <= {1'b0, s3_has_record[second_lane]};
       end
-
       hq_wr_valid <= s3_expand != '0;
-      hq_wr_data  <= '0;
-      for (int b = 0; b < 2; b++) begin
-        if (s3_expand[b]) begin
-          hq_wr_data.slot     <= ctx_slot[s3_q[b].item.ctx];
-          hq_wr_data.frontier <= frontier_q[s3_q[b].item.ctx];
-          hq_wr_data.ctx      <= s3_q[b].item.ctx;
-          hq_wr_data.node     <= s3_q[b].item.node;
-        end
-      end
-
-      p4_eob_q     <= s3_eob != '0;
-      p4_eob_ctx_q <= s3_q[s3_eob[1]].item.ctx;
+      p4_eob_q    <= s3_eob != '0;
     end
+  end
+
+  // Output data is qualified by the valid bits and needs no reset
+  always_ff @(posedge clk) begin
+    logic lane_zero;
+    logic lane_hop1;
+    lane_zero = s3_has_record[first_lane] ? first_lane : second_lane;
+    lane_hop1 = s3_expand[1];
+
+    out_rec[0]     <= s3_record[lane_zero];
+    out_ctx[0]     <= s3_q[lane_zero].item.ctx;
+    out_rec[1]     <= s3_record[second_lane];
+    out_ctx[1]     <= s3_q[second_lane].item.ctx;
+
+    hq_slot_q      <= ctx_slot[s3_q[lane_hop1].item.ctx];
+    hq_frontier_q  <= frontier_q[s3_q[lane_hop1].item.ctx];
+    hq_ctx_q       <= s3_q[lane_hop1].item.ctx;
+    hq_node_q      <= s3_q[lane_hop1].item.node;
+
+    p4_eob_ctx_q   <= s3_q[s3_eob[1]].item.ctx;
+  end
+
+  always_comb begin
+    hq_wr_data          = '0;
+    hq_wr_data.slot     = hq_slot_q;
+    hq_wr_data.frontier = hq_frontier_q;
+    hq_wr_data.ctx      = hq_ctx_q;
+    hq_wr_data.node     = hq_node_q;
   end
 
   assign ctx_done        = p4_eob_q;
@@ -577,7 +649,7 @@ module ns_dedup
 
   assign idle = !(win_valid_q != '0 || s1_q[0].valid || s1_q[1].valid
              || s2_q[0].valid || s2_q[1].valid || s3_q[0].valid || s3_q[1].valid
-             || out_valid != '0);
+             || out_valid != '0 || s4_q[0].probe || s4_q[0].marker || s4_q[1].probe || s4_q[1].marker);
 
   // -------------------------------------------------------------------------
   // Checks
@@ -611,7 +683,7 @@ module ns_dedup
     !(s3_hop1[0] && s3_hop1[1]));
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    probe_ready |-> win_count_q <= 3'(WINDOW - 2));
+    probe_ready |-> $countones(win_valid_q) <= WINDOW - 2);
 `endif
 
 endmodule

@@ -28,11 +28,14 @@ module ns_frontier_q #(
   input  logic [WIDTH-1:0]  mem_rdata
 );
 
+  localparam int HEAD = 3;
+
   logic [ADDR_W-1:0]        write_ptr_q;
   logic [ADDR_W-1:0]        read_ptr_q;
   logic [ADDR_W:0]          mem_count_q;
+  logic [ADDR_W:0]          count_q;
   logic                     read_q;
-  logic [1:0][WIDTH-1:0]    head_q;
+  logic [HEAD-1:0][WIDTH-1:0] head_q;
   logic [1:0]               head_count_q;
 
   logic                     write;
@@ -45,13 +48,13 @@ module ns_frontier_q #(
   // -------------------------------------------------------------------------
   // Memory side
   // -------------------------------------------------------------------------
-  // A read is started only when the head buffer is sure to have room for its
-  // data, so the regfile output never needs to hold a word.
+  // A read starts whenever the head buffer has room for its data even if
+  // nothing is popped, so the read enable never waits for the consumer. The
+  // third head entry keeps one word a cycle flowing under that rule.
   assign wr_ready  = mem_count_q != (ADDR_W + 1)'(DEPTH);
   assign write     = wr_valid && wr_ready;
   assign pop       = rd_pop && rd_valid;
-  assign mem_ren   = mem_count_q != '0
-                  && (3'(head_count_q) + 3'(read_q) - 3'(pop)) <= 3'd1;
+  assign mem_ren   = mem_count_q != '0 && (3'(head_count_q) + 3'(read_q)) <= 3'(HEAD - 1);
   assign mem_wen   = write;
   assign mem_waddr = write_ptr_q;
   assign mem_wdata = wr_data;
@@ -62,6 +65,7 @@ module ns_frontier_q #(
       write_ptr_q <= '0;
       read_ptr_q  <= '0;
       mem_count_q <= '0;
+      count_q     <= '0;
       read_q      <= 1'b0;
     end else begin
       if (write) begin
@@ -71,6 +75,7 @@ module ns_frontier_q #(
         read_ptr_q <= next_ptr(read_ptr_q);
       end
       mem_count_q <= mem_count_q + (ADDR_W + 1)'(write) - (ADDR_W + 1)'(mem_ren);
+      count_q     <= count_q + (ADDR_W + 1)'(write) - (ADDR_W + 1)'(pop);
       read_q      <= mem_ren;
     end
   end
@@ -78,35 +83,40 @@ module ns_frontier_q #(
   // -------------------------------------------------------------------------
   // Head buffer
   // -------------------------------------------------------------------------
+  logic [1:0] fill;
+
+  assign fill = head_count_q - 2'(pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      head_q       <= '0;
       head_count_q <= '0;
     end else begin
-      case ({pop, read_q})
-        2'b01: begin
-          head_q[head_count_q[0]] <= mem_rdata;
-          head_count_q            <= head_count_q + 2'd1;
-        end
-        2'b10: begin
-          head_q[0]    <= head_q[1];
-          head_count_q <= head_count_q - 2'd1;
-        end
-        2'b11: begin
-          if (head_count_q == 2'd2) begin
-            head_q[0] <= head_q[1];
-            head_q[1] <= mem_rdata;
-          end else begin
-            head_q[0] <= mem_rdata;
-          end
-        end
-        default: ;
-      endcase
+      head_count_q <= fill + 2'(read_q);
+    end
+  end
+
+  // Entries beyond the count are never read, so the buffer has no reset
+  logic [HEAD-1:0][WIDTH-1:0] head_next;
+
+  assign head_next = {head_q[HEAD-1], head_q[HEAD-1:1]};
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < HEAD; i++) begin
+      if (read_q && fill == 2'(i)) begin
+        head_q[i] <= mem_rdata;
+      end else if (pop) begin
+        head_q[i] <= head_next[i];
+      end
     end
   end
 
   assign rd_valid = head_count_q != '0;
   assign rd_data  = head_q[0];
-  assign count    = mem_count_q + (ADDR_W + 1)'(head_count_q) + (ADDR_W + 1)'(read_q);
+  assign count    = count_q;
+
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (!rst_n || clear)
+    count_q == mem_count_q + (ADDR_W + 1)'(head_count_q) + (ADDR_W + 1)'(read_q));
+`endif
 
 endmodule

@@ -61,7 +61,11 @@ module ns_gather
     .pop_count  (act_pop)
   );
 
-  ns_pick_fifo #(.DEPTH(72)) u_runahead (
+  // Only seeds' picks and markers enter the run-ahead FIFO
+  ns_pick_fifo #(
+    .DEPTH      (72),
+    .SEEDS_ONLY (1'b1)
+  ) u_runahead (
     .clk        (clk),
     .rst_n      (rst_n),
     .wr_valid   (ra_wr_valid),
@@ -85,49 +89,67 @@ module ns_gather
   // -------------------------------------------------------------------------
   // Pick selection
   // -------------------------------------------------------------------------
-  function automatic logic pick_ready(input logic marker, input logic [ROW_W-1:0] row);
-    pick_ready = marker || row_valid[row] || row_error[row];
-  endfunction
+  // A pick is readable once its row holds data or an error
+  typedef struct packed {
+    logic ok;
+    logic drop;
+    logic ctx;
+  } state_t;
 
-  function automatic logic pick_drop(input logic marker, input logic [ROW_W-1:0] row);
-    pick_drop = !marker && row_error[row];
+  logic [ROWS-1:0]      row_done;
+  logic [3:0]           slot_ok_table;
+  logic [3:0]           slot_ctx_table;
+
+  assign row_done       = row_valid | row_error;
+  assign slot_ok_table  = {1'b0, slot_pick_ok};
+  assign slot_ctx_table = {1'b0, slot_ctx};
+
+  function automatic state_t head_state(input logic valid, input logic marker, input logic [1:0] slot,
+                                        input logic [ROW_W-1:0] row);
+    head_state.ok   = valid && slot_ok_table[slot] && (marker || row_done[row]);
+    head_state.drop = !marker && row_error[row];
+    head_state.ctx  = slot_ctx_table[slot];
   endfunction
 
   // Two picks share a cycle when they read different banks or the same word
-  function automatic logic pick_pair(input pick_t [1:0] head);
-    pick_pair = head[0].marker || head[1].marker
-             || pick_drop(head[0].marker, head[0].row) || pick_drop(head[1].marker, head[1].row)
+  function automatic logic pick_pair(input pick_t [1:0] head, input state_t [1:0] state);
+    pick_pair = head[0].marker || head[1].marker || state[0].drop || state[1].drop
              || head[0].word[2:1] != head[1].word[2:1] || head[0].row == head[1].row;
   endfunction
 
+  state_t [1:0] act_state;
+  state_t [1:0] ra_state;
   logic [1:0]   act_ok;
   logic [1:0]   ra_ok;
   logic         use_ra;
   logic         token;
   logic [1:0]   take;
   pick_t [1:0]  chosen;
+  state_t [1:0] chosen_state;
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      act_ok[i] = act_head_valid[i] && slot_pick_ok[act_head[i].slot] && pick_ready(act_head[i].marker, act_head[i].row);
-      ra_ok[i]  = ra_head_valid[i] && slot_pick_ok[ra_head[i].slot] && pick_ready(ra_head[i].marker, ra_head[i].row);
+      act_state[i] = head_state(act_head_valid[i], act_head[i].marker, act_head[i].slot, act_head[i].row);
+      ra_state[i]  = head_state(ra_head_valid[i], ra_head[i].marker, ra_head[i].slot, ra_head[i].row);
     end
-    act_ok[1] = act_ok[1] && act_ok[0] && pick_pair(act_head);
-    ra_ok[1]  = ra_ok[1] && ra_ok[0] && pick_pair(ra_head);
+    act_ok[0] = act_state[0].ok;
+    act_ok[1] = act_state[1].ok && act_state[0].ok && pick_pair(act_head, act_state);
+    ra_ok[0]  = ra_state[0].ok;
+    ra_ok[1]  = ra_state[1].ok && ra_state[0].ok && pick_pair(ra_head, ra_state);
 
-    token  = sp_valid && !stall;
-    use_ra = ra_ok[0];
-    chosen = use_ra ? ra_head : act_head;
-    take   = (token || stall) ? 2'b00 : (use_ra ? ra_ok : act_ok);
-    act_pop = use_ra ? 2'd0 : 2'(take[0]) + 2'(take[1]);
-    ra_pop  = use_ra ? 2'(take[0]) + 2'(take[1]) : 2'd0;
+    token        = sp_valid && !stall;
+    use_ra       = ra_ok[0];
+    chosen       = use_ra ? ra_head : act_head;
+    chosen_state = use_ra ? ra_state : act_state;
+    take         = (token || stall) ? 2'b00 : (use_ra ? ra_ok : act_ok);
+    act_pop      = use_ra ? 2'd0 : 2'(take[0]) + 2'(take[1]);
+    ra_pop       = use_ra ? 2'(take[0]) + 2'(take[1]) : 2'd0;
   end
 
   // -------------------------------------------------------------------------
   // Stage B: prefetch read request
   // -------------------------------------------------------------------------
   typedef struct packed {
-    logic               valid;
     logic [1:0]         kind;
     logic               ctx;
     logic [INDEX_W-1:0] parent;
@@ -136,8 +158,11 @@ module ns_gather
     logic               half;
   } lane_t;
 
+  logic [1:0]           lane_valid;
   lane_t [1:0]          lane_d;
+  logic [1:0]           b_valid_q;
   lane_t [1:0]          b_q;
+  logic [1:0]           c_valid_q;
   lane_t [1:0]          c_q;
   logic [NODE_W-1:0]    b_node_q;
   logic [NODE_W-1:0]    c_node_q;
@@ -146,74 +171,79 @@ module ns_gather
   logic [3:0]           read_q;
   logic [3:0][ROW_W-1:0] raddr_q;
   logic [1:0]           free_d;
-  logic [1:0][ROW_W-1:0] free_row_d;
   logic [CONTEXTS-1:0]  error_d;
+  logic [1:0]           keep;
 
+  // The first lane takes the token, else the first kept pick; the second
+  // lane takes the second pick when both are kept.
   always_comb begin
-    int n;
-    lane_d     = '0;
-    read_d     = '0;
-    raddr_d    = raddr_q;
-    free_d     = '0;
-    free_row_d = '0;
-    error_d    = '0;
-    n = 0;
-
-    if (token) begin
-      lane_d[0].valid  = 1'b1;
-      lane_d[0].kind   = PROBE_SEED;
-      lane_d[0].ctx    = slot_ctx[sp_slot];
-      lane_d[0].parent = INDEX_W'(sp_pos);
-    end
+    lane_t [1:0] pick_lane;
 
     for (int i = 0; i < 2; i++) begin
-      pick_t pick;
-      logic  ctx;
-      pick = chosen[i];
-      ctx  = slot_ctx[pick.slot];
-      if (take[i]) begin
-        free_d[i]     = !pick.marker && pick.last_use;
-        free_row_d[i] = pick.row;
-        if (pick_drop(pick.marker, pick.row)) begin
-          error_d[ctx] = 1'b1;
-        end else begin
-          lane_d[n].valid  = 1'b1;
-          lane_d[n].kind   = pick.marker ? PROBE_MARKER : (pick.hop == 2'd1 ? PROBE_HOP1 : PROBE_HOP2);
-          lane_d[n].ctx    = ctx;
-          lane_d[n].parent = pick.parent;
-          lane_d[n].error  = pick.marker && pick.error;
-          lane_d[n].bank   = pick.word[2:1];
-          lane_d[n].half   = pick.word[0];
-          if (!pick.marker) begin
-            read_d[pick.word[2:1]]  = 1'b1;
-            raddr_d[pick.word[2:1]] = pick.row;
-          end
-          n = n + 1;
-        end
+      pick_lane[i].kind   = chosen[i].marker ? PROBE_MARKER : (chosen[i].hop == 2'd1 ? PROBE_HOP1 : PROBE_HOP2);
+      pick_lane[i].ctx    = chosen_state[i].ctx;
+      pick_lane[i].parent = chosen[i].parent;
+      pick_lane[i].error  = chosen[i].marker && chosen[i].error;
+      pick_lane[i].bank   = chosen[i].word[2:1];
+      pick_lane[i].half   = chosen[i].word[0];
+      keep[i]             = take[i] && !chosen_state[i].drop;
+      free_d[i]           = take[i] && !chosen[i].marker && chosen[i].last_use;
+    end
+
+    lane_valid = '0;
+    lane_d     = pick_lane;
+    if (token) begin
+      lane_valid[0]       = 1'b1;
+      lane_d[0].kind      = PROBE_SEED;
+      lane_d[0].ctx       = slot_ctx_table[sp_slot];
+      lane_d[0].parent    = INDEX_W'(sp_pos);
+      lane_d[0].error     = 1'b0;
+    end else if (keep[0]) begin
+      lane_valid = {keep[1], 1'b1};
+    end else if (keep[1]) begin
+      lane_valid[0] = 1'b1;
+      lane_d[0]     = pick_lane[1];
+    end
+
+    error_d = '0;
+    for (int i = 0; i < 2; i++) begin
+      if (take[i] && chosen_state[i].drop) begin
+        error_d[chosen_state[i].ctx] = 1'b1;
       end
+    end
+
+    // Paired picks read different banks, or one word of one row
+    for (int k = 0; k < 4; k++) begin
+      read_d[k]  = (keep[0] && !chosen[0].marker && chosen[0].word[2:1] == 2'(k))
+                || (keep[1] && !chosen[1].marker && chosen[1].word[2:1] == 2'(k));
+      raddr_d[k] = (keep[1] && !chosen[1].marker && chosen[1].word[2:1] == 2'(k)) ? chosen[1].row : chosen[0].row;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      b_q        <= '0;
-      b_node_q   <= '0;
+      b_valid_q  <= '0;
       read_q     <= '0;
-      raddr_q    <= '0;
       free_valid <= '0;
-      free_row   <= '0;
       pick_error <= '0;
     end else begin
       if (!stall) begin
-        b_q      <= lane_d;
-        b_node_q <= sp_node;
-        read_q   <= read_d;
-        raddr_q  <= raddr_d;
+        b_valid_q <= lane_valid;
+        read_q    <= read_d;
       end
       free_valid <= free_d;
-      free_row   <= free_row_d;
       pick_error <= error_d;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      b_q      <= lane_d;
+      b_node_q <= sp_node;
+      raddr_q  <= raddr_d;
+    end
+    free_row[0] <= chosen[0].row;
+    free_row[1] <= chosen[1].row;
   end
 
   assign pf_ren   = stall ? 4'b0000 : read_q;
@@ -224,17 +254,21 @@ module ns_gather
   // -------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      c_q         <= '0;
-      c_node_q    <= '0;
+      c_valid_q   <= '0;
       probe_valid <= '0;
-      probe_item  <= '0;
     end else if (!stall) begin
+      c_valid_q   <= b_valid_q;
+      probe_valid <= c_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
       c_q      <= b_q;
       c_node_q <= b_node_q;
       for (int l = 0; l < 2; l++) begin
         logic [63:0] word;
         word = pf_rdata[c_q[l].bank];
-        probe_valid[l]       <= c_q[l].valid;
         probe_item[l].kind   <= c_q[l].kind;
         probe_item[l].ctx    <= c_q[l].ctx;
         probe_item[l].parent <= c_q[l].parent;
@@ -250,7 +284,7 @@ module ns_gather
     end
   end
 
-  assign idle = !(act_head_valid[0] || ra_head_valid[0] || b_q[0].valid || c_q[0].valid
+  assign idle = !(act_head_valid[0] || ra_head_valid[0] || b_valid_q[0] || c_valid_q[0]
              || probe_valid[0]);
 
 endmodule

@@ -4,7 +4,8 @@
 module ns_pick_fifo
   import ns_pkg::*;
 #(
-  parameter int DEPTH = 64
+  parameter int DEPTH      = 64,
+  parameter bit SEEDS_ONLY = 1'b0
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -18,10 +19,10 @@ module ns_pick_fifo
   input  logic [1:0]    pop_count
 );
 
-  // Entries alternate between two half-size banks, so the two heads and the
-  // two write slots always fall in different banks and each needs only a
-  // half-depth mux.
-  localparam int HALF   = DEPTH / 2;
+  // Entries alternate between two half-size banks, so the two refill reads
+  // and the two write slots always fall in different banks and each needs
+  // only a half-depth mux.
+  localparam int HALF   = (DEPTH - 2) / 2;
   localparam int HALF_W = $clog2(HALF);
 
   // Stored form drops two bits: the hop is 1 or 2, and last_use (picks)
@@ -57,17 +58,48 @@ module ns_pick_fifo
     unpack.error    = entry.marker && entry.flag;
   endfunction
 
-  entry_t [1:0][HALF-1:0]   bank_q;
+  // A FIFO that only takes the picks of seeds (hop 1, parent = seed position)
+  // stores two parent bits and no hop.
+  localparam int SEED_W   = $clog2(MAX_SEEDS);
+  localparam int STORED_W = SEEDS_ONLY ? $bits(entry_t) - 1 - (INDEX_W - SEED_W) : $bits(entry_t);
+
+  typedef logic [STORED_W-1:0] stored_t;
+
+  entry_t [1:0]             write_entry;
+  stored_t [1:0]            write_stored;
+  stored_t [1:0]            read_stored;
+  entry_t [1:0]             read_entry;
+
+  for (genvar l = 0; l < 2; l++) begin : g_form
+    assign write_entry[l] = pack(wr_item[l]);
+    if (SEEDS_ONLY) begin : g_seeds
+      assign write_stored[l] = {write_entry[l].marker, write_entry[l].slot, write_entry[l].parent[SEED_W-1:0],
+                                write_entry[l].row, write_entry[l].word, write_entry[l].flag};
+      always_comb begin
+        {read_entry[l].marker, read_entry[l].slot, read_entry[l].parent[SEED_W-1:0],
+         read_entry[l].row, read_entry[l].word, read_entry[l].flag} = read_stored[l];
+        read_entry[l].parent[INDEX_W-1:SEED_W] = '0;
+        read_entry[l].hop2 = 1'b0;
+      end
+    end else begin : g_all
+      assign write_stored[l] = write_entry[l];
+      assign read_entry[l]   = read_stored[l];
+    end
+  end
+
+  stored_t [1:0][HALF-1:0]  bank_q;
   logic [1:0][HALF_W-1:0]   write_index_q;
   logic [1:0][HALF_W-1:0]   read_index_q;
   logic                     write_bank_q;
   logic                     read_bank_q;
   logic [6:0]               count_q;
+  logic [6:0]               stored_q;
+  stored_t [1:0]            head_q;
+  logic [1:0]               head_count_q;
 
   logic [1:0]               write_count;
   logic [1:0]               bank_write;
-  entry_t [1:0]             bank_data;
-  logic [6:0]               count_d;
+  stored_t [1:0]            bank_data;
 
   function automatic logic [HALF_W-1:0] next_index(input logic [HALF_W-1:0] index);
     next_index = (index == HALF_W'(HALF - 1)) ? '0 : index + 1'b1;
@@ -78,8 +110,8 @@ module ns_pick_fifo
   // -------------------------------------------------------------------------
   // Steer the lanes to the banks first, so each entry sees one data source
   always_comb begin
-    entry_t first;
-    first       = pack(wr_valid[0] ? wr_item[0] : wr_item[1]);
+    stored_t first;
+    first       = wr_valid[0] ? write_stored[0] : write_stored[1];
     write_count = 2'(wr_valid[0]) + 2'(wr_valid[1]);
     bank_write  = '0;
     bank_data   = '0;
@@ -90,7 +122,7 @@ module ns_pick_fifo
       end
       if (write_count == 2'd2 && write_bank_q != 1'(k)) begin
         bank_write[k] = 1'b1;
-        bank_data[k]  = pack(wr_item[1]);
+        bank_data[k]  = write_stored[1];
       end
     end
   end
@@ -103,55 +135,120 @@ module ns_pick_fifo
     end
   end
 
-  // -------------------------------------------------------------------------
-  // Pointers
-  // -------------------------------------------------------------------------
-  assign count_d = count_q + 7'(write_count) - 7'(pop_count);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_index_q <= '0;
-      read_index_q  <= '0;
       write_bank_q  <= 1'b0;
-      read_bank_q   <= 1'b0;
-      count_q       <= '0;
-      free          <= 7'(DEPTH);
-    end else begin
-      if (write_count == 2'd2) begin
-        write_index_q[0] <= next_index(write_index_q[0]);
-        write_index_q[1] <= next_index(write_index_q[1]);
-      end else if (write_count == 2'd1) begin
-        write_index_q[write_bank_q] <= next_index(write_index_q[write_bank_q]);
-        write_bank_q                <= !write_bank_q;
-      end
-
-      if (pop_count == 2'd2) begin
-        read_index_q[0] <= next_index(read_index_q[0]);
-        read_index_q[1] <= next_index(read_index_q[1]);
-      end else if (pop_count == 2'd1) begin
-        read_index_q[read_bank_q] <= next_index(read_index_q[read_bank_q]);
-        read_bank_q               <= !read_bank_q;
-      end
-
-      count_q <= count_d;
-      free    <= 7'(DEPTH) - count_d;
+    end else if (write_count == 2'd2) begin
+      write_index_q[0] <= next_index(write_index_q[0]);
+      write_index_q[1] <= next_index(write_index_q[1]);
+    end else if (write_count == 2'd1) begin
+      write_index_q[write_bank_q] <= next_index(write_index_q[write_bank_q]);
+      write_bank_q                <= !write_bank_q;
     end
   end
 
   // -------------------------------------------------------------------------
   // Heads
   // -------------------------------------------------------------------------
-  pick_t [1:0] bank_head;
+  // The two oldest entries wait in registers and are refilled from the banks
+  // in the cycle they leave, so the pick decision starts from flops. The
+  // banks hold the other DEPTH - 2 entries.
+  stored_t [1:0]            bank_out;
+  stored_t                  next_first;
+  stored_t                  next_second;
+  logic [1:0]               left;
+  logic [1:0]               refill;
 
-  assign bank_head[0] = unpack(bank_q[0][read_index_q[0]]);
-  assign bank_head[1] = unpack(bank_q[1][read_index_q[1]]);
-  assign head_valid   = {count_q >= 7'd2, count_q != '0};
-  assign head_item[0] = read_bank_q ? bank_head[1] : bank_head[0];
-  assign head_item[1] = read_bank_q ? bank_head[0] : bank_head[1];
+  assign bank_out[0] = bank_q[0][read_index_q[0]];
+  assign bank_out[1] = bank_q[1][read_index_q[1]];
+  assign next_first  = read_bank_q ? bank_out[1] : bank_out[0];
+  assign next_second = read_bank_q ? bank_out[0] : bank_out[1];
+
+  // Counts are formed for every number of leaving entries ahead of the
+  // decision, which then only selects one.
+  logic [2:0][6:0]          stored_sum;
+  logic [2:0][6:0]          count_sum;
+  logic [6:0]               stored_next;
+  logic [6:0]               count_next;
+
+  always_comb begin
+    for (int n = 0; n < 3; n++) begin
+      stored_sum[n] = stored_q + 7'(write_count) - 7'(n);
+      count_sum[n]  = count_q + 7'(write_count) - 7'(n);
+    end
+    case (refill)
+      2'd2:    stored_next = stored_sum[2];
+      2'd1:    stored_next = stored_sum[1];
+      default: stored_next = stored_sum[0];
+    endcase
+    case (pop_count)
+      2'd2:    count_next = count_sum[2];
+      2'd1:    count_next = count_sum[1];
+      default: count_next = count_sum[0];
+    endcase
+  end
+
+  always_comb begin
+    left = head_count_q - pop_count;
+    case (left)
+      2'd0:    refill = (stored_q >= 7'd2) ? 2'd2 : 2'(stored_q);
+      2'd1:    refill = 2'(stored_q != '0);
+      default: refill = 2'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_index_q <= '0;
+      read_bank_q  <= 1'b0;
+      head_count_q <= '0;
+      stored_q     <= '0;
+      count_q      <= '0;
+      free         <= 7'(DEPTH);
+    end else begin
+      if (refill == 2'd2) begin
+        read_index_q[0] <= next_index(read_index_q[0]);
+        read_index_q[1] <= next_index(read_index_q[1]);
+      end else if (refill == 2'd1) begin
+        read_index_q[read_bank_q] <= next_index(read_index_q[read_bank_q]);
+        read_bank_q               <= !read_bank_q;
+      end
+      head_count_q <= left + refill;
+      stored_q     <= stored_next;
+      count_q      <= count_next;
+      free         <= 7'(DEPTH) - count_q - 7'(write_count);
+    end
+  end
+
+  // Free space counts this cycle's pops only a cycle later, which keeps the
+  // pick decision off the path to fetch. Heads beyond the count are never
+  // read, so they have no reset.
+  always_ff @(posedge clk) begin
+    if (left == 2'd0) begin
+      head_q[0] <= next_first;
+      head_q[1] <= next_second;
+    end else if (left == 2'd1) begin
+      if (pop_count == 2'd1) begin
+        head_q[0] <= head_q[1];
+      end
+      head_q[1] <= next_first;
+    end
+  end
+
+  assign read_stored  = head_q;
+  assign head_valid   = {head_count_q == 2'd2, head_count_q != '0};
+  assign head_item[0] = unpack(read_entry[0]);
+  assign head_item[1] = unpack(read_entry[1]);
 
 `ifndef SYNTHESIS
   assert property (@(posedge clk) disable iff (!rst_n)
-    7'(write_count) <= free && 7'(pop_count) <= count_q);
+    7'(write_count) <= free && pop_count <= head_count_q);
+
+  for (genvar l = 0; l < 2; l++) begin : g_seed_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      SEEDS_ONLY && wr_valid[l] |-> !write_entry[l].hop2 && write_entry[l].parent < INDEX_W'(MAX_SEEDS));
+  end
 `endif
 
 endmodule

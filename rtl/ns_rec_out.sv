@@ -32,67 +32,46 @@ module ns_rec_out
   localparam int QUEUE      = 64;
   // Dedup can still deliver ten records after out_room falls
   localparam int IN_FLIGHT  = 10;
+  // Bits 46:43 are reserved zeros and are not held in the spill buffer
+  localparam int HELD_W     = RECORD_W - 4;
 
-  // -------------------------------------------------------------------------
-  // Spill buffer ahead of the hop-2 queue
-  // -------------------------------------------------------------------------
-  // The regfile takes one write a cycle while dedup can hand over two, so
-  // spilled records wait here first.
-  logic [SPILL-1:0][RECORD_W-1:0] spill_q;
-  logic [2:0]                     spill_write_q;
-  logic [2:0]                     spill_read_q;
-  logic [3:0]                     spill_count_q;
-  logic [1:0]                     spill_push;
-  logic [1:0][RECORD_W-1:0]       spill_data;
-  logic                           spill_pop;
-  logic [3:0]                     spill_count_d;
+
+  function automatic logic [RECORD_W-1:0] queue_form(input logic [HELD_W-1:0] held);
+    queue_form = {held[HELD_W-1:CTX_BIT+1], 4'd0, held[CTX_BIT:0]};
+  endfunction
 
   // -------------------------------------------------------------------------
   // Routing
   // -------------------------------------------------------------------------
-  logic [CONTEXTS-1:0][6:0]       queued_q;
+  // A record goes straight out only while its context has nothing queued and
+  // no older record of its context is spilled in this cycle.
+  logic [CONTEXTS-1:0]            queue_empty_q;
   logic                           load;
+  logic                           take_head;
+  logic [1:0]                     direct;
+  logic [1:0]                     spill_push;
   logic [1:0]                     slot_valid;
   logic [1:0][RECORD_W-1:0]       slot_data;
   logic [RECORD_W-1:0]            head_record;
 
   always_comb begin
-    int slot;
-    logic [CONTEXTS-1:0] held_back;
-
-    load        = !rec_valid[0] || rec_ready;
-    head_record = h2_rd_data;
+    head_record          = h2_rd_data;
     head_record[CTX_BIT] = 1'b0;
 
-    slot_valid = '0;
-    slot_data  = '0;
-    spill_push = '0;
-    spill_data = '0;
-    h2_rd_pop  = 1'b0;
-    held_back  = '0;
-    slot = 0;
+    load      = !rec_valid[0] || rec_ready;
+    take_head = load && h2_rd_valid;
+    direct[0] = load && out_valid[0] && queue_empty_q[out_ctx[0]];
+    direct[1] = load && out_valid[1] && queue_empty_q[out_ctx[1]]
+             && !(take_head && direct[0])
+             && !(out_valid[0] && !direct[0] && out_ctx[0] == out_ctx[1]);
 
-    if (load && h2_rd_valid) begin
-      slot_valid[0] = 1'b1;
-      slot_data[0]  = head_record;
-      h2_rd_pop     = 1'b1;
-      slot = 1;
-    end
+    spill_push = out_valid & ~direct;
+    h2_rd_pop  = take_head;
 
-    for (int i = 0; i < 2; i++) begin
-      if (out_valid[i]) begin
-        if (load && slot < 2 && queued_q[out_ctx[i]] == '0 && !held_back[out_ctx[i]]) begin
-          slot_valid[slot] = 1'b1;
-          slot_data[slot]  = out_rec[i];
-          slot = slot + 1;
-        end else begin
-          spill_push[i] = 1'b1;
-          spill_data[i] = out_rec[i];
-          spill_data[i][CTX_BIT] = out_ctx[i];
-          held_back[out_ctx[i]] = 1'b1;
-        end
-      end
-    end
+    slot_valid[0] = take_head || direct[0] || direct[1];
+    slot_valid[1] = (take_head && (direct[0] || direct[1])) || (direct[0] && direct[1]);
+    slot_data[0]  = take_head ? head_record : (direct[0] ? out_rec[0] : out_rec[1]);
+    slot_data[1]  = (take_head && direct[0]) ? out_rec[0] : out_rec[1];
   end
 
   // -------------------------------------------------------------------------
@@ -101,22 +80,41 @@ module ns_rec_out
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rec_valid <= '0;
-      rec_data  <= '0;
     end else if (load) begin
       rec_valid <= slot_valid;
-      rec_data  <= slot_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      rec_data <= slot_data;
     end
   end
 
   // -------------------------------------------------------------------------
   // Spill buffer
   // -------------------------------------------------------------------------
-  logic [RECORD_W-1:0] spill_head;
+  // The regfile takes one write a cycle while dedup can hand over two, so
+  // spilled records wait here first.
+  logic [SPILL-1:0][HELD_W-1:0]   spill_q;
+  logic [2:0]                     spill_write_q;
+  logic [2:0]                     spill_read_q;
+  logic [3:0]                     spill_count_q;
+  logic                           spill_pop;
+  logic [3:0]                     spill_count_d;
+  logic [HELD_W-1:0]              spill_first;
+  logic [HELD_W-1:0]              spill_second;
 
-  assign spill_head    = spill_q[spill_read_q];
-  assign spill_pop     = spill_count_q != '0 && h2_count < 7'(QUEUE);
-  assign h2_wr_valid   = spill_pop;
-  assign h2_wr_data    = spill_head;
+  logic [1:0][HELD_W-1:0]         spill_form;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      spill_form[i] = {out_rec[i][RECORD_W-1:47], out_ctx[i], out_rec[i][CTX_BIT-1:0]};
+    end
+  end
+
+  assign spill_first   = spill_push[0] ? spill_form[0] : spill_form[1];
+  assign spill_second  = spill_form[1];
   assign spill_count_d = spill_count_q + 4'(spill_push[0]) + 4'(spill_push[1]) - 4'(spill_pop);
 
   always_ff @(posedge clk) begin
@@ -133,40 +131,70 @@ module ns_rec_out
 
   // Storage is qualified by the pointers and needs no reset
   always_ff @(posedge clk) begin
-    case (spill_push)
-      2'b01: spill_q[spill_write_q] <= spill_data[0];
-      2'b10: spill_q[spill_write_q] <= spill_data[1];
-      2'b11: begin
-        spill_q[spill_write_q]        <= spill_data[0];
-        spill_q[spill_write_q + 3'd1] <= spill_data[1];
+    for (int e = 0; e < SPILL; e++) begin
+      if (spill_push != '0 && spill_write_q == 3'(e)) begin
+        spill_q[e] <= spill_first;
+      end else if (spill_push == 2'b11 && spill_write_q + 3'd1 == 3'(e)) begin
+        spill_q[e] <= spill_second;
       end
-      default: ;
-    endcase
+    end
   end
+
+  // -------------------------------------------------------------------------
+  // Queue write register
+  // -------------------------------------------------------------------------
+  // The head of the spill buffer is registered before the regfile pins. A
+  // word moves on only while the queue is sure to have room for it.
+  logic                           h2_write_q;
+  logic [HELD_W-1:0]              h2_held_q;
+
+  assign spill_pop = spill_count_q != '0 && 8'(h2_count) + 8'(h2_write_q) < 8'(QUEUE);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      h2_write_q <= 1'b0;
+    end else begin
+      h2_write_q <= spill_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (spill_pop) begin
+      h2_held_q <= spill_q[spill_read_q];
+    end
+  end
+
+  assign h2_wr_valid = h2_write_q;
+  assign h2_wr_data  = queue_form(h2_held_q);
 
   // -------------------------------------------------------------------------
   // Per-context queue counts and room
   // -------------------------------------------------------------------------
-  logic [7:0] queue_total;
+  logic [CONTEXTS-1:0][6:0] queued_q;
+  logic [7:0]               queue_total;
 
-  assign queue_total = 8'(h2_count) + 8'(spill_count_d);
+  assign queue_total = 8'(h2_count) + 8'(h2_write_q) + 8'(spill_pop) + 8'(spill_count_d);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queued_q <= '0;
-      out_room <= 1'b0;
+      queued_q      <= '0;
+      queue_empty_q <= '1;
+      out_room      <= 1'b0;
     end else begin
       for (int c = 0; c < CONTEXTS; c++) begin
-        queued_q[c] <= queued_q[c]
-                     + 7'(spill_push[0] && out_ctx[0] == 1'(c))
-                     + 7'(spill_push[1] && out_ctx[1] == 1'(c))
-                     - 7'(h2_rd_pop && h2_rd_data[CTX_BIT] == 1'(c));
+        logic [6:0] queued;
+        queued = queued_q[c]
+               + 7'(spill_push[0] && out_ctx[0] == 1'(c))
+               + 7'(spill_push[1] && out_ctx[1] == 1'(c))
+               - 7'(take_head && h2_rd_data[CTX_BIT] == 1'(c));
+        queued_q[c]      <= queued;
+        queue_empty_q[c] <= queued == '0;
       end
       out_room <= spill_count_d <= 4'd2 && queue_total <= 8'(QUEUE - IN_FLIGHT - 2);
     end
   end
 
-  assign idle = !(rec_valid != '0 || spill_count_q != '0 || h2_count != '0);
+  assign idle = !(rec_valid != '0 || spill_count_q != '0 || h2_write_q || h2_count != '0);
 
 `ifndef SYNTHESIS
   assert property (@(posedge clk) disable iff (!rst_n)

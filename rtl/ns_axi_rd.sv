@@ -40,21 +40,24 @@ module ns_axi_rd
   output logic                 idle
 );
 
-  localparam int TAGS = 64;
+  localparam int TAGS       = 64;
+  localparam int BEATS      = 8;
+  localparam int BEAT_PTR_W = $clog2(BEATS);
+  localparam int BEAT_CNT_W = BEAT_PTR_W + 1;
 
   // -------------------------------------------------------------------------
   // Request holding registers
   // -------------------------------------------------------------------------
-  logic                  miss_held;
-  logic [34:0]           miss_held_addr;
-  logic [7:0]            miss_held_index;
+  logic                        miss_held;
+  logic [34:0]                 miss_held_addr;
+  logic [7:0]                  miss_held_index;
 
-  logic [1:0][34:0]      beat_held_base;
-  logic [1:0][21:0]      beat_held_offset;
-  logic [1:0][ROW_W-1:0] beat_held_row;
-  logic                  beat_head;
-  logic                  beat_tail;
-  logic [1:0]            beat_count;
+  logic [BEATS-1:0][34:0]      beat_held_base;
+  logic [BEATS-1:0][21:0]      beat_held_offset;
+  logic [BEATS-1:0][ROW_W-1:0] beat_held_row;
+  logic [BEAT_PTR_W-1:0]       beat_head;
+  logic [BEAT_PTR_W-1:0]       beat_tail;
+  logic [BEAT_CNT_W-1:0]       beat_count;
 
   // -------------------------------------------------------------------------
   // Address channel and tag FIFO
@@ -73,7 +76,8 @@ module ns_axi_rd
   // Arbiter
   // -------------------------------------------------------------------------
   // Cache misses go first. A request is taken when the skid slot is free, so
-  // the tag FIFO is written independently of ARREADY.
+  // the tag FIFO is written independently of ARREADY. Neighbor beats wait in
+  // a queue, so fetch never waits for the address channel.
   logic        issue;
   logic        issue_miss;
   logic [34:0] issue_addr;
@@ -82,9 +86,9 @@ module ns_axi_rd
   logic        tag_pop;
 
   assign miss_ready = !miss_held;
-  assign beat_ready = beat_count != 2'd2;
+  assign beat_ready = !beat_count[BEAT_CNT_W-1];
 
-  assign issue      = !skid_valid && tag_count != 7'(TAGS) && (miss_held || beat_count != 2'd0);
+  assign issue      = !skid_valid && tag_count != 7'(TAGS) && (miss_held || beat_count != '0);
   assign issue_miss = miss_held;
   assign issue_addr = issue_miss ? miss_held_addr
                                  : beat_held_base[beat_head] + 35'(beat_held_offset[beat_head]);
@@ -99,9 +103,9 @@ module ns_axi_rd
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       miss_held  <= 1'b0;
-      beat_head  <= 1'b0;
-      beat_tail  <= 1'b0;
-      beat_count <= 2'd0;
+      beat_head  <= '0;
+      beat_tail  <= '0;
+      beat_count <= '0;
     end else begin
       if (miss_valid && miss_ready)
         miss_held <= 1'b1;
@@ -109,10 +113,11 @@ module ns_axi_rd
         miss_held <= 1'b0;
 
       if (beat_valid && beat_ready)
-        beat_tail <= !beat_tail;
+        beat_tail <= beat_tail + BEAT_PTR_W'(1);
       if (issue && !issue_miss)
-        beat_head <= !beat_head;
-      beat_count <= beat_count + 2'(beat_valid && beat_ready) - 2'(issue && !issue_miss);
+        beat_head <= beat_head + BEAT_PTR_W'(1);
+      beat_count <= beat_count + BEAT_CNT_W'(beat_valid && beat_ready)
+                  - BEAT_CNT_W'(issue && !issue_miss);
     end
   end
 
@@ -203,6 +208,6 @@ module ns_axi_rd
     end
   end
 
-  assign idle = tag_count == 7'd0 && !miss_held && beat_count == 2'd0 && !ar_valid && !skid_valid;
+  assign idle = tag_count == 7'd0 && !miss_held && beat_count == '0 && !ar_valid && !skid_valid;
 
 endmodule

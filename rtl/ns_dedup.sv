@@ -10,6 +10,7 @@ module ns_dedup
 
   input  logic [1:0]                   probe_valid,
   input  probe_t [1:0]                 probe_item,
+  input  logic [1:0]                   probe_end,
   output logic                         probe_ready,
   input  logic [CONTEXTS-1:0]          pick_error,
 
@@ -46,6 +47,7 @@ module ns_dedup
   // -------------------------------------------------------------------------
   logic [WINDOW-1:0]        win_valid_q;
   probe_t [WINDOW-1:0]      win_item_q;
+  logic [WINDOW-1:0]        win_end_q;
   logic [WINDOW-1:0][8:0]   win_hash_q;
 
   logic [WINDOW-1:0]        win_probe;
@@ -81,9 +83,10 @@ module ns_dedup
   // Issue selection
   // -------------------------------------------------------------------------
   // The oldest item always issues. A younger item joins it when it needs the
-  // other bank (or no bank), never passes a seed token, and a node-end marker
-  // never passes a probe, so pending counts stay ordered. At most one hop-1
-  // probe issues per cycle because the hop-1 queue takes one write a cycle.
+  // other bank (or no bank) and passes no seed token, and a node end (marker
+  // or last pick) passes no item at all, so pending counts stay ordered. At
+  // most one hop-1 probe issues per cycle because the hop-1 queue takes one
+  // write a cycle.
   logic                     issue_a;
   logic                     issue_b;
   logic [1:0]               pick_b;
@@ -97,7 +100,7 @@ module ns_dedup
              && !(win_probe[0] && win_probe[k] && win_bank[0] == win_bank[k])
              && !(win_hop1[0] && win_hop1[k]);
       for (int j = 1; j < k; j++) begin
-        if (win_seed[j] || (win_marker[k] && win_probe[j])) begin
+        if (win_seed[j] || win_end_q[k]) begin
           b_ok[k] = 1'b0;
         end
       end
@@ -124,6 +127,7 @@ module ns_dedup
   logic [WINDOW-1:0]        win_keep;
   logic [WINDOW-1:0]        win_valid_d;
   probe_t [WINDOW-1:0]      win_item_d;
+  logic [WINDOW-1:0]        win_end_d;
   logic [WINDOW-1:0][8:0]   win_hash_d;
   logic [2:0]               win_count_d;
   logic [1:0]               arrive;
@@ -140,12 +144,14 @@ module ns_dedup
 
     win_valid_d = '0;
     win_item_d  = win_item_q;
+    win_end_d   = win_end_q;
     win_hash_d  = win_hash_q;
     n = 0;
     for (int j = 0; j < WINDOW; j++) begin
       if (win_keep[j]) begin
         win_valid_d[n] = 1'b1;
         win_item_d[n]  = win_item_q[j];
+        win_end_d[n]   = win_end_q[j];
         win_hash_d[n]  = win_hash_q[j];
         n = n + 1;
       end
@@ -154,6 +160,7 @@ module ns_dedup
       if (arrive[l] && n < WINDOW) begin
         win_valid_d[n] = 1'b1;
         win_item_d[n]  = probe_item[l];
+        win_end_d[n]   = probe_end[l];
         win_hash_d[n]  = node_hash(probe_item[l].node);
         n = n + 1;
       end
@@ -168,11 +175,13 @@ module ns_dedup
     if (!rst_n) begin
       win_valid_q <= '0;
       win_item_q  <= '0;
+      win_end_q   <= '0;
       win_hash_q  <= '0;
       probe_ready <= 1'b0;
     end else begin
       win_valid_q <= win_valid_d;
       win_item_q  <= win_item_d;
+      win_end_q   <= win_end_d;
       win_hash_q  <= win_hash_d;
       probe_ready <= win_count_d <= 3'(WINDOW - 2);
     end
@@ -187,6 +196,7 @@ module ns_dedup
     logic               valid;
     logic               eob;
     probe_t             item;
+    logic               node_end;
     logic [7:0]         index;
   } lane_t;
 
@@ -214,14 +224,16 @@ module ns_dedup
     end
 
     s1_older_d = lane_a;
-    s1_d[lane_a].valid  = issue_a;
-    s1_d[lane_a].eob    = 1'b0;
-    s1_d[lane_a].item   = item_a;
-    s1_d[lane_a].index  = win_hash_q[0][7:0];
-    s1_d[!lane_a].valid = issue_b || issue_eob;
-    s1_d[!lane_a].eob   = issue_eob;
-    s1_d[!lane_a].item  = item_b;
-    s1_d[!lane_a].index = win_hash_q[pick_b][7:0];
+    s1_d[lane_a].valid     = issue_a;
+    s1_d[lane_a].eob       = 1'b0;
+    s1_d[lane_a].item      = item_a;
+    s1_d[lane_a].node_end  = win_end_q[0];
+    s1_d[lane_a].index     = win_hash_q[0][7:0];
+    s1_d[!lane_a].valid    = issue_b || issue_eob;
+    s1_d[!lane_a].eob      = issue_eob;
+    s1_d[!lane_a].item     = item_b;
+    s1_d[!lane_a].node_end = win_end_q[pick_b];
+    s1_d[!lane_a].index    = win_hash_q[pick_b][7:0];
     if (issue_eob) begin
       s1_d[!lane_a].item.ctx = eob_ctx;
     end
@@ -230,8 +242,9 @@ module ns_dedup
   // Only the valid and end-of-batch bits of a stage are reset
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      s1_q[b].item  <= s1_d[b].item;
-      s1_q[b].index <= s1_d[b].index;
+      s1_q[b].item     <= s1_d[b].item;
+      s1_q[b].node_end <= s1_d[b].node_end;
+      s1_q[b].index    <= s1_d[b].index;
     end
     if (!rst_n) begin
       for (int b = 0; b < 2; b++) begin
@@ -303,8 +316,9 @@ module ns_dedup
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      s2_q[b].item  <= s1_q[b].item;
-      s2_q[b].index <= s1_q[b].index;
+      s2_q[b].item     <= s1_q[b].item;
+      s2_q[b].node_end <= s1_q[b].node_end;
+      s2_q[b].index    <= s1_q[b].index;
     end
     if (!rst_n) begin
       for (int b = 0; b < 2; b++) begin
@@ -349,8 +363,9 @@ module ns_dedup
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      s3_q[b].item  <= s2_q[b].item;
-      s3_q[b].index <= s2_q[b].index;
+      s3_q[b].item     <= s2_q[b].item;
+      s3_q[b].node_end <= s2_q[b].node_end;
+      s3_q[b].index    <= s2_q[b].index;
     end
     if (!rst_n) begin
       for (int b = 0; b < 2; b++) begin
@@ -459,6 +474,7 @@ module ns_dedup
     logic ctx;
     logic probe;
     logic marker;
+    logic node_end;
     logic seed;
     logic expand;
     logic collide;
@@ -474,12 +490,13 @@ module ns_dedup
       s4_q <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        s4_q[b].ctx     <= s3_q[b].item.ctx;
-        s4_q[b].probe   <= s3_probe[b];
-        s4_q[b].marker  <= s3_marker[b];
-        s4_q[b].seed    <= s3_seed[b];
-        s4_q[b].expand  <= s3_expand[b];
-        s4_q[b].collide <= s3_probe[b] && s3_collide[b];
+        s4_q[b].ctx      <= s3_q[b].item.ctx;
+        s4_q[b].probe    <= s3_probe[b];
+        s4_q[b].marker   <= s3_marker[b];
+        s4_q[b].node_end <= (s3_probe[b] || s3_marker[b]) && s3_q[b].node_end;
+        s4_q[b].seed     <= s3_seed[b];
+        s4_q[b].expand   <= s3_expand[b];
+        s4_q[b].collide  <= s3_probe[b] && s3_collide[b];
       end
     end
   end
@@ -544,7 +561,7 @@ module ns_dedup
           if (s4_q[b].ctx == 1'(c)) begin
             retired    = retired    + 2'(s4_q[b].probe || s4_q[b].marker);
             opened     = opened     + 2'(s4_q[b].seed || s4_q[b].expand);
-            closed     = closed     + 2'(s4_q[b].marker);
+            closed     = closed     + 2'(s4_q[b].node_end);
             seeds      = seeds      + 2'(s4_q[b].seed);
             records    = records    + 2'(s4_q[b].probe);
             collisions = collisions + 2'(s4_q[b].collide);

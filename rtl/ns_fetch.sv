@@ -14,6 +14,7 @@ module ns_fetch
   input  logic [LANES-1:0]                    em_valid,
   output logic [LANES-1:0]                    em_ready,
   input  logic [LANES-1:0]                    em_marker,
+  input  logic [LANES-1:0]                    em_node_end,
   input  logic [LANES-1:0]                    em_error,
   input  logic [LANES-1:0]                    em_first,
   input  logic [LANES-1:0]                    em_last,
@@ -130,8 +131,8 @@ module ns_fetch
   // -------------------------------------------------------------------------
   // Lane classification
   // -------------------------------------------------------------------------
-  // A node requested while its batch was run-ahead keeps all its picks and
-  // its marker in the run-ahead FIFO, even if the batch activates meanwhile.
+  // A node requested while its batch was run-ahead keeps all its items in
+  // the run-ahead FIFO, even if the batch activates meanwhile.
   logic [LANES-1:0] needs_row;
   logic [LANES-1:0] runahead_alloc;
   logic [6:0]       act_space;
@@ -246,6 +247,7 @@ module ns_fetch
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       item[l].marker   = em_marker[l];
+      item[l].node_end = em_node_end[l];
       item[l].slot     = em_slot[l];
       item[l].hop      = em_hop[l];
       item[l].parent   = em_parent[l];
@@ -298,7 +300,7 @@ module ns_fetch
 
   always_comb begin
     for (int i = 0; i < 2; i++)
-      ra_node_done[i] = ra_wr_valid[i] && ra_wr_item[i].marker;
+      ra_node_done[i] = ra_wr_valid[i] && ra_wr_item[i].node_end;
   end
 
   always_ff @(posedge clk) begin

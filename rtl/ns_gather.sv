@@ -34,6 +34,7 @@ module ns_gather
 
   output logic [1:0]               probe_valid,
   output probe_t [1:0]             probe_item,
+  output logic [1:0]               probe_end,
   input  logic                     probe_ready,
   output logic [CONTEXTS-1:0]      pick_error,
 
@@ -50,7 +51,7 @@ module ns_gather
   pick_t [1:0]  ra_head;
   logic [1:0]   ra_pop;
 
-  ns_pick_fifo #(.DEPTH(64)) u_active (
+  ns_pick_fifo #(.DEPTH(128)) u_active (
     .clk        (clk),
     .rst_n      (rst_n),
     .wr_valid   (act_wr_valid),
@@ -61,7 +62,7 @@ module ns_gather
     .pop_count  (act_pop)
   );
 
-  // Only seeds' picks and markers enter the run-ahead FIFO
+  // Only the items of seeds enter the run-ahead FIFO
   ns_pick_fifo #(
     .DEPTH      (72),
     .SEEDS_ONLY (1'b1)
@@ -154,6 +155,7 @@ module ns_gather
     logic               ctx;
     logic [INDEX_W-1:0] parent;
     logic               error;
+    logic               node_end;
     logic [1:0]         bank;
     logic               half;
   } lane_t;
@@ -171,23 +173,31 @@ module ns_gather
   logic [3:0]           read_q;
   logic [3:0][ROW_W-1:0] raddr_q;
   logic [1:0]           free_d;
+  logic [1:0]           free_q;
+  logic [1:0][ROW_W-1:0] free_row_q;
   logic [CONTEXTS-1:0]  error_d;
   logic [1:0]           keep;
+  logic [1:0]           reads;
 
-  // The first lane takes the token, else the first kept pick; the second
-  // lane takes the second pick when both are kept.
+  // A dropped pick that ends its node goes on as a marker, so dedup still
+  // counts the node end. The first lane takes the token, else the first kept
+  // item; the second lane takes the second item when both are kept.
   always_comb begin
     lane_t [1:0] pick_lane;
 
     for (int i = 0; i < 2; i++) begin
-      pick_lane[i].kind   = chosen[i].marker ? PROBE_MARKER : (chosen[i].hop == 2'd1 ? PROBE_HOP1 : PROBE_HOP2);
-      pick_lane[i].ctx    = chosen_state[i].ctx;
-      pick_lane[i].parent = chosen[i].parent;
-      pick_lane[i].error  = chosen[i].marker && chosen[i].error;
-      pick_lane[i].bank   = chosen[i].word[2:1];
-      pick_lane[i].half   = chosen[i].word[0];
-      keep[i]             = take[i] && !chosen_state[i].drop;
-      free_d[i]           = take[i] && !chosen[i].marker && chosen[i].last_use;
+      logic no_read;
+      no_read               = chosen[i].marker || chosen_state[i].drop;
+      pick_lane[i].kind     = no_read ? PROBE_MARKER : (chosen[i].hop == 2'd1 ? PROBE_HOP1 : PROBE_HOP2);
+      pick_lane[i].ctx      = chosen_state[i].ctx;
+      pick_lane[i].parent   = chosen[i].parent;
+      pick_lane[i].error    = chosen[i].marker && chosen[i].error;
+      pick_lane[i].node_end = chosen[i].node_end;
+      pick_lane[i].bank     = chosen[i].word[2:1];
+      pick_lane[i].half     = chosen[i].word[0];
+      keep[i]               = take[i] && (!chosen_state[i].drop || chosen[i].node_end);
+      reads[i]              = take[i] && !no_read;
+      free_d[i]             = take[i] && !chosen[i].marker && chosen[i].last_use;
     end
 
     lane_valid = '0;
@@ -198,6 +208,7 @@ module ns_gather
       lane_d[0].ctx       = slot_ctx_table[sp_slot];
       lane_d[0].parent    = INDEX_W'(sp_pos);
       lane_d[0].error     = 1'b0;
+      lane_d[0].node_end  = 1'b0;
     end else if (keep[0]) begin
       lane_valid = {keep[1], 1'b1};
     end else if (keep[1]) begin
@@ -214,36 +225,40 @@ module ns_gather
 
     // Paired picks read different banks, or one word of one row
     for (int k = 0; k < 4; k++) begin
-      read_d[k]  = (keep[0] && !chosen[0].marker && chosen[0].word[2:1] == 2'(k))
-                || (keep[1] && !chosen[1].marker && chosen[1].word[2:1] == 2'(k));
-      raddr_d[k] = (keep[1] && !chosen[1].marker && chosen[1].word[2:1] == 2'(k)) ? chosen[1].row : chosen[0].row;
+      read_d[k]  = (reads[0] && chosen[0].word[2:1] == 2'(k)) || (reads[1] && chosen[1].word[2:1] == 2'(k));
+      raddr_d[k] = (reads[1] && chosen[1].word[2:1] == 2'(k)) ? chosen[1].row : chosen[0].row;
     end
   end
 
+  // A row is freed only once stage B has read it. Freed at the pick, it
+  // could be refilled with a new beat while a stall holds the read back.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       b_valid_q  <= '0;
       read_q     <= '0;
+      free_q     <= '0;
       free_valid <= '0;
       pick_error <= '0;
     end else begin
       if (!stall) begin
         b_valid_q <= lane_valid;
         read_q    <= read_d;
+        free_q    <= free_d;
       end
-      free_valid <= free_d;
+      free_valid <= stall ? 2'b00 : free_q;
       pick_error <= error_d;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!stall) begin
-      b_q      <= lane_d;
-      b_node_q <= sp_node;
-      raddr_q  <= raddr_d;
+      b_q           <= lane_d;
+      b_node_q      <= sp_node;
+      raddr_q       <= raddr_d;
+      free_row_q[0] <= chosen[0].row;
+      free_row_q[1] <= chosen[1].row;
     end
-    free_row[0] <= chosen[0].row;
-    free_row[1] <= chosen[1].row;
+    free_row <= free_row_q;
   end
 
   assign pf_ren   = stall ? 4'b0000 : read_q;
@@ -273,6 +288,7 @@ module ns_gather
         probe_item[l].ctx    <= c_q[l].ctx;
         probe_item[l].parent <= c_q[l].parent;
         probe_item[l].error  <= c_q[l].error;
+        probe_end[l]         <= c_q[l].node_end;
         if (c_q[l].kind == PROBE_SEED) begin
           probe_item[l].node <= c_node_q;
         end else if (c_q[l].kind == PROBE_MARKER) begin
@@ -285,6 +301,6 @@ module ns_gather
   end
 
   assign idle = !(act_head_valid[0] || ra_head_valid[0] || b_valid_q[0] || c_valid_q[0]
-             || probe_valid[0]);
+             || probe_valid[0] || free_q != '0);
 
 endmodule

@@ -27,6 +27,7 @@ module ns_lane
   output logic                            em_valid,
   input  logic                            em_ready,
   output logic                            em_marker,
+  output logic                            em_node_end,
   output logic [1:0]                      em_slot,
   output logic [1:0]                      em_hop,
   output logic [INDEX_W-1:0]              em_parent,
@@ -127,6 +128,8 @@ module ns_lane
   logic [34:0]                   out_base;
   logic [4:0]                    out_count;
   logic [4:0]                    out_position;
+  logic                          out_marker;
+  logic                          out_final;
 
   // -------------------------------------------------------------------------
   // Handshakes
@@ -147,7 +150,7 @@ module ns_lane
   // The held set of the emitting node is read out from entry 0 up while the
   // next node fills it from entry 0 up, so a pick is issued only once the
   // entry it will be written to has been emitted.
-  assign entry_free  = !out_valid || out_position > issued || out_position == out_count;
+  assign entry_free  = !out_valid || out_position > issued || out_marker;
   assign issue       = node_valid && warm == 2'd2 && issued != node_count && entry_free;
 
   // -------------------------------------------------------------------------
@@ -388,10 +391,9 @@ module ns_lane
   // -------------------------------------------------------------------------
   // Emission
   // -------------------------------------------------------------------------
-  logic       out_marker;
+  // The last pick carries the node end. Only a node without picks sends a
+  // marker, as its single item.
   logic [3:0] out_leader;
-
-  assign out_marker = out_position == out_count;
 
   // The leader of the entry on the outputs is read a cycle ahead, because
   // the merge decides on it. Entry 0 always leads its own beat.
@@ -410,10 +412,19 @@ module ns_lane
       out_valid    <= 1'b1;
       out_position <= 5'd0;
     end else if (emit) begin
-      if (out_marker)
+      if (out_final)
         out_valid <= 1'b0;
       else
         out_position <= out_position + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (finish) begin
+      out_marker <= node_count == 5'd0;
+      out_final  <= node_count <= 5'd1;
+    end else if (emit) begin
+      out_final  <= out_position + 5'd2 == out_count;
     end
   end
 
@@ -434,6 +445,7 @@ module ns_lane
   // -------------------------------------------------------------------------
   assign em_valid    = out_valid;
   assign em_marker   = out_marker;
+  assign em_node_end = out_final;
   assign em_slot     = out_slot;
   assign em_hop      = out_hop;
   assign em_parent   = out_parent;

@@ -22,13 +22,18 @@ module ns_pick_fifo
   // Entries alternate between two half-size banks, so the two refill reads
   // and the two write slots always fall in different banks and each needs
   // only a half-depth mux.
-  localparam int HALF   = (DEPTH - 2) / 2;
-  localparam int HALF_W = $clog2(HALF);
+  localparam int HALF    = (DEPTH - 2) / 2;
+  localparam int HALF_W  = $clog2(HALF);
+  localparam int COUNT_W = $clog2(DEPTH + 1);
 
-  // Stored form drops two bits: the hop is 1 or 2, and last_use (picks)
-  // shares a bit with error (markers).
+  // -------------------------------------------------------------------------
+  // Stored forms
+  // -------------------------------------------------------------------------
+  // The hop is 1 or 2, last_use (picks) shares a bit with error (markers),
+  // and a marker always ends its node.
   typedef struct packed {
     logic               marker;
+    logic               node_end;
     logic [1:0]         slot;
     logic               hop2;
     logic [INDEX_W-1:0] parent;
@@ -38,17 +43,19 @@ module ns_pick_fifo
   } entry_t;
 
   function automatic entry_t pack(input pick_t pick);
-    pack.marker = pick.marker;
-    pack.slot   = pick.slot;
-    pack.hop2   = pick.hop[1];
-    pack.parent = pick.parent;
-    pack.row    = pick.row;
-    pack.word   = pick.word;
-    pack.flag   = pick.marker ? pick.error : pick.last_use;
+    pack.marker   = pick.marker;
+    pack.node_end = pick.marker || pick.node_end;
+    pack.slot     = pick.slot;
+    pack.hop2     = pick.hop[1];
+    pack.parent   = pick.parent;
+    pack.row      = pick.row;
+    pack.word     = pick.word;
+    pack.flag     = pick.marker ? pick.error : pick.last_use;
   endfunction
 
   function automatic pick_t unpack(input entry_t entry);
     unpack.marker   = entry.marker;
+    unpack.node_end = entry.node_end;
     unpack.slot     = entry.slot;
     unpack.hop      = {entry.hop2, !entry.hop2};
     unpack.parent   = entry.parent;
@@ -58,10 +65,12 @@ module ns_pick_fifo
     unpack.error    = entry.marker && entry.flag;
   endfunction
 
-  // A FIFO that only takes the picks of seeds (hop 1, parent = seed position)
-  // stores two parent bits and no hop.
+  // A FIFO that only takes the items of seeds (hop 1, parent = seed
+  // position) stores two parent bits and no hop. The other FIFO stores no
+  // marker bit: a hop-1 pick never has a parent above 3, so a marker is kept
+  // as hop 1 with the top parent bit set, and its other fields are unused.
   localparam int SEED_W   = $clog2(MAX_SEEDS);
-  localparam int STORED_W = SEEDS_ONLY ? $bits(entry_t) - 1 - (INDEX_W - SEED_W) : $bits(entry_t);
+  localparam int STORED_W = SEEDS_ONLY ? $bits(entry_t) - 1 - (INDEX_W - SEED_W) : $bits(entry_t) - 1;
 
   typedef logic [STORED_W-1:0] stored_t;
 
@@ -73,17 +82,32 @@ module ns_pick_fifo
   for (genvar l = 0; l < 2; l++) begin : g_form
     assign write_entry[l] = pack(wr_item[l]);
     if (SEEDS_ONLY) begin : g_seeds
-      assign write_stored[l] = {write_entry[l].marker, write_entry[l].slot, write_entry[l].parent[SEED_W-1:0],
-                                write_entry[l].row, write_entry[l].word, write_entry[l].flag};
+      assign write_stored[l] = {write_entry[l].marker, write_entry[l].node_end, write_entry[l].slot,
+                                write_entry[l].parent[SEED_W-1:0], write_entry[l].row, write_entry[l].word,
+                                write_entry[l].flag};
       always_comb begin
-        {read_entry[l].marker, read_entry[l].slot, read_entry[l].parent[SEED_W-1:0],
+        {read_entry[l].marker, read_entry[l].node_end, read_entry[l].slot, read_entry[l].parent[SEED_W-1:0],
          read_entry[l].row, read_entry[l].word, read_entry[l].flag} = read_stored[l];
         read_entry[l].parent[INDEX_W-1:SEED_W] = '0;
         read_entry[l].hop2 = 1'b0;
       end
     end else begin : g_all
-      assign write_stored[l] = write_entry[l];
-      assign read_entry[l]   = read_stored[l];
+      always_comb begin
+        logic               hop2;
+        logic [INDEX_W-1:0] parent;
+        hop2   = write_entry[l].hop2 && !write_entry[l].marker;
+        parent = write_entry[l].parent;
+        if (write_entry[l].marker) begin
+          parent[INDEX_W-1] = 1'b1;
+        end
+        write_stored[l] = {write_entry[l].node_end, write_entry[l].slot, hop2, parent, write_entry[l].row,
+                           write_entry[l].word, write_entry[l].flag};
+      end
+      always_comb begin
+        {read_entry[l].node_end, read_entry[l].slot, read_entry[l].hop2, read_entry[l].parent,
+         read_entry[l].row, read_entry[l].word, read_entry[l].flag} = read_stored[l];
+        read_entry[l].marker = !read_entry[l].hop2 && read_entry[l].parent[INDEX_W-1];
+      end
     end
   end
 
@@ -92,8 +116,8 @@ module ns_pick_fifo
   logic [1:0][HALF_W-1:0]   read_index_q;
   logic                     write_bank_q;
   logic                     read_bank_q;
-  logic [6:0]               count_q;
-  logic [6:0]               stored_q;
+  logic [COUNT_W-1:0]       count_q;
+  logic [COUNT_W-1:0]       stored_q;
   stored_t [1:0]            head_q;
   logic [1:0]               head_count_q;
 
@@ -167,15 +191,17 @@ module ns_pick_fifo
 
   // Counts are formed for every number of leaving entries ahead of the
   // decision, which then only selects one.
-  logic [2:0][6:0]          stored_sum;
-  logic [2:0][6:0]          count_sum;
-  logic [6:0]               stored_next;
-  logic [6:0]               count_next;
+  logic [2:0][COUNT_W-1:0]  stored_sum;
+  logic [2:0][COUNT_W-1:0]  count_sum;
+  logic [COUNT_W-1:0]       stored_next;
+  logic [COUNT_W-1:0]       count_next;
+  logic [COUNT_W-1:0]       free_next;
+  logic [6:0]               free_limited;
 
   always_comb begin
     for (int n = 0; n < 3; n++) begin
-      stored_sum[n] = stored_q + 7'(write_count) - 7'(n);
-      count_sum[n]  = count_q + 7'(write_count) - 7'(n);
+      stored_sum[n] = stored_q + COUNT_W'(write_count) - COUNT_W'(n);
+      count_sum[n]  = count_q + COUNT_W'(write_count) - COUNT_W'(n);
     end
     case (refill)
       2'd2:    stored_next = stored_sum[2];
@@ -192,10 +218,22 @@ module ns_pick_fifo
   always_comb begin
     left = head_count_q - pop_count;
     case (left)
-      2'd0:    refill = (stored_q >= 7'd2) ? 2'd2 : 2'(stored_q);
+      2'd0:    refill = (stored_q >= COUNT_W'(2)) ? 2'd2 : 2'(stored_q);
       2'd1:    refill = 2'(stored_q != '0);
       default: refill = 2'd0;
     endcase
+  end
+
+  // Free space counts this cycle's pops only a cycle later, which keeps the
+  // pick decision off the path to fetch. It saturates at 127 to keep the
+  // port seven bits wide, at no cost because fetch writes at most two
+  // entries a cycle.
+  assign free_next = COUNT_W'(DEPTH) - count_q - COUNT_W'(write_count);
+
+  if (COUNT_W > 7) begin : g_saturate
+    assign free_limited = (free_next[COUNT_W-1:7] != '0) ? 7'd127 : free_next[6:0];
+  end else begin : g_exact
+    assign free_limited = 7'(free_next);
   end
 
   always_ff @(posedge clk) begin
@@ -205,7 +243,7 @@ module ns_pick_fifo
       head_count_q <= '0;
       stored_q     <= '0;
       count_q      <= '0;
-      free         <= 7'(DEPTH);
+      free         <= (DEPTH > 127) ? 7'd127 : 7'(DEPTH);
     end else begin
       if (refill == 2'd2) begin
         read_index_q[0] <= next_index(read_index_q[0]);
@@ -217,13 +255,11 @@ module ns_pick_fifo
       head_count_q <= left + refill;
       stored_q     <= stored_next;
       count_q      <= count_next;
-      free         <= 7'(DEPTH) - count_q - 7'(write_count);
+      free         <= free_limited;
     end
   end
 
-  // Free space counts this cycle's pops only a cycle later, which keeps the
-  // pick decision off the path to fetch. Heads beyond the count are never
-  // read, so they have no reset.
+  // Heads beyond the count are never read, so they have no reset
   always_ff @(posedge clk) begin
     if (left == 2'd0) begin
       head_q[0] <= next_first;
@@ -244,6 +280,11 @@ module ns_pick_fifo
 `ifndef SYNTHESIS
   assert property (@(posedge clk) disable iff (!rst_n)
     7'(write_count) <= free && pop_count <= head_count_q);
+
+  for (genvar l = 0; l < 2; l++) begin : g_form_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      wr_valid[l] && !wr_item[l].marker && wr_item[l].hop == 2'd1 |-> wr_item[l].parent < INDEX_W'(MAX_SEEDS));
+  end
 
   for (genvar l = 0; l < 2; l++) begin : g_seed_check
     assert property (@(posedge clk) disable iff (!rst_n)

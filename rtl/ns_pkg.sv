@@ -43,6 +43,7 @@ package ns_pkg;
   // -------------------------------------------------------------------------
   typedef struct packed {
     logic             marker;
+    logic             node_end;
     logic [1:0]       slot;
     logic [1:0]       hop;
     logic [INDEX_W-1:0] parent;

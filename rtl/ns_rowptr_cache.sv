@@ -68,7 +68,9 @@ module ns_rowptr_cache
   output logic                    idle
 );
 
-  localparam int DEPTH = 16;
+  localparam int DEPTH   = 32;
+  localparam int DEPTH_W = $clog2(DEPTH);
+  localparam int COUNT_W = DEPTH_W + 1;
 
   // -------------------------------------------------------------------------
   // Valid bits
@@ -109,13 +111,13 @@ module ns_rowptr_cache
   logic [DEPTH-1:0]              pend_miss;
   logic [DEPTH-1:0]              pend_runahead;
   logic [DEPTH-1:0]              pend_live;
-  logic [3:0]                    pend_head;
-  logic [3:0]                    pend_tail;
+  logic [DEPTH_W-1:0]            pend_head;
+  logic [DEPTH_W-1:0]            pend_tail;
 
   logic [DEPTH-1:0]              fill_errors;
-  logic [3:0]                    fill_head;
-  logic [3:0]                    fill_tail;
-  logic [4:0]                    fill_count;
+  logic [DEPTH_W-1:0]            fill_head;
+  logic [DEPTH_W-1:0]            fill_tail;
+  logic [COUNT_W-1:0]            fill_count;
 
   logic                          data_pending;
   logic                          out_valid;
@@ -246,25 +248,25 @@ module ns_rowptr_cache
   logic data_read;
   logic out_fire;
 
-  assign head_ready = pend_live[pend_head] && (!pend_miss[pend_head] || fill_count != 5'd0);
+  assign head_ready = pend_live[pend_head] && (!pend_miss[pend_head] || fill_count != '0);
   assign out_fire   = out_valid && |lk_ready;
   assign data_read  = head_ready && !fill_valid && !data_pending && (!out_valid || out_fire);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pend_live    <= '0;
-      pend_head    <= 4'd0;
-      pend_tail    <= 4'd0;
+      pend_head    <= '0;
+      pend_tail    <= '0;
       data_pending <= 1'b0;
     end else begin
       data_pending <= data_read;
       if (resolve) begin
         pend_live[pend_tail] <= 1'b1;
-        pend_tail            <= pend_tail + 4'd1;
+        pend_tail            <= pend_tail + DEPTH_W'(1);
       end
       if (data_pending) begin
         pend_live[pend_head] <= 1'b0;
-        pend_head            <= pend_head + 4'd1;
+        pend_head            <= pend_head + DEPTH_W'(1);
       end
     end
   end
@@ -291,15 +293,15 @@ module ns_rowptr_cache
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_head  <= 4'd0;
-      fill_tail  <= 4'd0;
-      fill_count <= 5'd0;
+      fill_head  <= '0;
+      fill_tail  <= '0;
+      fill_count <= '0;
     end else begin
       if (fill_valid)
-        fill_tail <= fill_tail + 4'd1;
+        fill_tail <= fill_tail + DEPTH_W'(1);
       if (fill_take)
-        fill_head <= fill_head + 4'd1;
-      fill_count <= fill_count + 5'(fill_valid) - 5'(fill_take);
+        fill_head <= fill_head + DEPTH_W'(1);
+      fill_count <= fill_count + COUNT_W'(fill_valid) - COUNT_W'(fill_take);
     end
   end
 

@@ -382,6 +382,7 @@ module ns_tile
   logic [LANES-1:0]                em_valid;
   logic [LANES-1:0]                em_ready;
   logic [LANES-1:0]                em_marker;
+  logic [LANES-1:0]                em_node_end;
   logic [LANES-1:0]                em_error;
   logic [LANES-1:0]                em_first;
   logic [LANES-1:0]                em_last;
@@ -426,6 +427,7 @@ module ns_tile
       .em_offset   (em_offset[l]),
       .em_index    (em_index[l]),
       .em_leader   (em_leader[l]),
+      .em_node_end (em_node_end[l]),
       .em_first    (em_first[l]),
       .em_last     (em_last[l]),
       .idle        (lane_idle[l])
@@ -481,6 +483,7 @@ module ns_tile
     .em_offset      (em_offset),
     .em_index       (em_index),
     .em_leader      (em_leader),
+    .em_node_end    (em_node_end),
     .beat_valid     (beat_valid),
     .beat_ready     (beat_ready),
     .beat_base      (beat_base),
@@ -550,6 +553,7 @@ module ns_tile
   // -------------------------------------------------------------------------
   logic [1:0]           probe_valid;
   probe_t [1:0]         probe_item;
+  logic [1:0]           probe_end;
   logic                 probe_ready;
   logic [CONTEXTS-1:0]  pick_error;
   logic                 gather_idle;
@@ -579,6 +583,7 @@ module ns_tile
     .slot_pick_ok (slot_pick_ok),
     .probe_valid  (probe_valid),
     .probe_item   (probe_item),
+    .probe_end    (probe_end),
     .probe_ready  (probe_ready),
     .pick_error   (pick_error),
     .idle         (gather_idle)
@@ -606,6 +611,7 @@ module ns_tile
     .clear          (bist_clear),
     .probe_valid    (probe_valid),
     .probe_item     (probe_item),
+    .probe_end      (probe_end),
     .probe_ready    (probe_ready),
     .pick_error     (pick_error),
     .ctx_valid      (ctx_valid),

@@ -146,7 +146,7 @@ module ns_work_sched
   // batch. A run-ahead batch that activates this cycle waits one cycle, so
   // its seeds are sent as active ones. Run-ahead nodes share one pick FIFO,
   // so a new run-ahead batch starts only when every run-ahead node of an
-  // earlier batch has written its marker, which keeps batches apart there.
+  // earlier batch has written its node end, which keeps batches apart there.
   logic       req_load;
   logic       active_seed_found;
   logic [1:0] active_seed_slot;

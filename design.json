@@ -59,8 +59,26 @@
   ],
   "bench": {
     "top": "maragheh_ns_tb",
-    "files": [],
-    "plusargs": []
+    "files": [
+      "tb/ns_tb_pkg.sv",
+      "tb/ns_tb_memory.sv",
+      "tb/ns_tb_checker.sv",
+      "tb/maragheh_ns_tb.sv"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=bist",
+      "+test=bist_fault +sram_fault=u_tile2.u_hash_bank1 +fault_instance=23",
+      "+test=resets +verilator+rand+reset+2",
+      "+test=crossings",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=degrees",
+      "+test=batches",
+      "+test=dedup",
+      "+test=prefetch"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/sampler.py",

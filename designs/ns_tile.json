@@ -48,10 +48,27 @@
       "rtl/ns_reset_ctrl.sv",
       "rtl/ns_reset_sync.sv",
       "rtl/ns_seed_dealer.sv",
-      "rtl/ns_sync.sv"
+      "rtl/ns_sync.sv",
+      "tb/ns_tb_pkg.sv",
+      "tb/ns_tb_memory.sv",
+      "tb/ns_tb_checker.sv",
+      "tb/maragheh_ns_tb.sv"
     ],
-    "plusargs": [],
-    "instance": "dut.u_tile0"
+    "plusargs": [
+      "+test=workload",
+      "+test=bist",
+      "+test=bist_fault +sram_fault=u_tile2.u_hash_bank1 +fault_instance=23",
+      "+test=resets +verilator+rand+reset+2",
+      "+test=crossings",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=degrees",
+      "+test=batches",
+      "+test=dedup",
+      "+test=prefetch"
+    ],
+    "instance": "dut.u_tile0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/sampler.py",

@@ -425,6 +425,7 @@ module maragheh_ns (
     .pclk            (pclk),
     .presetn         (apb_rst_n),
     .request_set     (request_set),
+    .core_reset      (core_reset),
     .request_pending (request_pending),
     .clk             (clk),
     .rst_n           (spine_rst_n),
@@ -669,8 +670,24 @@ module maragheh_ns (
   // Checks
   // -------------------------------------------------------------------------
 `ifndef SYNTHESIS
+  // Checks are armed only after the reset has been seen low in seven cycles,
+  // because before that the flops of the reset pipeline and the tiles may
+  // hold any value. The count is longer than that pipeline.
+  logic [2:0] reset_seen_q;
+  logic       checks_on;
+
+  initial reset_seen_q = 3'd0;
+
+  always @(posedge clk) begin
+    if (!tile_rst_n && reset_seen_q != 3'd7) begin
+      reset_seen_q <= reset_seen_q + 3'd1;
+    end
+  end
+
+  assign checks_on = reset_seen_q == 3'd7 && tile_rst_n;
+
   always_ff @(posedge clk) begin
-    if (tile_rst_n) begin
+    if (checks_on) begin
       assert ((r_valid_q & ~tile_rready) == '0)
         else $error("read beat passed to a tile that was not ready");
     end

@@ -54,8 +54,13 @@ module ns_apb_regs (
   // Decode of the setup phase
   // -------------------------------------------------------------------------
   // Every decision is taken at the end of the setup phase, so that PREADY can
-  // leave a flop and still give writes and ID reads no wait state.
+  // leave a flop and still give writes and ID reads no wait state. A setup
+  // phase that fell while this side was still in reset is taken up in the
+  // access phase instead, because the reset synchronizer releases two pclk
+  // cycles after presetn and the transfer must still complete.
   logic       setup;
+  logic       read_waiting_q;
+  logic       pready_q;
   logic       mapped;
   logic [3:0] index;
   logic       staging;
@@ -67,7 +72,7 @@ module ns_apb_regs (
   logic       write_error;
   logic       write_accept;
 
-  assign setup  = psel && !penable;
+  assign setup  = psel && (!penable || !(pready_q || read_waiting_q));
   assign index  = paddr[5:2];
   assign mapped = paddr[11:6] == '0 && paddr[1:0] == 2'b00 && index <= REG_RESP_ERRORS;
 
@@ -132,9 +137,7 @@ module ns_apb_regs (
   logic        local_read;
   logic        core_read;
   logic        status_read;
-  logic        read_waiting_q;
   logic [3:0]  read_index_q;
-  logic        pready_q;
   logic        pslverr_q;
   logic [31:0] prdata_q;
 

@@ -5,6 +5,7 @@ module ns_cfg_cdc (
   input  logic pclk,
   input  logic presetn,
   input  logic request_set,
+  input  logic core_reset,
   output logic request_pending,
 
   input  logic clk,
@@ -16,18 +17,19 @@ module ns_cfg_cdc (
   // -------------------------------------------------------------------------
   // pclk side
   // -------------------------------------------------------------------------
-  // The acknowledge synchronizer is left out of presetn and keeps sampling,
-  // so after a presetn the request counts as pending for exactly as long as
-  // the core still holds its acknowledge.
+  // The acknowledge synchronizer resets to the busy value, so after a presetn
+  // the request stays pending until the core's acknowledge is seen low. A
+  // request that the core has taken thus always finishes on stable staging
+  // data. A core reset cancels the request instead.
   logic request_q;
   logic ack_sync;
 
   ns_sync #(
     .WIDTH       (1),
-    .RESET_VALUE (1'b0)
+    .RESET_VALUE (1'b1)
   ) u_ack_sync (
     .clk      (pclk),
-    .rst_n    (1'b1),
+    .rst_n    (presetn),
     .async_in (ack),
     .sync_out (ack_sync)
   );
@@ -37,7 +39,7 @@ module ns_cfg_cdc (
       request_q <= 1'b0;
     end else if (request_set) begin
       request_q <= 1'b1;
-    end else if (ack_sync) begin
+    end else if (ack_sync || core_reset) begin
       request_q <= 1'b0;
     end
   end

@@ -95,7 +95,7 @@ module ns_core_ctrl #(
     APPLY,
     BIST_START,
     BIST_RUN,
-    ACK
+    RELEASE
   } state_t;
 
   state_t                      state_q;
@@ -162,6 +162,7 @@ module ns_core_ctrl #(
       case (state_q)
         IDLE: begin
           if (request && core_up) begin
+            ack_q   <= 1'b1;
             state_q <= STOP;
           end
         end
@@ -183,24 +184,21 @@ module ns_core_ctrl #(
           end
         end
 
-        // The request can have been withdrawn by a presetn while the core
-        // drained; nothing is then captured and no acknowledge is given.
+        // A taken request completes even if a presetn has lowered it since.
+        // The pclk side keeps refusing staging writes until the acknowledge
+        // falls, so the staging data is still the requested one.
         APPLY: begin
-          if (!request) begin
-            state_q <= IDLE;
-          end else begin
-            if (stage_apply) begin
-              enable_q      <= stage_enable;
-              f1_q          <= stage_f1;
-              f2_q          <= stage_f2;
-              seed_q        <= stage_seed;
-              rowptr_base_q <= stage_rowptr_base;
-              col_base_q    <= stage_col_base;
-              configured_q  <= 1'b1;
-              clear_q       <= 1'b1;
-            end
-            state_q <= stage_bist ? BIST_START : ACK;
+          if (stage_apply) begin
+            enable_q      <= stage_enable;
+            f1_q          <= stage_f1;
+            f2_q          <= stage_f2;
+            seed_q        <= stage_seed;
+            rowptr_base_q <= stage_rowptr_base;
+            col_base_q    <= stage_col_base;
+            configured_q  <= 1'b1;
+            clear_q       <= 1'b1;
           end
+          state_q <= stage_bist ? BIST_START : RELEASE;
         end
 
         BIST_START: begin
@@ -220,13 +218,12 @@ module ns_core_ctrl #(
               bist_pass_q[t] <= bist_finished[t] ? bist_pass_in_q[t] : 10'd0;
             end
             bist_done_flag_q <= 1'b1;
-            state_q          <= ACK;
+            state_q          <= RELEASE;
           end
         end
 
-        ACK: begin
-          ack_q <= 1'b1;
-          if (ack_q && !request) begin
+        RELEASE: begin
+          if (!request) begin
             ack_q   <= 1'b0;
             state_q <= IDLE;
           end

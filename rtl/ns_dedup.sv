@@ -20,14 +20,14 @@ module ns_dedup
   input  logic [CONTEXTS-1:0]          ctx_closed,
   input  logic [CONTEXTS-1:0][2:0]     ctx_seed_count,
   output logic                         ctx_done,
-  output logic                         ctx_done_id,
+  output logic [1:0]                   ctx_done_id,
 
   output logic                         hq_wr_valid,
   output hop1_t                        hq_wr_data,
 
   output logic [1:0]                   out_valid,
   output logic [1:0][RECORD_W-1:0]     out_rec,
-  output logic [1:0]                   out_ctx,
+  output logic [1:0][1:0]              out_ctx,
   input  logic                         out_room,
 
   output logic [1:0]                   ram_ce,
@@ -91,7 +91,7 @@ module ns_dedup
   logic                     issue_b;
   logic [1:0]               pick_b;
   logic                     issue_eob;
-  logic                     eob_ctx;
+  logic [1:0]               eob_ctx;
   logic [WINDOW-1:1]        b_ok;
 
   always_comb begin
@@ -108,7 +108,7 @@ module ns_dedup
   end
 
   assign issue_eob = out_room && (done_ready_q != '0);
-  assign eob_ctx   = !done_ready_q[0];
+  assign eob_ctx   = done_ready_q[0] ? 2'd0 : (done_ready_q[1] ? 2'd1 : 2'd2);
   assign issue_a   = out_room && win_valid_q[0];
   assign issue_b   = issue_a && !issue_eob && (b_ok != '0);
 
@@ -264,26 +264,34 @@ module ns_dedup
   // -------------------------------------------------------------------------
   // Occupancy bitmaps and stage 1 lookup
   // -------------------------------------------------------------------------
+  // An entry set in any other context's bitmap is a collision and needs no
+  // read. The RAM word of an entry is trusted only while its bit is set.
   logic [CONTEXTS-1:0][1:0][ENTRIES-1:0] bitmap_q;
   logic [1:0]               s1_probe;
-  logic [1:0][1:0]          s1_bit;
-  logic [1:0][ENTRIES-1:0][1:0] s1_pair;
+  logic [1:0][CONTEXTS-1:0] s1_bit;
+  logic [1:0][CONTEXTS-1:0] s1_mine;
+  logic [1:0][ENTRIES-1:0][CONTEXTS-1:0] s1_set;
   logic [1:0]               s1_own;
   logic [1:0]               s1_other;
   logic [1:0]               s1_store;
   logic [1:0]               s1_read;
   logic                     clear_ctx_valid;
-  logic                     clear_ctx;
+  logic [1:0]               clear_ctx;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       s1_probe[b]  = s1_q[b].valid && !s1_q[b].eob && s1_q[b].item.kind != PROBE_MARKER;
       for (int e = 0; e < ENTRIES; e++) begin
-        s1_pair[b][e] = {bitmap_q[1][b][e], bitmap_q[0][b][e]};
+        for (int c = 0; c < CONTEXTS; c++) begin
+          s1_set[b][e][c] = bitmap_q[c][b][e];
+        end
       end
-      s1_bit[b] = s1_pair[b][s1_q[b].index];
-      s1_own[b]    = s1_bit[b][s1_q[b].item.ctx];
-      s1_other[b]  = s1_bit[b][!s1_q[b].item.ctx];
+      for (int c = 0; c < CONTEXTS; c++) begin
+        s1_mine[b][c] = s1_q[b].item.ctx == 2'(c);
+      end
+      s1_bit[b]    = s1_set[b][s1_q[b].index];
+      s1_own[b]    = (s1_bit[b] & s1_mine[b]) != '0;
+      s1_other[b]  = (s1_bit[b] & ~s1_mine[b]) != '0;
       s1_store[b]  = s1_probe[b] && !s1_own[b] && !s1_other[b];
       s1_read[b]   = s1_probe[b] && s1_own[b];
     end
@@ -295,9 +303,9 @@ module ns_dedup
     end else begin
       for (int c = 0; c < CONTEXTS; c++) begin
         for (int b = 0; b < 2; b++) begin
-          if (clear_ctx_valid && clear_ctx == 1'(c)) begin
+          if (clear_ctx_valid && clear_ctx == 2'(c)) begin
             bitmap_q[c][b] <= '0;
-          end else if (s1_store[b] && s1_q[b].item.ctx == 1'(c)) begin
+          end else if (s1_store[b] && s1_mine[b][c]) begin
             bitmap_q[c][b][s1_q[b].index] <= 1'b1;
           end
         end
@@ -346,7 +354,7 @@ module ns_dedup
       ram_ce[b]    = s2_store_q[b] || s2_read_q[b];
       ram_we[b]    = s2_store_q[b];
       ram_addr[b]  = s2_q[b].index;
-      ram_wdata[b] = {s2_q[b].item.ctx, 1'b1, s2_q[b].item.node};
+      ram_wdata[b] = {s2_q[b].item.ctx, s2_q[b].item.node};
     end
   end
 
@@ -413,7 +421,7 @@ module ns_dedup
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       logic [1:0]         kind;
-      logic               ctx;
+      logic [1:0]         ctx;
       logic [INDEX_W-1:0] parent;
       logic [NODE_W-1:0]  node;
       logic [BATCH_W-1:0] batch;
@@ -429,7 +437,7 @@ module ns_dedup
       s3_seed[b]    = s3_probe[b] && kind == PROBE_SEED;
       s3_hop1[b]    = s3_probe[b] && kind == PROBE_HOP1;
       s3_flag[b]    = flag_q[b][s3_q[b].index];
-      s3_match[b]   = ram_rdata[b] == {ctx, 1'b1, node};
+      s3_match[b]   = ram_rdata[b] == {ctx, node};
       s3_dup[b]     = s3_read_q[b] && s3_match[b];
       s3_collide[b] = s3_other_q[b] || (s3_read_q[b] && !s3_match[b]);
       s3_expand[b]  = s3_hop1[b] && !(s3_dup[b] && s3_flag[b]);
@@ -471,7 +479,7 @@ module ns_dedup
   // Per-context batch counters
   // -------------------------------------------------------------------------
   typedef struct packed {
-    logic ctx;
+    logic [1:0] ctx;
     logic probe;
     logic marker;
     logic node_end;
@@ -482,8 +490,18 @@ module ns_dedup
 
   logic [1:0]               s3_eob;
   outcome_t [1:0]           s4_q;
+  logic [CONTEXTS-1:0]      eob_of;
+  logic [CONTEXTS-1:0]      expand_of;
 
   assign s3_eob = {s3_q[1].valid && s3_q[1].eob, s3_q[0].valid && s3_q[0].eob};
+
+  // At most one lane holds an end of batch and at most one an expansion
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      eob_of[c]    = (s3_eob[0] && s3_q[0].item.ctx == 2'(c)) || (s3_eob[1] && s3_q[1].item.ctx == 2'(c));
+      expand_of[c] = (s3_expand[0] && s3_q[0].item.ctx == 2'(c)) || (s3_expand[1] && s3_q[1].item.ctx == 2'(c));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -508,9 +526,9 @@ module ns_dedup
       frontier_q <= '0;
     end else begin
       for (int c = 0; c < CONTEXTS; c++) begin
-        if (s3_eob != '0 && s3_q[s3_eob[1]].item.ctx == 1'(c)) begin
+        if (eob_of[c]) begin
           frontier_q[c] <= '0;
-        end else if (s3_expand != '0 && s3_q[s3_expand[1]].item.ctx == 1'(c)) begin
+        end else if (expand_of[c]) begin
           frontier_q[c] <= frontier_q[c] + 1'b1;
         end
       end
@@ -548,17 +566,17 @@ module ns_dedup
         collisions   = '0;
         erred        = pick_error[c];
         seed_arrived = 1'b0;
-        eob_here     = s3_eob != '0 && s3_q[s3_eob[1]].item.ctx == 1'(c);
+        eob_here     = eob_of[c];
 
         for (int l = 0; l < 2; l++) begin
-          if (arrive[l] && probe_item[l].ctx == 1'(c)) begin
+          if (arrive[l] && probe_item[l].ctx == 2'(c)) begin
             arrived = arrived + 2'd1;
             erred   = erred || probe_item[l].error;
             seed_arrived = seed_arrived || probe_item[l].kind == PROBE_SEED;
           end
         end
         for (int b = 0; b < 2; b++) begin
-          if (s4_q[b].ctx == 1'(c)) begin
+          if (s4_q[b].ctx == 2'(c)) begin
             retired    = retired    + 2'(s4_q[b].probe || s4_q[b].marker);
             opened     = opened     + 2'(s4_q[b].seed || s4_q[b].expand);
             closed     = closed     + 2'(s4_q[b].node_end);
@@ -585,14 +603,14 @@ module ns_dedup
 
         // A new batch can take the context only after it is released, so the
         // finished batch is never detected twice.
-        if (issue_eob && eob_ctx == 1'(c)) begin
+        if (issue_eob && eob_ctx == 2'(c)) begin
           done_hold_q[c] <= 1'b1;
         end else if (!ctx_valid[c] || seed_arrived) begin
           done_hold_q[c] <= 1'b0;
         end
 
         done_ready_q[c] <= ctx_valid[c] && ctx_closed[c] && !done_hold_q[c]
-                        && !(issue_eob && eob_ctx == 1'(c))
+                        && !(issue_eob && eob_ctx == 2'(c))
                         && seeds_out_q[c] == ctx_seed_count[c]
                         && pending_q[c] == '0 && inflight_q[c] == '0;
       end
@@ -606,10 +624,10 @@ module ns_dedup
   logic                     first_lane;
   logic                     second_lane;
   logic                     p4_eob_q;
-  logic                     p4_eob_ctx_q;
+  logic [1:0]               p4_eob_ctx_q;
   logic [1:0]                     hq_slot_q;
   logic [INDEX_W-1:0]             hq_frontier_q;
-  logic                           hq_ctx_q;
+  logic [1:0]                     hq_ctx_q;
   logic [NODE_W-1:0]              hq_node_q;
 
   assign first_lane  = s3_older_q;
@@ -636,7 +654,7 @@ module ns_dedup
     logic lane_zero;
     logic lane_hop1;
     lane_zero = s3_has_record[first_lane] ? first_lane : second_lane;
-    lane_hop1 = s3_expand[1];
+    lane_hop1 = s3_hop1[1];
 
     out_rec[0]     <= s3_record[lane_zero];
     out_ctx[0]     <= s3_q[lane_zero].item.ctx;

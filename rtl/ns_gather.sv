@@ -29,7 +29,7 @@ module ns_gather
   input  logic [1:0]               sp_slot,
   input  logic [1:0]               sp_pos,
 
-  input  logic [SLOTS-1:0]         slot_ctx,
+  input  logic [SLOTS-1:0][1:0]    slot_ctx,
   input  logic [SLOTS-1:0]         slot_pick_ok,
 
   output logic [1:0]               probe_valid,
@@ -92,24 +92,20 @@ module ns_gather
   // -------------------------------------------------------------------------
   // A pick is readable once its row holds data or an error
   typedef struct packed {
-    logic ok;
-    logic drop;
-    logic ctx;
+    logic       ok;
+    logic       drop;
+    logic [1:0] ctx;
   } state_t;
 
   logic [ROWS-1:0]      row_done;
-  logic [3:0]           slot_ok_table;
-  logic [3:0]           slot_ctx_table;
 
-  assign row_done       = row_valid | row_error;
-  assign slot_ok_table  = {1'b0, slot_pick_ok};
-  assign slot_ctx_table = {1'b0, slot_ctx};
+  assign row_done = row_valid | row_error;
 
   function automatic state_t head_state(input logic valid, input logic marker, input logic [1:0] slot,
                                         input logic [ROW_W-1:0] row);
-    head_state.ok   = valid && slot_ok_table[slot] && (marker || row_done[row]);
+    head_state.ok   = valid && slot_pick_ok[slot] && (marker || row_done[row]);
     head_state.drop = !marker && row_error[row];
-    head_state.ctx  = slot_ctx_table[slot];
+    head_state.ctx  = slot_ctx[slot];
   endfunction
 
   // Two picks share a cycle when they read different banks or the same word
@@ -152,7 +148,7 @@ module ns_gather
   // -------------------------------------------------------------------------
   typedef struct packed {
     logic [1:0]         kind;
-    logic               ctx;
+    logic [1:0]         ctx;
     logic [INDEX_W-1:0] parent;
     logic               error;
     logic               node_end;
@@ -205,7 +201,7 @@ module ns_gather
     if (token) begin
       lane_valid[0]       = 1'b1;
       lane_d[0].kind      = PROBE_SEED;
-      lane_d[0].ctx       = slot_ctx_table[sp_slot];
+      lane_d[0].ctx       = slot_ctx[sp_slot];
       lane_d[0].parent    = INDEX_W'(sp_pos);
       lane_d[0].error     = 1'b0;
       lane_d[0].node_end  = 1'b0;

@@ -16,8 +16,8 @@ package ns_pkg;
   localparam int RECORD_W   = 64;
   localparam int ROWS       = 128;
   localparam int ROW_W      = 7;
-  localparam int SLOTS      = 3;
-  localparam int CONTEXTS   = 2;
+  localparam int SLOTS      = 4;
+  localparam int CONTEXTS   = 3;
   localparam int MAX_FANOUT = 16;
   localparam int MAX_SEEDS  = 4;
   localparam int MACROS     = 10;
@@ -57,10 +57,10 @@ package ns_pkg;
   // Hop-1 queue entry, from dedup to work scheduler
   // -------------------------------------------------------------------------
   typedef struct packed {
-    logic [22:0]        reserved;
+    logic [21:0]        reserved;
     logic [1:0]         slot;
     logic [INDEX_W-1:0] frontier;
-    logic               ctx;
+    logic [1:0]         ctx;
     logic [NODE_W-1:0]  node;
   } hop1_t;
 
@@ -74,7 +74,7 @@ package ns_pkg;
 
   typedef struct packed {
     logic [1:0]         kind;
-    logic               ctx;
+    logic [1:0]         ctx;
     logic [INDEX_W-1:0] parent;
     logic               error;
     logic [NODE_W-1:0]  node;

@@ -9,7 +9,7 @@ module ns_rec_out
 
   input  logic [1:0]                 out_valid,
   input  logic [1:0][RECORD_W-1:0]   out_rec,
-  input  logic [1:0]                 out_ctx,
+  input  logic [1:0][1:0]            out_ctx,
   output logic                       out_room,
 
   output logic                       h2_wr_valid,
@@ -26,18 +26,18 @@ module ns_rec_out
   output logic                       idle
 );
 
-  // Queued records carry their context in reserved bit 42, cleared on the way out
-  localparam int CTX_BIT    = 42;
+  // Queued records carry their context in reserved bits 43:42, cleared on the way out
+  localparam int CTX_LOW    = 42;
+  localparam int CTX_HIGH   = 43;
   localparam int SPILL      = 8;
   localparam int QUEUE      = 64;
   // Dedup can still deliver ten records after out_room falls
   localparam int IN_FLIGHT  = 10;
-  // Bits 46:43 are reserved zeros and are not held in the spill buffer
-  localparam int HELD_W     = RECORD_W - 4;
-
+  // Bits 46:44 are reserved zeros and are not held in the spill buffer
+  localparam int HELD_W     = RECORD_W - 3;
 
   function automatic logic [RECORD_W-1:0] queue_form(input logic [HELD_W-1:0] held);
-    queue_form = {held[HELD_W-1:CTX_BIT+1], 4'd0, held[CTX_BIT:0]};
+    queue_form = {held[HELD_W-1:CTX_HIGH+1], 3'd0, held[CTX_HIGH:0]};
   endfunction
 
   // -------------------------------------------------------------------------
@@ -53,10 +53,12 @@ module ns_rec_out
   logic [1:0]                     slot_valid;
   logic [1:0][RECORD_W-1:0]       slot_data;
   logic [RECORD_W-1:0]            head_record;
+  logic [1:0]                     head_ctx;
 
   always_comb begin
-    head_record          = h2_rd_data;
-    head_record[CTX_BIT] = 1'b0;
+    head_ctx                      = h2_rd_data[CTX_HIGH:CTX_LOW];
+    head_record                   = h2_rd_data;
+    head_record[CTX_HIGH:CTX_LOW] = 2'd0;
 
     load      = !rec_valid[0] || rec_ready;
     take_head = load && h2_rd_valid;
@@ -109,7 +111,7 @@ module ns_rec_out
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      spill_form[i] = {out_rec[i][RECORD_W-1:47], out_ctx[i], out_rec[i][CTX_BIT-1:0]};
+      spill_form[i] = {out_rec[i][RECORD_W-1:47], out_ctx[i], out_rec[i][CTX_LOW-1:0]};
     end
   end
 
@@ -184,9 +186,9 @@ module ns_rec_out
       for (int c = 0; c < CONTEXTS; c++) begin
         logic [6:0] queued;
         queued = queued_q[c]
-               + 7'(spill_push[0] && out_ctx[0] == 1'(c))
-               + 7'(spill_push[1] && out_ctx[1] == 1'(c))
-               - 7'(take_head && h2_rd_data[CTX_BIT] == 1'(c));
+               + 7'(spill_push[0] && out_ctx[0] == 2'(c))
+               + 7'(spill_push[1] && out_ctx[1] == 2'(c))
+               - 7'(take_head && head_ctx == 2'(c));
         queued_q[c]      <= queued;
         queue_empty_q[c] <= queued == '0;
       end

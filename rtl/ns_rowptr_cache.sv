@@ -4,7 +4,7 @@
 module ns_rowptr_cache
   import ns_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic                    clk,
   input  logic                    rst_n,

@@ -4,7 +4,7 @@
 module ns_tile
   import ns_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -237,7 +237,7 @@ module ns_tile
   logic [1:0]                        sp_slot;
   logic [1:0]                        sp_pos;
   logic [SLOTS-1:0][1:0]             slot_state;
-  logic [SLOTS-1:0]                  slot_ctx;
+  logic [SLOTS-1:0][1:0]             slot_ctx;
   logic [SLOTS-1:0]                  slot_pick_ok;
   logic [SLOTS-1:0][BATCH_W-1:0]     slot_batch;
   logic                              req_runahead;
@@ -248,7 +248,7 @@ module ns_tile
   logic [CONTEXTS-1:0]               ctx_closed;
   logic [CONTEXTS-1:0][2:0]          ctx_seed_count;
   logic                              ctx_done;
-  logic                              ctx_done_id;
+  logic [1:0]                        ctx_done_id;
   logic                              ws_idle;
 
   ns_work_sched u_work_sched (
@@ -596,7 +596,7 @@ module ns_tile
   hop1_t                    hq_wr_data;
   logic [1:0]               out_valid;
   logic [1:0][RECORD_W-1:0] out_rec;
-  logic [1:0]               out_ctx;
+  logic [1:0][1:0]          out_ctx;
   logic                     out_room;
   logic [1:0]               hash_ce;
   logic [1:0]               hash_we;

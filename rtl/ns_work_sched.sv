@@ -41,7 +41,7 @@ module ns_work_sched
   output logic [1:0]                          sp_pos,
 
   output logic [SLOTS-1:0][1:0]               slot_state,
-  output logic [SLOTS-1:0]                    slot_ctx,
+  output logic [SLOTS-1:0][1:0]               slot_ctx,
   output logic [SLOTS-1:0]                    slot_pick_ok,
   output logic [SLOTS-1:0][BATCH_W-1:0]       slot_batch,
 
@@ -51,7 +51,7 @@ module ns_work_sched
   output logic [CONTEXTS-1:0]                 ctx_closed,
   output logic [CONTEXTS-1:0][2:0]            ctx_seed_count,
   input  logic                                ctx_done,
-  input  logic                                ctx_done_id,
+  input  logic [1:0]                          ctx_done_id,
 
   output logic                                idle
 );
@@ -60,7 +60,7 @@ module ns_work_sched
   // Slot and context state
   // -------------------------------------------------------------------------
   logic [SLOTS-1:0][1:0]                      state;
-  logic [SLOTS-1:0]                           slot_context;
+  logic [SLOTS-1:0][1:0]                      slot_context;
   logic [SLOTS-1:0][BATCH_W-1:0]              batch;
   logic [SLOTS-1:0][2:0]                      seed_count;
   logic [SLOTS-1:0]                           closed;
@@ -110,22 +110,33 @@ module ns_work_sched
   // -------------------------------------------------------------------------
   // The hop-1 queue space still promised to a context is S_max f1 less what
   // has been popped for it, and a batch activates only if its own S_max f1
-  // fits beside both promises.
+  // fits beside the promises of every busy context.
   logic [CONTEXTS-1:0][6:0] promised;
-  logic [7:0]               promised_total;
+  logic [8:0]               promised_total;
   logic                     ctx_free_found;
-  logic                     ctx_free_id;
+  logic [1:0]               ctx_free_id;
   logic                     activate;
 
   always_comb begin
-    for (int c = 0; c < CONTEXTS; c++)
-      promised[c] = ctx_busy[c] ? reservation - popped[c] : 7'd0;
+    promised_total = 9'(reservation);
+    for (int c = 0; c < CONTEXTS; c++) begin
+      promised[c]    = ctx_busy[c] ? reservation - popped[c] : 7'd0;
+      promised_total = promised_total + 9'(promised[c]);
+    end
   end
 
-  assign promised_total = 8'(promised[0]) + 8'(promised[1]) + 8'(reservation);
-  assign ctx_free_found = !ctx_busy[0] || !ctx_busy[1];
-  assign ctx_free_id    = ctx_busy[0];
-  assign activate       = runahead_found && ctx_free_found && promised_total <= 8'd64;
+  always_comb begin
+    ctx_free_found = 1'b0;
+    ctx_free_id    = 2'd0;
+    for (int c = CONTEXTS - 1; c >= 0; c--) begin
+      if (!ctx_busy[c]) begin
+        ctx_free_found = 1'b1;
+        ctx_free_id    = 2'(c);
+      end
+    end
+  end
+
+  assign activate = runahead_found && ctx_free_found && promised_total <= 9'd64;
 
   // -------------------------------------------------------------------------
   // Seed input
@@ -265,8 +276,9 @@ module ns_work_sched
         state[free_slot] <= SLOT_RUNAHEAD;
       if (activate)
         state[runahead_slot] <= SLOT_ACTIVE;
-      if (ctx_done)
-        state[ctx_owner[ctx_done_id]] <= SLOT_FREE;
+      for (int c = 0; c < CONTEXTS; c++)
+        if (ctx_done && ctx_done_id == 2'(c))
+          state[ctx_owner[c]] <= SLOT_FREE;
     end
   end
 
@@ -332,15 +344,17 @@ module ns_work_sched
       reservation <= 7'(cfg_batch_max * cfg_f1);
       batch_ready <= free_found && !runahead_found;
 
-      if (activate) begin
-        ctx_busy[ctx_free_id]  <= 1'b1;
-        ctx_owner[ctx_free_id] <= runahead_slot;
-        popped[ctx_free_id]    <= 7'd0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (activate && ctx_free_id == 2'(c)) begin
+          ctx_busy[c]  <= 1'b1;
+          ctx_owner[c] <= runahead_slot;
+          popped[c]    <= 7'd0;
+        end
+        if (ctx_done && ctx_done_id == 2'(c))
+          ctx_busy[c] <= 1'b0;
+        if (h1_pop && h1_entry.ctx == 2'(c))
+          popped[c] <= popped[c] + 7'd1;
       end
-      if (ctx_done)
-        ctx_busy[ctx_done_id] <= 1'b0;
-      if (h1_pop)
-        popped[h1_entry.ctx] <= popped[h1_entry.ctx] + 7'd1;
     end
   end
 

@@ -1,7 +1,9 @@
 // ---------------------------------------------------------------------------
 // maragheh_ns.sv: neighbor sampler top, spine and four tiles
 // ---------------------------------------------------------------------------
-module maragheh_ns (
+module maragheh_ns
+  import ns_pkg::*;
+(
   input  logic         clk,
   input  logic         pclk,
   input  logic         rst_n,
@@ -71,9 +73,9 @@ module maragheh_ns (
   input  logic         scan_en,
   input  logic         scan_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [33:0]  scan_in,
+  input  logic [SCAN_CHAINS-1:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [33:0]  scan_out
+  output logic [SCAN_CHAINS-1:0]  scan_out
 );
 
   localparam int TILES = 4;
@@ -139,7 +141,7 @@ module maragheh_ns (
   logic [TILES-1:0]        tile_bist_busy;
   logic [TILES-1:0]        tile_bist_done;
   logic [TILES-1:0][9:0]   tile_bist_pass;
-  logic [TILES-1:0][7:0]   tile_scan_out;
+  logic [TILES-1:0][TILE_CHAINS-1:0] tile_scan_out;
 
   // -------------------------------------------------------------------------
   // Seed stream
@@ -502,7 +504,7 @@ module maragheh_ns (
     .rst_n           (tile_rst_n),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
-    .scan_in         (scan_in[7:0]),
+    .scan_in         (scan_in[0*TILE_CHAINS +: TILE_CHAINS]),
     .scan_out        (tile_scan_out[0]),
     .cfg_enable      (cfg_enable),
     .cfg_f1          (cfg_f1),
@@ -544,7 +546,7 @@ module maragheh_ns (
     .rst_n           (tile_rst_n),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
-    .scan_in         (scan_in[15:8]),
+    .scan_in         (scan_in[1*TILE_CHAINS +: TILE_CHAINS]),
     .scan_out        (tile_scan_out[1]),
     .cfg_enable      (cfg_enable),
     .cfg_f1          (cfg_f1),
@@ -586,7 +588,7 @@ module maragheh_ns (
     .rst_n           (tile_rst_n),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
-    .scan_in         (scan_in[23:16]),
+    .scan_in         (scan_in[2*TILE_CHAINS +: TILE_CHAINS]),
     .scan_out        (tile_scan_out[2]),
     .cfg_enable      (cfg_enable),
     .cfg_f1          (cfg_f1),
@@ -628,7 +630,7 @@ module maragheh_ns (
     .rst_n           (tile_rst_n),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
-    .scan_in         (scan_in[31:24]),
+    .scan_in         (scan_in[3*TILE_CHAINS +: TILE_CHAINS]),
     .scan_out        (tile_scan_out[3]),
     .cfg_enable      (cfg_enable),
     .cfg_f1          (cfg_f1),
@@ -698,6 +700,6 @@ module maragheh_ns (
   // Scan
   // -------------------------------------------------------------------------
   // Chains 32 and 33 are the spine's own and are stitched after placement.
-  assign scan_out = {2'b00, tile_scan_out};
+  assign scan_out = {{(CLK_CHAINS + PCLK_CHAINS){1'b0}}, tile_scan_out};
 
 endmodule

@@ -23,6 +23,15 @@ package ns_pkg;
   localparam int MACROS     = 10;
 
   // -------------------------------------------------------------------------
+  // Scan chains
+  // -------------------------------------------------------------------------
+  // At most 700 flops a chain: 28 chains hold a tile of up to 19,600 flops.
+  localparam int TILE_CHAINS  = 28;
+  localparam int CLK_CHAINS   = 8;
+  localparam int PCLK_CHAINS  = 1;
+  localparam int SCAN_CHAINS  = 4 * TILE_CHAINS + CLK_CHAINS + PCLK_CHAINS;
+
+  // -------------------------------------------------------------------------
   // Record kinds
   // -------------------------------------------------------------------------
   localparam logic [2:0] KIND_NULL = 3'd0;

@@ -14,9 +14,9 @@ module ns_tile
   input  logic                    scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                    scan_mode,
-  input  logic [7:0]              scan_in,
+  input  logic [TILE_CHAINS-1:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [7:0]              scan_out,
+  output logic [TILE_CHAINS-1:0]  scan_out,
 
   input  logic                    cfg_enable,
   input  logic [4:0]              cfg_f1,
@@ -100,7 +100,7 @@ module ns_tile
     end
   end
 
-  assign scan_out = 8'd0;
+  assign scan_out = '0;
 
   // -------------------------------------------------------------------------
   // Seed port

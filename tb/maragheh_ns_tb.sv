@@ -84,8 +84,8 @@ module maragheh_ns_tb;
 
   logic         scan_en;
   logic         scan_mode;
-  logic [33:0]  scan_in;
-  logic [33:0]  scan_out;
+  logic [120:0] scan_in;
+  logic [120:0] scan_out;
 
   maragheh_ns dut (
     .clk           (clk),

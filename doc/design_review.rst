@@ -9,8 +9,8 @@ Before design work began, the plan was reviewed against the requirements by revi
 in it. They worked concrete cases through it step by step, recomputed its budgets and reported only
 faults that they could show with a failing case. Every fix below is part of Maragheh-NS
 Specification. The covering runs are the testbench's runs (workload, bist, bist_fault, resets,
-backpressure, errors, degrees and batches), the throughput model, the floorplan check in CI and the
-layout runs recorded in the runs table. Table 1 lists the findings.
+crossings, backpressure, errors, degrees, batches, dedup and prefetch), the throughput model, the
+floorplan check in CI and the layout runs recorded in the runs table. Table 1 lists the findings.
 
 .. list-table:: Table 1. Findings on the plan
    :header-rows: 1
@@ -27,11 +27,13 @@ layout runs recorded in the runs table. Table 1 lists the findings.
        so two contexts gave 1.06 to 1.22 samples per cycle per tile against 1.25. The budget had
        checked bandwidth only.
      - high
-     - Run-ahead of the next batch through the cache, lanes and fetch while both contexts are busy.
+     - Run-ahead of the next batch through the cache, lanes and fetch while the contexts are busy.
        Gather reads only picks of batches that hold a context. The throughput budget gains a latency
-       row, and the model must show 1.4 per tile before the RTL (Specification, sections 6.2
-       and 9.1).
-     - throughput model figure, workload run (bench_samples_per_kcycle at least 5,000)
+       row, and the model must show 1.4 per tile. The model then showed that two contexts still cap
+       a tile near 1.4, so a third dedup context and a fourth batch slot were added, with the node
+       end carried on the last pick and larger queues (Specification, sections 6.2 and 9.1).
+     - throughput model run R005 (1.44 to 1.47 per tile at LANES = 3), workload run
+       (bench_samples_per_kcycle at least 5,000, not yet met)
    * - DR-2
      - With linear probing, a node of batch 21 was stored one entry past its home, which batch 20
        held. When batch 20 finished and its bitmap cleared, a second sample of the node found the
@@ -40,7 +42,7 @@ layout runs recorded in the runs table. Table 1 lists the findings.
      - high
      - No probe chains. A probe touches one entry, and an entry that holds another node is a counted
        collision whose node is not stored (Specification, section 5.4).
-     - batches run, directed case of two contexts on one entry across the end of a batch
+     - dedup run, directed case of two contexts on one entry across the end of a batch
    * - DR-3
      - 83% of bench samples are hop 2. At 1.25 samples per cycle a tile makes 1.03 hop-2 records per
        cycle, and a 1R1W 64 x 64 queue passes one record per cycle, which capped a tile at 1.21.
@@ -65,8 +67,8 @@ layout runs recorded in the runs table. Table 1 lists the findings.
      - medium
      - One entry per probe, forwarding from every insertion in flight, two probes per cycle in
        different banks, a four-item pairing window (Specification, section 5.4).
-     - RTL assertion of the three-cycle result in every run, batches run with back-to-back probes of
-       one node and of two nodes on one entry
+     - RTL assertion of the three-cycle result in every run, dedup run with one node four times and
+       two nodes on one entry in each bank
    * - DR-6
      - Every macro has its pins on one long side. The pin sides total 358 um, against 355 um for the
        west, north and south edges of the planned 137 x 81 um tile before corners and spacing.
@@ -100,7 +102,8 @@ layout runs recorded in the runs table. Table 1 lists the findings.
      - medium
      - ``seed_tready``, ``sample_tvalid``, ``memN_arvalid`` and ``memN_rready`` are ANDed after their
        edge registers with the asynchronously asserted reset (Specification, section 2.3).
-     - resets run, assertions on those outputs at every cycle offset of the reset's assertion
+     - resets and crossings runs, assertions on those outputs at every cycle offset of the reset's
+       assertion and with ``clk`` stopped
    * - DR-10
      - Degree 4 with fanout 10 started j at -6, an empty range that wraps to a huge 24-bit offset and
        reads another node's edges.
@@ -113,10 +116,11 @@ layout runs recorded in the runs table. Table 1 lists the findings.
        the size check allows 1.5 times the ceiling, so a 78,000-cell tile would pass.
      - medium
      - Not changed. The ceiling guards against synthesis settings, which alone move the count by
-       half. The estimates stay the targets. LANES is set within 3 to 5 after the first synthesis to
-       come nearest 26,000 cells per tile, and counts are reported against 26,000 and 14,000.
-     - cell count of the first synthesis in the runs table, targets table in the repository
-       overview
+       half. The estimates stay the targets, and counts are reported against 26,000 and 14,000. The
+       first synthesis measured 60,986, 66,014 and 70,341 cells per tile at LANES = 3, 4 and 5 and
+       21,763 in the spine, so LANES is 3, the value nearest the plan. The tile is above the
+       52,000-cell ceiling and passes only by the 1.5 margin (Specification, section 1.3).
+     - run R002, targets table in the repository overview
 
 2 Further cases
 ===============
@@ -134,15 +138,15 @@ specification. Table 2 lists them.
      - Fix
      - Covered by
    * - R2-1
-     - While both contexts are busy, the run-ahead batch keeps allocating prefetch rows for its
+     - While every context is busy, the run-ahead batch keeps allocating prefetch rows for its
        beats. If it could take all 128 rows, no ACTIVE batch could allocate a row, no context would
        free up, and the run-ahead batch would never be read. The tile hangs.
      - high
      - A RUNAHEAD batch holds at most 64 rows. It makes at most S f1 <= 64 picks and fits the
        72-entry run-ahead FIFO, and it never holds a lane. Rows are freed one at a time after their
        last pick, and ACTIVE batches always get the rest (Specification, section 6.3).
-     - workload run, degrees run at f1 = 16 with large degrees (one row per pick), backpressure run
-       holding both contexts
+     - prefetch run with run-ahead batches that ask for 64 rows, degrees run at f1 = 16, backpressure
+       run holding every context
    * - R2-2
      - A configuration change or a disable waits for an idle core, but a steady seed stream never
        leaves it idle, so the sampler can be neither stopped nor reconfigured.
@@ -160,18 +164,19 @@ specification. Table 2 lists them.
      - ``presetn`` does not reset the staging registers. The acknowledge marks the request as taken
        until the copy is complete, and after ``presetn`` STATUS[0] stays 1 until the acknowledge is
        seen low. Staging writes are refused throughout (Specification, section 3.3).
-     - resets run with ``presetn`` in each cycle of the handshake, checking the applied
-       configuration by readback and by the records
+     - crossings run with ``presetn`` and ``rst_n`` in each cycle of the handshake during a pending
+       APPLY, checking the applied configuration by readback and by the records
    * - R2-4
      - The end-of-batch record leaves ahead of records of its own batch, or a hop-2 record leaves
        ahead of its parent's hop-1 record, when records pass each other in the record output or a
-       node-end marker passes the picks of its node.
+       node's end passes the picks of its node.
      - high
      - The end-of-batch record is made only when the batch is closed, its pending count is zero and
-       nothing of it is in flight. A node's picks and marker share one pick FIFO, and the pairing
-       window never moves a probe ahead of a seed token or marker. ``ns_rec_out`` sends a record
-       straight only if its context has nothing waiting in the hop-2 queue (Specification,
-       sections 4.3 and 6.5).
+       nothing of it is in flight. Every item of a node goes through one pick FIFO, and its node end
+       rides on its last pick, or on a marker for a node without picks. In the pairing window no item
+       launches ahead of an older seed token of its batch, and a node end passes no older item.
+       ``ns_rec_out`` sends a record straight only if its context has nothing waiting in the hop-2
+       queue (Specification, sections 4.3, 5.4 and 6.5).
      - backpressure run, workload run, the bench's order check on every record
    * - R2-5
      - A dedup that misses duplicates, for example because a flag update is not forwarded to the
@@ -182,5 +187,5 @@ specification. Table 2 lists them.
        insertion in flight is forwarded. The bench also bounds extra first-seen records and extra
        expansions by the batch's collision count and checks when a duplicate hop-1 record may be
        expanded (Specification, section 5.4).
-     - batches run with back-to-back probes of one node, degrees run, workload run under the record
+     - dedup run with a back-to-back duplicate at hop 1, degrees run, workload run under the record
        rules

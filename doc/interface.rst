@@ -49,12 +49,12 @@ Table 1 lists the clock, reset and test pins.
      - test mode, routes the raw reset pins to the reset networks
    * - ``scan_in``
      - in
-     - 34
-     - chain inputs. Index 8 t + c is chain c of tile t, 32 is the spine ``clk`` chain, 33 the spine
-       ``pclk`` chain.
+     - 121
+     - chain inputs. Index 28 t + c is chain c of tile t (0 to 111), 112 to 119 are the spine ``clk``
+       chains and 120 the spine ``pclk`` chain.
    * - ``scan_out``
      - out
-     - 34
+     - 121
      - chain outputs, same indices
 
 Both resets may assert at any time, asynchronously to both clocks. Their release is synchronized
@@ -190,10 +190,10 @@ and responses return in order.
      - must be 1 on every beat
 
 A tile reads row-pointer beats (address rowptr_base + 8 n with bits [4:0] cleared) and neighbor
-beats. It keeps at most 64 reads outstanding. ``memN_rready`` can be low while the tile has no room
-for a beat. A beat with RRESP other than OKAY, or with RLAST = 0, is a response error. It is taken
-like any other beat, counted in RESP_ERRORS, and handled as in Maragheh-NS Specification,
-section 5.5.
+beats. It keeps at most 64 reads outstanding. ``memN_rready`` is low during ``rst_n`` and until the
+tiles have left reset, and it then stays high. A beat with RRESP other than OKAY, or with RLAST = 0,
+is a response error. It is taken like any other beat, counted in RESP_ERRORS, and handled as in
+Maragheh-NS Specification, section 5.5.
 
 1.5 APB
 -------
@@ -224,7 +224,7 @@ Table 5 lists its signals.
    * - ``apb_paddr``
      - in
      - 12
-     - byte address. Bits [1:0] are ignored.
+     - byte address. An address with bits [1:0] other than 0 is unmapped.
    * - ``apb_pwdata``
      - in
      - 32
@@ -277,7 +277,7 @@ during each reset and in the first cycles after it.
 The ``pclk`` side learns of ``rst_n`` through a synchronizer. After ``rst_n`` rises, the core leaves
 reset about 5 ``clk`` cycles later (reset synchronizer, reset pipeline, tile edge register), and the
 ``pclk`` side sees it about 3 ``pclk`` cycles after that. Until then STATUS[6] reads 1 and
-clk-domain reads end with PSLVERR.
+clk-domain reads other than STATUS end with PSLVERR.
 
 2 Registers
 ===========
@@ -305,7 +305,7 @@ never read back, because a read of 0x004 to 0x01C returns the core copy.
    0x020    STATUS          RO      0x00000000   state bits (Table 9)
    0x024    BIST_PASS_LO    RO      0x00000000   pass bits of instances 0 to 31
    0x028    BIST_PASS_HI    RO      0x00000000   pass bits of instances 32 to 39 in [7:0]
-   0x02C    BIST_CYCLES     RO      0x00000000   ``clk`` cycles of the last BIST, start to done
+   0x02C    BIST_CYCLES     RO      0x00000000   ``clk`` cycles of the last BIST in [15:0]
    0x030    BATCHES         RO      0x00000000   end-of-batch records sent, wrapping
    0x034    RESP_ERRORS     RO      0x00000000   memory response errors, saturating
    =======  ==============  ======  ===========  =============================================
@@ -353,7 +353,9 @@ bits 0 and 6 and reads the core's bits as 0, which is how software sees the core
 
 BIST_PASS_LO and BIST_PASS_HI hold one pass bit per SRAM instance, numbered 10 x tile + macro as in
 Maragheh-NS Specification, section 6.6. They are valid while BIST_DONE is 1, and ``rst_n`` clears
-them. BATCHES counts end-of-batch records in beats that the receiver has taken.
+them. BIST_CYCLES counts from the start of the test to the last tile's done. A test that has not
+finished after 65,535 cycles ends there, BIST_CYCLES reads 65,535 and the pass bits of every tile
+that did not finish read 0. BATCHES counts end-of-batch records in beats that the receiver has taken.
 
 2.3 Access timing
 -----------------
@@ -366,24 +368,26 @@ Every access has a fixed path, given in Table 10.
    Access                                          Wait states
    ==============================================  ==========================================
    read of ID                                      0
+   read of an unmapped address                     0, with PSLVERR
    write of CTRL or a staging register             0
    write of a read-only or unmapped address        0, with PSLVERR
    read of STATUS while CORE_RESET is 1            0
    any other clk-domain read while CORE_RESET      0, with PSLVERR
-   clk-domain read with the core out of reset      1 to 6 with ``clk`` at 1,111 ps
+   clk-domain read with the core out of reset      4 to 6 with ``clk`` at 1,111 ps
    ==============================================  ==========================================
 
 A clk-domain read crosses to the core and back. The request is synchronized to ``clk``, the value is
-captured into a holding register in one ``clk`` cycle, and the acknowledge is synchronized back. The
-upper bound of Table 10 includes the wait for the previous read's handshake to return to idle. A read
-of a counter returns its value in the capture cycle.
+captured into a holding register in one ``clk`` cycle, and the acknowledge is synchronized back. A
+read takes 4 wait states when the previous read's handshake has returned to idle and 5 when it
+follows another read directly. The upper bound of Table 10 adds one cycle of synchronizer
+resolution. A read of a counter returns its value in the capture cycle.
 
 2.4 Error responses
 -------------------
 
 PSLVERR is given, together with PREADY, for these accesses and no others:
 
-* an unmapped address (0x038 to 0xFFC),
+* an unmapped address (0x038 to 0xFFC, or any address with bits [1:0] other than 0),
 * a write to a read-only register,
 * a FANOUT write with f1 or f2 outside 1 to 16, or with 1 + f1 + f1 f2 > 256,
 * a write to CTRL or a staging register while STATUS[0] is 1,
@@ -409,14 +413,14 @@ Maragheh-NS Specification, section 5.4.
    * - two probes on one hash entry
      - They never launch in the same cycle, because probes launched together lie in different
        banks. The later one sees the earlier one's effect, as if the probes ran one at a time. The
-       same node gives a duplicate. Another node of the same batch gives first-seen, not stored,
-       and a counted collision. Which of the two reaches dedup first is free when they come from
-       different pick FIFOs.
+       same node of the same batch gives a duplicate. Another node, or a probe of another batch,
+       gives first-seen, not stored, and a counted collision. Which of the two launches first is
+       free.
    * - a probe and the insertion in flight
      - The probe sees the insertion through forwarding, whatever cycle it launches in, and its
        result is still due three cycles after launch. The hop-1-seen flag is set and read in one
        stage, and a back-to-back hop-1 probe of the node sees the flag.
-   * - a probe and the clearing of the other batch's bitmap
+   * - a probe and the clearing of another context's bitmap
      - The probe sees the entry either as held by the other batch (first-seen, not stored, counted)
        or as empty (first-seen, stored). The order is free.
    * - two lanes on one prefetch row
@@ -507,7 +511,7 @@ on the spine-facing edge.
      - test controls
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 8
+     - 28
      - the tile's chains. ``scan_out`` is driven 0 in RTL, and the chains are stitched after
        placement.
    * - ``cfg_enable``
@@ -557,7 +561,7 @@ on the spine-facing edge.
    * - ``batch_ready``
      - out
      - 1
-     - a batch slot is free
+     - a batch slot is free and no batch waits as RUNAHEAD
    * - ``rec_valid``
      - out
      - 2

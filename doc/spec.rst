@@ -71,14 +71,14 @@ The names in Table 2 are fixed. The locked limits, the constraints and the layou
    Clocks           ``clk`` (core), ``pclk`` (APB)
    Resets           ``rst_n``, ``presetn``, both active low
    Modes            ``func``, ``shift``, ``bist``
-   Lanes            tile parameter ``LANES``, 4 planned, 3 to 5 accepted
+   Lanes            tile parameter ``LANES``, 3 (3 to 5 accepted)
    ===============  ==========================================================================
 
 1.3 Targets
 -----------
 
-Table 3 lists the targets that the block is built and signed off against. Figures marked as
-estimates are planning values that synthesis or layout replaces.
+Table 3 lists the targets that the block is built and signed off against. The cell counts are
+planning estimates, and the measured counts are given in Table 4.
 
 .. table:: Table 3. Targets
 
@@ -88,10 +88,10 @@ estimates are planning values that synthesis or layout replaces.
    Core clock at SS, 0.63 V, 100 C             900 MHz (1,111 ps)
    APB clock                                   100 MHz, asynchronous
    Sustained rate on the bench workload        at least 5 sampled neighbors per cycle
-   Cells per tile, spine                       26,000 and 14,000 (estimates)
+   Cells per tile, spine                       26,000 and 14,000 (planning estimates)
    SRAM instances                              40 (10 per tile)
    Memory BIST                                 March C- (10N), all 40 SRAMs, within 50,000 cycles
-   Scan chain length                           at most 700 flops, identical in every tile
+   Scan chain length                           at most 700 flops, chains identical in every tile
    Setup slack on every SRAM pin path          55 ps in ``func`` at SS
    Tile utilization                            54%
    Channel between tiles of a column           at most 10 um
@@ -99,15 +99,35 @@ estimates are planning values that synthesis or layout replaces.
    Static IR drop                              3% per rail (2% top, 1% tile)
    ==========================================  ==================================================
 
+The first synthesis of the RTL (run R002) measured the sizes in Table 4 against the plan.
+
+.. table:: Table 4. Measured sizes
+
+   ===========================  ============  ==========  ==========  =========
+   Level                        Cells         Registers   Planned     Run
+   ===========================  ============  ==========  ==========  =========
+   ``ns_tile``, LANES = 3       60,986        13,224      26,000      R002
+   ``ns_tile``, LANES = 4       66,014        14,128      26,000      R002
+   ``ns_tile``, LANES = 5       70,341        15,033      26,000      R002
+   spine, first synthesis       21,763        5,235       14,000      R002
+   spine, later synthesis       about 17,200              14,000
+   ===========================  ============  ==========  ==========  =========
+
+Each lane costs about 4,700 cells, so no value of LANES brings the tile near the plan. The tile is more
+than twice the estimate because most of its storage is in flops (pick FIFOs, row-pointer pending FIFO,
+dedup bitmaps and hop-1 flags, read tags and port registers). The tile is above the locked ceiling
+of 52,000 cells and passes only by the 1.5 margin of the size check. At the last synthesis, with the
+third dedup context and the larger queues, the tile held about 16,400 registers.
+
 2 Clocks, modes and resets
 ==========================
 
 2.1 Clocks
 ----------
 
-Both clocks enter at their own pins and are asynchronous to each other. Table 4 gives their periods.
+Both clocks enter at their own pins and are asynchronous to each other. Table 5 gives their periods.
 
-.. table:: Table 4. Clocks
+.. table:: Table 5. Clocks
 
    =========  =============  ===========  ======================================================
    Clock      func, bist     shift        Use
@@ -121,9 +141,9 @@ Clock uncertainty is 33 ps for setup and 8 ps for hold on both clocks.
 2.2 Modes
 ---------
 
-Each mode has its own constraint set. Table 5 states what each mode holds.
+Each mode has its own constraint set. Table 6 states what each mode holds.
 
-.. table:: Table 5. Modes
+.. table:: Table 6. Modes
 
    ========  ==========================================================================
    Mode      Conditions
@@ -144,9 +164,9 @@ network. Every other flop resets synchronously. The spine passes the synchronize
 tiles through two further registers (the reset pipeline), and the tile registers it once more at its
 edge.
 
-A reset of one domain alone has the effects listed in Table 6.
+A reset of one domain alone has the effects listed in Table 7.
 
-.. list-table:: Table 6. Effect of one reset alone
+.. list-table:: Table 7. Effect of one reset alone
    :header-rows: 1
    :widths: 18 41 41
 
@@ -172,7 +192,7 @@ A reset of one domain alone has the effects listed in Table 6.
        acknowledge is seen low (section 3.3)
 
 ``rst_n`` is also ARESETn of the four memory ports and both streams. No read response from before a
-reset can therefore arrive after it. The four port outputs named in Table 6 are ANDed, after their edge
+reset can therefore arrive after it. The four port outputs named in Table 7 are ANDed, after their edge
 registers, with the asynchronously asserted output of the ``rst_n`` synchronizer, which a
 synchronous-reset register alone could not do.
 
@@ -181,9 +201,9 @@ synchronous-reset register alone could not do.
 
 A reset must stay asserted until every flop, pipeline and crossing handshake that it clears has
 settled. For ``rst_n`` the ``clk`` side and the ``pclk`` side proceed in parallel from the assertion,
-as Table 7 shows.
+as Table 8 shows.
 
-.. table:: Table 7. Settling after ``rst_n`` asserts
+.. table:: Table 8. Settling after ``rst_n`` asserts
 
    ==================================================================  ========  ========
    Step                                                                clk       pclk
@@ -211,7 +231,8 @@ is one ``pclk`` cycle. The minimum length of ``presetn`` is also set to **8 pclk
 that one rule serves both pins.
 
 The testbench's resets run applies each reset alone and both together at exactly this length, in
-mid-traffic, from a random start state and in each cycle of a crossing handshake.
+mid-traffic and from a random start state. Its crossings run applies them in each cycle of a crossing
+handshake.
 
 3 Configuration
 ===============
@@ -285,9 +306,9 @@ A mini-batch is the scope of deduplication. Its seed limit S follows from the fa
 
 so that a batch holds at most 256 nodes and at most S f1 <= 64 hop-1 samples. Fanouts f1 and f2 range
 from 1 to 16. A FANOUT write with a fanout outside that range, or with 1 + f1 + f1 f2 > 256, is
-refused with PSLVERR and leaves the register unchanged. Table 8 gives S for some configurations.
+refused with PSLVERR and leaves the register unchanged. Table 9 gives S for some configurations.
 
-.. table:: Table 8. Seeds per batch
+.. table:: Table 9. Seeds per batch
 
    =====  =====  ================  =========
    f1     f2     1 + f1 + f1 f2    S
@@ -310,9 +331,9 @@ tiles that report a free batch slot. The seed position is the order of a seed wi
 4.2 Record format
 -----------------
 
-Every record is 64 bits wide. Table 9 gives its fields.
+Every record is 64 bits wide. Table 10 gives its fields.
 
-.. list-table:: Table 9. Record fields
+.. list-table:: Table 10. Record fields
    :header-rows: 1
    :widths: 10 12 78
 
@@ -347,9 +368,9 @@ Every record is 64 bits wide. Table 9 gives its fields.
      - node id, or the tail of an end-of-batch record
 
 The end-of-batch record (kind 4) has first, expanded, frontier and parent at 0 and the batch number
-set. Its tail is given in Table 10.
+set. Its tail is given in Table 11.
 
-.. table:: Table 10. End-of-batch tail
+.. table:: Table 11. End-of-batch tail
 
    =======  ==================================================================================
    Bits     Meaning
@@ -438,12 +459,14 @@ Dedup hashes each node id to a bank and an entry:
    bank   = h[8]
    entry  = h[7:0]
 
-Each of the two bank SRAMs (256 x 34) holds one node per entry as {1 valid mark, ctx, node[31:0]}.
-Each batch context keeps a 512-bit occupancy bitmap in flops, and a 512-bit array of hop-1-seen flags
-sits beside the bitmaps. One probe is made per seed and per sampled node, and it touches exactly one
-entry. Table 11 gives its outcome.
+A tile has three dedup contexts, one for each ACTIVE batch. Each of the two bank SRAMs (256 x 34)
+holds one node per entry as the word {ctx[1:0], node[31:0]}, where ctx is the context (0 to 2) that
+stored it. Each context keeps a 512-bit occupancy bitmap in flops, and the bitmaps alone qualify the
+entries, so the word carries no valid mark. One 512-bit array of hop-1-seen flags sits beside the
+bitmaps. One probe is made per seed and per sampled node, and it touches exactly one entry. Table 12
+gives its outcome.
 
-.. list-table:: Table 11. Probe outcomes
+.. list-table:: Table 12. Probe outcomes
    :header-rows: 1
    :widths: 30 26 14 14 16
 
@@ -452,17 +475,17 @@ entry. Table 11 gives its outcome.
      - SRAM access
      - Collision
      - First bit
-   * - clear in both bitmaps
+   * - clear in every bitmap
      - first-seen, stored
      - write
      - no
      - 1
-   * - set in the other context's bitmap
+   * - set in the bitmap of any other context
      - first-seen, not stored
      - none
      - counted
      - 1
-   * - set in the own bitmap, same node
+   * - set in the own bitmap, word holds the own ctx and the same node
      - duplicate
      - read
      - no
@@ -486,14 +509,21 @@ A node that is not stored is first-seen again when sampled again, so a hop-1 nod
 twice after a collision. Because randomness is keyed by node, the second expansion repeats the first
 one's picks.
 
-The result of a probe is due three cycles after it is launched, which an RTL assertion checks. Up to
-two probes launch per cycle when they fall in different banks, and a window of up to four waiting
-items pairs them. The effects are those of launching the probes one at a time in launch order. A
-probe sees the bitmap bit, the entry and the flag as left by every earlier probe, including one in
-the previous cycle, through forwarding from every insertion in flight. The flags are set and read in
-one pipeline stage, and back-to-back probes of one node always see each other. The window may launch a
-probe ahead of an older one only when the two fall in different banks, which makes them different
-nodes, and never ahead of a seed token or a node-end marker.
+The result of a probe is due three cycles after it is launched, which an RTL assertion checks. The
+items that reach dedup are seed tokens, picks and node-end markers, and a window of up to four of
+them pairs items for launch. The oldest item always launches. One younger item may launch beside it
+when it needs the other bank (a marker needs none) and the two are not both hop-1 probes, because
+the hop-1 queue takes one write per cycle. The window keeps two ordering rules:
+
+* no item launches ahead of an older seed token of its batch (the window in fact holds every item
+  behind an older seed token of any batch),
+* a node end, whether a node's last pick or a marker, passes no older item, so it launches only as
+  the oldest item or beside it.
+
+The effects are those of launching the items one at a time in launch order. A probe sees the bitmap
+bit, the entry and the flag as left by every earlier probe, including one in the previous cycle,
+through forwarding from every insertion in flight. The flags are set and read in one pipeline stage,
+and back-to-back probes of one node always see each other.
 
 When a batch finishes, its bitmap clears in one cycle. The SRAMs never need clearing, and no probe
 depends on another entry.
@@ -513,11 +543,12 @@ rules:
 5.5 Response errors
 -------------------
 
-A read beat with RRESP other than OKAY or with RLAST = 0 is a response error. Every response error is
-counted in RESP_ERRORS. A failed row-pointer read gives the node degree 0, does not fill the cache,
-and sets the error flag of the node's batch. A failed neighbor beat marks its prefetch row with an
-error, every pick that reads that row is dropped, and the batch's error flag is set. The batch still
-finishes and sends its end-of-batch record.
+A read beat with RRESP other than OKAY or with RLAST = 0 is a response error. Every response error
+is counted in RESP_ERRORS. A failed row-pointer read gives the node degree 0, does not fill the
+cache, and sets the error flag of the node's batch. A failed neighbor beat marks its prefetch row
+with an error, every pick that reads that row is dropped, and the batch's error flag is set. A
+dropped pick that ends its node still passes its node end to dedup as a marker. The batch therefore
+still finishes and sends its end-of-batch record.
 
 6 Tile
 ======
@@ -526,9 +557,9 @@ finishes and sends its end-of-batch record.
 ---------
 
 The tile is one hardened partition with every signal port registered inside it. Its units are given
-in Table 12 in data-flow order.
+in Table 13 in data-flow order.
 
-.. list-table:: Table 12. Tile units
+.. list-table:: Table 13. Tile units
    :header-rows: 1
    :widths: 18 52 30
 
@@ -536,36 +567,40 @@ in Table 12 in data-flow order.
      - Function and sizes
      - Memories
    * - ``ns_work_sched``
-     - 3 batch slots (at most 2 ACTIVE with a dedup context, 1 RUNAHEAD). Node sources by priority:
-       hop-1 queue, seeds of ACTIVE batches, seeds of the RUNAHEAD batch. Hop-1 queue reservation.
+     - 4 batch slots (at most 3 ACTIVE, each with a dedup context, and 1 RUNAHEAD). Node sources by
+       priority: hop-1 queue, seeds of ACTIVE batches, seeds of the RUNAHEAD batch. Hop-1 queue
+       reservation.
      -
    * - ``ns_rowptr_cache``
      - direct mapped, 256 entries, index node[7:0], tag node[31:8]. Valid bits in flops, cleared by
-       ``rst_n``, ``cfg_clear`` and the end of BIST. Lookups in order through a 16-entry pending FIFO.
+       ``rst_n``, ``cfg_clear`` and the end of BIST. Lookups in order through a 32-entry pending FIFO.
        A fill writes data and tag in the same cycle.
      - ``fakeram_256x64`` data, ``fakeram7_256x32`` tags
    * - ``ns_lane`` x LANES
      - Floyd selection, one pick per cycle, 16 held entries, double-buffered so that one node's picks
        leave while the next node's selection runs. Each pick carries first-of-beat, last-of-beat and
-       a leader index. A node-end marker follows the last pick of every node.
+       a leader index. A node's last pick carries its node end, and a node without picks (degree 0
+       or a failed row-pointer read) emits one node-end marker instead.
      -
    * - ``ns_fetch``
      - merges up to 2 lane emissions per cycle. Allocates a prefetch row on each first-of-beat pick
        (128 rows, free bitmap, freed one at a time in any order). A RUNAHEAD batch holds at most 64
-       rows. All picks of one node and its marker go to one pick FIFO.
+       rows. Every item of one node goes to one pick FIFO.
      - ``fakeregfile_128x64`` x 4 (prefetch buffer, row r holds beat r, bank b holds words 2b and
        2b+1)
    * - ``ns_axi_rd``
-     - one AR channel (cache misses before neighbor beats), ARLEN 0, 64-entry in-order tag FIFO
-       steering each R beat to a cache fill or a prefetch row.
+     - one AR channel (cache misses before neighbor beats), ARLEN 0. An 8-entry neighbor-beat
+       request queue lets fetch allocate a row and queue its read without waiting for the AR grant.
+       A 64-entry in-order tag FIFO steers each R beat to a cache fill or a prefetch row.
      -
    * - ``ns_gather``
-     - active pick FIFO (64 entries) and run-ahead pick FIFO (72 entries). Reads up to 2 picks per
+     - active pick FIFO (128 entries) and run-ahead pick FIFO (72 entries). Reads up to 2 picks per
        cycle whose rows are valid and in different banks, frees a row after its last pick, passes
-       probes, seed tokens and node-end markers to dedup.
+       probes, seed tokens and node ends to dedup.
      -
    * - ``ns_dedup``
-     - section 5.4. Per context, pending count, frontier counter, record count and collision count.
+     - section 5.4, three contexts. Per context, pending count, frontier counter, record count and
+       collision count.
        Emits the end-of-batch record and clears the bitmap when the batch finishes.
      - ``fakeram7_256x34`` x 2 (hash banks)
    * - ``ns_frontier_q`` x 2
@@ -583,17 +618,23 @@ The ten SRAM wrappers, each a macro with its BIST collar mux, are instantiated a
 unit reaches its memories through plain memory ports, and ``ns_mbist`` drives the test side of every
 collar.
 
+The tile is built with LANES = 3, the value nearest the planned size (Table 4). With three dedup
+contexts the throughput model meets its goal of 1.4 samples per cycle per tile at LANES = 3, and a
+fourth lane adds little (run R005, section 9.1).
+
 6.2 Batch slots and run-ahead
 -----------------------------
 
 Two dependent memory round trips separate a seed from its first hop-1 probe. To keep them off the
-time a dedup context is held, the tile runs the next batch ahead. A slot is FREE, RUNAHEAD or ACTIVE
-(holding context 0 or 1). Seeds of a new batch take a free slot, and ``batch_ready`` is high while a
-slot is free. A RUNAHEAD batch passes through the cache, the lanes and fetch like any other, but its
-picks wait in the run-ahead pick FIFO and gather does not read them. The batch becomes ACTIVE when a
-context is free and the hop-1 queue can reserve its entries (section 6.4). On activation its seed
-probe tokens, one per seed in seed order, go to gather ahead of any of its picks, and gather reads
-its picks only after every seed token known so far has been sent.
+time a dedup context is held, the tile runs the next batch ahead. The tile has four batch slots and
+three dedup contexts. A slot is FREE, RUNAHEAD or ACTIVE (holding context 0, 1 or 2), so up to three
+batches are ACTIVE and one more is RUNAHEAD. Seeds of a new batch take a free slot, and
+``batch_ready`` is high while a slot is free and no batch is RUNAHEAD. A RUNAHEAD batch passes
+through the cache, the lanes and fetch like any other, but its picks wait in the run-ahead pick FIFO
+and gather does not read them. The batch becomes ACTIVE when a context is free and the hop-1 queue
+can reserve its entries (section 6.4). On activation its seed probe tokens, one per seed in seed
+order, go to gather ahead of any of its picks, and gather reads its picks only after every seed
+token known so far has been sent.
 
 A context is thus held from the batch's first probe to its last hop-2 probe, two round trips shorter
 than the whole batch.
@@ -607,8 +648,9 @@ lanes never use one row. The RUNAHEAD batch may hold at most 64 of the 128 rows.
 every batch holding a context always gets rows runs as follows.
 
 1. A RUNAHEAD batch expands only its seeds. It makes at most S f1 <= 64 picks and at most 64 row
-   allocations, and its picks and markers fill at most S f1 + S <= 68 of the 72 run-ahead FIFO
-   entries. Neither the cap nor the FIFO stops it, and it never holds a lane waiting for fetch.
+   allocations. A seed gives either its picks or one marker, so the batch's items fill at most
+   S f1 <= 64 of the 72 run-ahead FIFO entries. Neither the cap nor the FIFO stops it, and it never
+   holds a lane waiting for fetch.
 2. At least 64 rows are therefore always free or held by ACTIVE batches.
 3. A row of an ACTIVE batch is freed without any new allocation. Its picks already sit in the active
    pick FIFO, gather reads them in order once their beats have arrived, and dedup never waits on the
@@ -634,14 +676,14 @@ at most one node per hop-1 probe, at most S f1 nodes. A RUNAHEAD batch becomes A
 
 ::
 
-   avail = 64 - sum over ACTIVE contexts c of (S f1 - popped[c])
+   avail = 64 - sum over the three contexts c, if ACTIVE, of (S f1 - popped[c])
    avail >= S f1
 
 where popped[c] counts the entries that the scheduler has taken for context c. The entries in the
 queue never exceed the sum of the reservations, which is at most 64. A write always finds room, and
 the loop cannot deadlock. The reservation uses the configured S even for a batch closed early by
-TLAST. With the bench fanouts (S f1 = 40), a second batch activates once the first has popped 16
-entries.
+TLAST. With the bench fanouts (S f1 = 40), a batch activates only once the ACTIVE batches together
+still owe at most 24 entries, so a second batch waits until the first has popped 16.
 
 6.5 Record output
 -----------------
@@ -650,9 +692,11 @@ Dedup produces the records of each batch in an order that meets section 4.3. A s
 dedup when the seed's token passes, and none of the seed's picks may enter dedup before that token.
 A hop-1 record and the hop-1 queue write of its node happen in the same cycle, and the node's hop-2
 picks reach dedup only after that. The end-of-batch record is made only when the batch is closed,
-all its seed tokens have passed, its pending count (seed tokens plus expanded hop-1 results minus
-node-end markers) is zero and nothing of the batch is in flight. Since a node's picks and its marker
-travel in one pick FIFO, no marker passes a pick of its own node.
+all its seed tokens have passed, its pending count (seed tokens plus expanded hop-1 results, less
+node ends) is zero and nothing of the batch is in flight. Every expanded node gives exactly one node
+end, on its last pick or, for a node without picks, on a marker. Since every item of a node travels
+in one pick FIFO and a node end passes no older item in the dedup window (section 5.4), no node end
+overtakes an item of its own node.
 
 ``ns_rec_out`` keeps that order per context. A record from dedup goes straight to the spine only if
 its context has no record waiting in the hop-2 queue. Otherwise it is written behind them, and the
@@ -662,10 +706,10 @@ more records, dedup stalls.
 6.6 Memories
 ------------
 
-Every macro has its pins on one of its long sides. Table 13 lists the ten macros of a tile with their
+Every macro has its pins on one of its long sides. Table 14 lists the ten macros of a tile with their
 index, which also numbers their BIST pass bits.
 
-.. table:: Table 13. Tile macros
+.. table:: Table 14. Tile macros
 
    =====  ========================  ==================  ==============  ===========
    Index  Use                       Macro               Size (um)       Power (mW)
@@ -694,11 +738,20 @@ The spine is ordinary logic at the top level. It contains:
   round robin to tiles with ``batch_ready`` high,
 * the record packer, which takes up to 8 tile record slots per cycle into a 16-record staging buffer
   and back-pressures a tile whose records it cannot take,
-* an edge register on every top-level port, with a two-entry skid buffer on each valid and ready
-  channel,
+* an edge register on every top-level port, with a two-entry skid buffer on the seed, sample and
+  read address channels,
 * the APB register file in ``pclk``,
 * the crossings, BIST start and result collection (40 pass bits and a cycle count),
 * the reset synchronizers and the reset pipeline, and the response-error and batch counters.
+
+The dealer loads its output register only when the register is empty, so it sends at most one seed
+or close marker every other cycle. A tile needs about one seed per dozen cycles, and the rule keeps
+the tiles' ``seed_ready`` out of the load path. A tile that has just taken a seed or close marker is
+left out of the choice of a new batch for 8 cycles, because its ``batch_ready`` lags its slot state.
+
+The read data channel of each memory port passes one plain register, without a skid buffer. The tiles
+never lower ``memN_rready`` after reset, so no beat can be caught in flight, and the spine holds
+``memN_rready`` low until the tiles have left reset.
 
 A sample beat leaves when 8 records are staged, when an end-of-batch record is among the first 8
 staged, or after 16 cycles without a new record while a partial beat is staged. Null records pad the
@@ -707,10 +760,10 @@ end of a partial beat.
 7.2 Crossings
 -------------
 
-No crossing carries a multi-bit value without a synchronized control that qualifies it. Table 14
+No crossing carries a multi-bit value without a synchronized control that qualifies it. Table 15
 lists them.
 
-.. table:: Table 14. Clock-domain crossings
+.. table:: Table 15. Clock-domain crossings
 
    ====================  =============  ===================================================
    Crossing              Direction      Method
@@ -751,12 +804,15 @@ finish each element early and wait for the 256-word ones. The length follows fro
                             compare and a 3-cycle drain, about 10 cycles
    total                    about 5,130 cycles (estimate)
 
-The estimate is a tenth of the 50,000-cycle limit. The measured figure is BIST_CYCLES from the
-testbench's bist run. At the end each tile clears the flops that qualify its SRAM contents. The
-collar mux sits on the same SRAM pins as the functional path, and both keep 55 ps of setup slack at
-SS.
+The estimate is a tenth of the 50,000-cycle limit, and the testbench's bist run reads BIST_CYCLES =
+5,129. At the end each tile clears the flops that qualify its SRAM contents. The collar mux sits on
+the same SRAM pins as the functional path, and both keep 55 ps of setup slack at SS.
 
-The BIST instance number is 10 x tile + macro index (Table 13). Tile 2's dedup bank 1, for example,
+BIST_CYCLES is a 16-bit count. If any tile has not reported done after 65,535 cycles, the run ends
+there so that the request cannot hang. BIST_CYCLES then reads 65,535, and the pass bits of every tile
+that did not finish read 0.
+
+The BIST instance number is 10 x tile + macro index (Table 14). Tile 2's dedup bank 1, for example,
 is instance 23. The bist_fault run injects a stuck bit into chosen instances and checks that their
 pass bits fall and no others.
 
@@ -766,25 +822,31 @@ pass bits fall and no others.
 Scan uses muxed-D flops (ASAP7 SDFH), whose QN output inverts the data between neighboring flops of a
 chain. Each chain runs on one clock, ``clk`` or ``pclk``, at 100 MHz in ``shift``, and no lockup latch
 is needed. Clock gates take ``scan_en`` on their SE pin, and while ``scan_en`` is high every memory
-collar holds its chip enables low. Table 15 gives the chain plan.
+collar holds its chip enables low.
 
-.. table:: Table 15. Scan chains
+A chain holds at most 700 flops, so a domain needs ceil(flops / 700) chains. Table 16 derives the
+chain plan from the measured flop counts and leaves room for growth. The spine's ``clk`` count is
+bounded by the register count of the whole spine in run R002.
 
-   ==================  ==========  =========================  =============
-   Domain              Chains      Port index                 Limit
-   ==================  ==========  =========================  =============
-   tile t, ``clk``     8 per tile  8 t + c for chain c        700 flops
-   spine ``clk``       1           32                         700 flops
-   spine ``pclk``      1           33                         700 flops
-   ==================  ==========  =========================  =============
+.. table:: Table 16. Scan chains
+
+   ==================  ==========================  ===========  ============  ===================
+   Domain              Flops                       Flops / 700  Chains        Port index
+   ==================  ==========================  ===========  ============  ===================
+   tile t, ``clk``     about 16,400 (last          23.4         28 per tile   28 t + c for chain
+                       synthesis)                                             c (0 to 111)
+   spine ``clk``       at most 5,235 (run R002)    7.5          8             112 to 119
+   spine ``pclk``      about 170                   0.2          1             120
+   ==================  ==========================  ===========  ============  ===================
+
+The top has 4 x 28 + 8 + 1 = 121 chains, so its ``scan_in`` and ``scan_out`` are 121 bits wide, and
+each tile's are 28 bits wide. The 28 tile chains hold up to 19,600 flops and the 8 spine ``clk``
+chains up to 5,600.
 
 The tile's chains are stitched once in the partition and are identical in all four instances by
-construction. The plan totals 34 chains. The chain count of a domain is ceil(flops / 700), and it is
-checked against the flop count of the first synthesis. If a tile holds more than 5,600 scan flops or
-a spine domain more than 700, chains are added, in equal numbers in every tile, and the scan port
-widens to match. Note that the spine's ``clk`` edge registers alone hold about 1,800 port bits, and
-their skid buffers about as many again (estimates). The single spine ``clk`` chain is therefore the
-first to be checked.
+construction. The chain counts are the package parameters TILE_CHAINS, CLK_CHAINS and PCLK_CHAINS. If
+a later synthesis outgrows a domain's room, chains are added, in equal numbers in every tile, and the
+scan ports widen to match.
 
 9 Budgets
 =========
@@ -801,11 +863,12 @@ xs(xs(xs(e + 0x9E3779B9)))[15:0]. The row pointers lie at 0x10_0000_0000 and the
 The fanouts are 10 and 5, which gives S = 4.
 
 From the graph, a bench batch averages about 29.5 hop-1 and 141.7 hop-2 samples (171 in all), 33.5
-row-pointer reads and 72 neighbor beats, before dedup and cache hits. Table 16 gives the capacity of
-each tile resource against that demand. Its figures are derived from the graph and the plan, not
-measured.
+row-pointer reads and 72 neighbor beats, before dedup and cache hits. Every bench node has a degree
+of at least 4, so every node end rides on a pick and no marker is sent. Table 17 gives the capacity
+of each tile resource against that demand. Its figures are derived from the graph and the design,
+not measured.
 
-.. list-table:: Table 16. Throughput budget per tile (bench workload)
+.. list-table:: Table 17. Throughput budget per tile (bench workload)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -822,39 +885,49 @@ measured.
      - 1.02 (seeds included)
      - about 1.6 after bank conflicts (estimate)
    * - lane picks
-     - LANES = 4
-     - 1, plus one marker per node (5.1 picks per node)
-     - 3.3
+     - LANES = 3
+     - 1
+     - 3.0
    * - fetch merge
      - 2 emissions
-     - 1.2 (picks and markers)
-     - 1.7
+     - 1
+     - 2.0
    * - records to the spine
      - 2
      - 1.03 (seed and end-of-batch records included)
      - 1.9
    * - batch latency (Little's law)
-     - 2 contexts of 171 samples
-     - context held about 200 cycles with run-ahead (estimate)
-     - about 1.7
+     - 3 contexts of 171 samples
+     - context held about 245 cycles with run-ahead (model, two contexts)
+     - about 2.1 (estimate)
 
-Without run-ahead a context would be held for four dependent round trips of about 44 cycles each plus
-the batch's read beats, 280 to 320 cycles, which gives only 1.1 to 1.2 samples per cycle per tile.
+Without run-ahead a context would be held for four dependent round trips of about 44 cycles each
+plus the batch's read beats, 280 to 320 cycles, which gives only 1.1 to 1.2 samples per cycle per
+tile. With two contexts and run-ahead a context is still held about 245 cycles, which caps a tile
+near 1.4.
+
 The cycle-level model of the tile includes every pipeline stage, the round trips, bank conflicts and
-the hop-1 reservation, and must show at least 1.4 samples per cycle per tile before the RTL is
-written.
+the hop-1 reservation, and must show at least 1.4 samples per cycle per tile. At the first sizes it
+gave 0.96. With the node end carried on the last pick, the queue sizes of Table 13, three dedup
+contexts and four batch slots it gives 1.44 to 1.47 samples per cycle per tile at LANES = 3 (run
+R005), from this command:
 
-model figure: to be filled from the throughput model run
+::
 
-The testbench's workload run measures the sustained rate of the whole block (bench_samples_per_kcycle,
-at least 5,000) and records the activity used for power analysis.
+   model/throughput.py --contexts 3 --hop1-queue 64 --end-on-pick --cache-pending 32
+                       --active-fifo 128 --beat-queue 8
+
+The testbench's workload run measures the sustained rate of the whole block on the RTL
+(bench_samples_per_kcycle, goal at least 5,000) and records the activity used for power analysis. On
+commit a35b0b3 it read 3,967 samples per 1,000 cycles, about 0.99 per tile. The RTL therefore meets
+neither the model figure nor the 5,000 goal, and closing that gap is open work.
 
 9.2 Timing at SS
 ----------------
 
-Timing is closed at the SS corner (0.63 V, 100 C) with the derates in Table 17.
+Timing is closed at the SS corner (0.63 V, 100 C) with the derates in Table 18.
 
-.. table:: Table 17. Timing terms
+.. table:: Table 18. Timing terms
 
    ======================================  =================================================
    Term                                    Value
@@ -900,9 +973,9 @@ hold at the tile ports is checked against the spine's shortest path in flat timi
 --------------------
 
 The top-level ports take the external delays set in the requirements. Every top port is registered in
-the spine at its edge, and Table 18 derives the time left inside the block.
+the spine at its edge, and Table 19 derives the time left inside the block.
 
-.. table:: Table 18. Top port budgets
+.. table:: Table 19. Top port budgets
 
    =============================  ========  ===========  ===========  =============================
    Interface                      Edge      Clock        External     Internal (period - ext - 33)
@@ -933,7 +1006,7 @@ cell area at 54% utilization. The first estimate, made before any synthesis, run
 
 ::
 
-   SRAM area per tile      3,395 um2 (Table 13)
+   SRAM area per tile      3,395 um2 (Table 14)
    cell area per tile      about 3,000 um2 for 26,000 cells (estimate)
    tile area at 54%        (3,395 + 3,000) / 0.54 = 11,840, about 12,000 um2
    tile height h           5 macro columns of two, tallest 42 + 33.6 = 75.6 um
@@ -947,9 +1020,9 @@ cell area at 54% utilization. The first estimate, made before any synthesis, run
    notch                   W / 4 x H / 5, about 86 x 49 um
 
 The south strip (about 22 um, estimate) holds the memory port registers. The die comes to about
-80,000 um2 in this estimate. The outline is set from the measured tile. Once the first synthesis
-gives the tile's cell area, the same steps fix the tile and die outlines, which join the limits at
-RTL freeze.
+80,000 um2 in this estimate. The outlines are set by the same steps from the measured tile. The
+first placement (runs R003 and R004), from the LANES = 4 synthesis, used a tile of 210.82 x 120.96
+um and a die of 475.2 x 334.8 um with a 118.8 x 66.96 um notch.
 
 10.2 Tile
 ---------
@@ -957,17 +1030,17 @@ RTL freeze.
 The ten macros form five columns of two. The four 42 um macros each head a column over a 33.6 um
 prefetch bank, and the two queues fill the fifth. Columns stand in R0 and MY pairs so that two pin
 sides face one logic channel, and the fifth column faces the channel next to the tile's spine-facing
-edge. Every tile signal pin lies on that edge, 651 pins over its height (about 82 um in the first
-estimate) on the horizontal layers, with the memory port group at its south end. Tiles route M1 to
-M6 and keep their supply grid at or below M6.
+edge. Every tile signal pin lies on that edge, 691 pins over its height on the horizontal layers,
+with the memory port group at its south end. Tiles route M1 to M6 and keep their supply grid at or
+below M6.
 
 10.3 Die and pins
 -----------------
 
 The die is the 1.4:1 rectangle W x H with its north-east corner (W/4 by H/5) cut out for the
-feature-gather engine, drawn as a polygon. Table 19 places the main regions.
+feature-gather engine, drawn as a polygon. Table 20 places the main regions.
 
-.. table:: Table 19. Die regions
+.. table:: Table 20. Die regions
 
    =====================  ==========================================================================
    Region                 Placement

@@ -699,7 +699,7 @@ module maragheh_ns
   // -------------------------------------------------------------------------
   // Scan
   // -------------------------------------------------------------------------
-  // Chains 32 and 33 are the spine's own and are stitched after placement.
+  // The spine's own chains are stitched after placement.
   assign scan_out = {{(CLK_CHAINS + PCLK_CHAINS){1'b0}}, tile_scan_out};
 
 endmodule

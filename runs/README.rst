@@ -1,0 +1,30 @@
+.. ---------------------------------------------------------------------------
+.. README.rst: table of runs of Maragheh-NS
+.. ---------------------------------------------------------------------------
+
+====
+Runs
+====
+
+1 Table of runs
+===============
+
+Each run that decided something is listed below with the stage it reached.
+Slack figures are at the slow corner in functional mode with 5% OCV, the 10%
+SRAM derate and 33 ps of setup uncertainty. Synthesis slack is the synthesis
+estimate with ideal clocks; placement slack uses placement-estimated wires
+and ideal clocks. Cells count every instance of the netlist, buffers included,
+and area is the cell area with the SRAMs. A dash marks a figure that the
+stage does not give.
+
+.. table:: Table 1. Runs
+
+   ======  ==========  ============  =========  ========  ==========  ========  ========  =====  ======  =========  ==============================
+   Run     Commit      Level         Stage      LANES     WNS (ps)    TNS (ns)  Hold      Ovfl   DRC     Cells      Record
+   ======  ==========  ============  =========  ========  ==========  ========  ========  =====  ======  =========  ==============================
+   R001    5c93427     ns_tile       synthesis  4         -1172       -2151     --        --     --      67,778     ``r001_first_synthesis.rst``
+   R002    daa847d     ns_tile       synthesis  3, 4, 5   --          --        --        --     --      see record ``r002_lanes.rst``
+   R003    daa847d     ns_tile       placement  4         -321        -53.0     +43.5     --     --      66,014     ``r003_first_placement.rst``
+   R004    daa847d     maragheh_ns   placement  --        -16.6       -0.085    +55.7     --     --      21,763     ``r003_first_placement.rst``
+   R005    2606f6d     model         throughput 3, 4, 5   --          --        --        --     --      --         ``r005_throughput_model.rst``
+   ======  ==========  ============  =========  ========  ==========  ========  ========  =====  ======  =========  ==============================

@@ -24,8 +24,8 @@ foreach lib $::env(SYNTH_MACRO_LIBS) {
 }
 
 # Scan flops are swapped in after the floorplan, so every flop must have an SDFH twin:
-# DFFHQx4 and DFFLQx4 have none. Clock gates are only instantiated, never inferred.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+# DFFHQx4 and DFFLQx4 have none.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*}
 
 set_thread_count $::env(SYNTH_THREADS)
 
@@ -37,6 +37,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs $::env(SYNTH_RESETS)
+
+# Enables of registers become clock gates, the same ICG as the wrapper's. Their SE
+# pin is tied low here and joined to scan_en with the scan flops after the floorplan.
+set_clock_gating -cells ICGx1_ASAP7_75t_R
 
 # ---------------------------------------------------------------------------
 # Sources
@@ -68,7 +72,7 @@ if {[llength $clock_gates]} {
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
-synthesize -effort $::env(SYNTH_EFFORT)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
 # ---------------------------------------------------------------------------
 # Results
@@ -80,3 +84,4 @@ report_cell_usage -flat   > $out_dir/cells.txt
 report_estimate           > $out_dir/estimate.txt
 report_checks -path_count 20 > $out_dir/paths.txt
 write_register_record -flat $out_dir/registers.tsv
+write_hints $out_dir/hints

@@ -9,8 +9,9 @@ ASAP7_LIBS   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 GATESYN      ?= gatesyn
 LAYPNR       ?= /usr/local/bin/laypnr
 OPENROAD     ?= openroad
+EQCHECK      ?= eqcheck
 
-LANES          ?= 4
+LANES          ?= 3
 SYNTH_THREADS  ?= 8
 SYNTH_EFFORT   ?= medium
 SYNTH_VT       ?= L R
@@ -24,23 +25,27 @@ RTL_PATHS := $(addprefix $(TOOLS_ROOT)/,$(RTL_FILES))
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
-# Both levels use the same script; the spine sees the tile as a black box.
+# Both levels use the same script; the spine sees the tile as a black box. Each
+# reads a copy of the RTL taken when it starts, which the equivalence reference
+# reads again, so edits made meanwhile reach neither.
 SYNTH_COMMON = SYNTH_LIB_DIR=$(ASAP7_LIBS) SYNTH_VT="$(SYNTH_VT)" SYNTH_THREADS=$(SYNTH_THREADS) \
-               SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_FILES="$(RTL_PATHS)" SYNTH_MACRO_LIBS="$(SRAM_LIBS)"
+               SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_MACRO_LIBS="$(SRAM_LIBS)"
 
 TILE_SYNTH := $(FLOW_BUILD)/ns_tile/synth
 TILE_VIEWS := $(FLOW_BUILD)/ns_tile/results/asap7/ns_tile/base
 TOP_SYNTH  := $(FLOW_BUILD)/maragheh_ns/synth
 
 $(TILE_SYNTH)/ns_tile.v: $(RTL_PATHS) $(TOOLS_ROOT)/constraints/ns_tile_func.sdc $(TOOLS_ROOT)/tools/synth.tcl
-	mkdir -p $(TILE_SYNTH)
-	$(SYNTH_COMMON) SYNTH_TOP=ns_tile SYNTH_OUT_DIR=$(TILE_SYNTH) SYNTH_PARAMS="LANES=$(LANES)" \
+	rm -rf $(TILE_SYNTH)/rtl && mkdir -p $(TILE_SYNTH)
+	cd $(TOOLS_ROOT) && cp --parents $(RTL_FILES) $(TILE_SYNTH)
+	$(SYNTH_COMMON) SYNTH_FILES="$(addprefix $(TILE_SYNTH)/,$(RTL_FILES))" SYNTH_TOP=ns_tile SYNTH_OUT_DIR=$(TILE_SYNTH) SYNTH_PARAMS="LANES=$(LANES)" \
 	SYNTH_BLACKBOXES="" SYNTH_RESETS=rst_n SYNTH_SDC=$(TOOLS_ROOT)/constraints/ns_tile_func.sdc \
 	$(GATESYN) $(TOOLS_ROOT)/tools/synth.tcl > $(TILE_SYNTH)/synth.log 2>&1
 
 $(TOP_SYNTH)/maragheh_ns.v: $(RTL_PATHS) $(TOOLS_ROOT)/constraints/maragheh_ns_func.sdc $(TOOLS_ROOT)/tools/synth.tcl
-	mkdir -p $(TOP_SYNTH)
-	$(SYNTH_COMMON) SYNTH_TOP=maragheh_ns SYNTH_OUT_DIR=$(TOP_SYNTH) SYNTH_PARAMS="" \
+	rm -rf $(TOP_SYNTH)/rtl && mkdir -p $(TOP_SYNTH)
+	cd $(TOOLS_ROOT) && cp --parents $(RTL_FILES) $(TOP_SYNTH)
+	$(SYNTH_COMMON) SYNTH_FILES="$(addprefix $(TOP_SYNTH)/,$(RTL_FILES))" SYNTH_TOP=maragheh_ns SYNTH_OUT_DIR=$(TOP_SYNTH) SYNTH_PARAMS="" \
 	SYNTH_MACRO_LIBS="$(SRAM_LIBS) $(wildcard $(TILE_VIEWS)/ns_tile_WC.lib)" \
 	SYNTH_BLACKBOXES=ns_tile SYNTH_RESETS="rst_n presetn" SYNTH_SDC=$(TOOLS_ROOT)/constraints/maragheh_ns_func.sdc \
 	$(GATESYN) $(TOOLS_ROOT)/tools/synth.tcl > $(TOP_SYNTH)/synth.log 2>&1
@@ -62,13 +67,18 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FL
 TILE_RESULTS := $(FLOW_BUILD)/ns_tile/results/asap7/ns_tile/base
 TOP_RESULTS  := $(FLOW_BUILD)/maragheh_ns/results/asap7/maragheh_ns/base
 
-$(TILE_RESULTS)/1_2_yosys.v: $(TILE_SYNTH)/ns_tile.v $(TOOLS_ROOT)/constraints/ns_tile_func.sdc
+# ORFS does not follow its settings or hooks, so a change to either restarts
+# the level from its first stage.
+TILE_SETTINGS := $(wildcard $(TOOLS_ROOT)/flow/scan_*.tcl $(TOOLS_ROOT)/flow/check_*.tcl $(TOOLS_ROOT)/flow/ns_tile/*)
+TOP_SETTINGS  := $(wildcard $(TOOLS_ROOT)/flow/scan_*.tcl $(TOOLS_ROOT)/flow/check_*.tcl $(TOOLS_ROOT)/flow/maragheh_ns/*)
+
+$(TILE_RESULTS)/1_2_yosys.v: $(TILE_SYNTH)/ns_tile.v $(TOOLS_ROOT)/constraints/ns_tile_func.sdc $(TILE_SETTINGS)
 	mkdir -p $(TILE_RESULTS)
 	cp $(TOOLS_ROOT)/constraints/ns_tile_func.sdc $(TILE_RESULTS)/1_2_yosys.sdc
 	cp $(TILE_SYNTH)/ns_tile.v $@
 	rm -f $(TILE_RESULTS)/1_synth.odb
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH)/maragheh_ns.v $(TOOLS_ROOT)/constraints/maragheh_ns_func.sdc
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH)/maragheh_ns.v $(TOOLS_ROOT)/constraints/maragheh_ns_func.sdc $(TOP_SETTINGS)
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOOLS_ROOT)/constraints/maragheh_ns_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 	cp $(TOP_SYNTH)/maragheh_ns.v $@
@@ -100,6 +110,43 @@ tile-views:
 	for corner in $(TILE_CORNERS); do \
 	    $(TILE_FLOW) ABSTRACT_SOURCE=$(TILE_VIEW_STAGE) CORNERS=$$corner do-generate_abstract || exit 1; \
 	done
+
+# ---------------------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------------------
+# The placed tile, with its scan flops and chains, is proved against the RTL
+# that synthesis read, with scan_en held low and scan_out taken off both sides.
+# eqcheck refuses paths through a symbolic link and inputs in the folder it
+# runs in, so it runs in the real build folder with its inputs one below.
+EQ_BUDGET_S  ?= 1800
+EQ_THREADS   ?= 8
+EQ_LIBS      := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122 SIMPLE_$(vt)_SS_nldm_211120 \
+                AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120 SEQ_$(vt)_SS_nldm_220123,asap7sc7p5t_$(group).lib))
+TILE_EQ_ROOT  = $(realpath $(FLOW_BUILD)/ns_tile)
+TILE_EQ      := $(FLOW_BUILD)/ns_tile/eqcheck
+TILE_RTL     := $(addprefix $(TILE_SYNTH)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(TOOLS_ROOT)/designs/ns_tile.json'))['files']))"))
+
+.PHONY: equivalence-tile
+equivalence-tile: tile-place
+	rm -rf $(TILE_EQ) && mkdir -p $(TILE_EQ)/lib
+	for lib in $(EQ_LIBS); do \
+	    if [ -f $(ASAP7_LIBS)/$$lib ]; then cp $(ASAP7_LIBS)/$$lib $(TILE_EQ)/lib/; else gzip -dc $(ASAP7_LIBS)/$$lib.gz > $(TILE_EQ)/lib/$$lib; fi; \
+	done
+	cp $(SRAM_LIBS) $(TILE_EQ)/lib/
+	EQ_MACRO_LIBS="$(SRAM_LIBS)" EQ_TOP=ns_tile EQ_PARAMS="LANES=$(LANES)" EQ_FILES="$(TILE_RTL)" \
+	EQ_REMOVE_PORTS=scan_out EQ_DIR=$(TILE_EQ) $(GATESYN) $(TOOLS_ROOT)/tools/eqcheck_ref.tcl > $(TILE_EQ)/ref.log 2>&1
+	echo "read_db $(TILE_RESULTS)/3_place.odb; write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $(TILE_EQ)/placed.v" > $(TILE_EQ)/netlist.tcl
+	$(LAYPNR) -exit $(TILE_EQ)/netlist.tcl > $(TILE_EQ)/netlist.log 2>&1
+	sed -e '/^module /,/);/{/^ *scan_out,$$/d}' -e 's/^ output \(\[[0-9:]*\]\) scan_out;/ wire \1 scan_out;/' \
+	    $(TILE_EQ)/placed.v > $(TILE_EQ)/ns_tile.v
+	golden_x=free; \
+	if grep -Eq '^(x|undriven|full_case|parallel_case)\b' $(TILE_EQ)/findings.txt; then golden_x=dont_care; fi; \
+	libs=$$(cd $(TILE_EQ_ROOT) && ls eqcheck/lib/*.lib | sed "s/.*/'&'/" | paste -sd, - | sed 's/,/, /g'); \
+	sed -e 's/@TOP@/ns_tile/g' -e "s|@LIBS@|$$libs|" -e "s/@GOLDEN_X@/$$golden_x/" -e "s/@CLOCKS@/'clk'/" \
+	    -e 's/@CONTROL_RULE@/on/' -e 's/@BUDGET@/$(EQ_BUDGET_S)/' -e 's/@THREADS@/$(EQ_THREADS)/' \
+	    $(TOOLS_ROOT)/tools/eqcheck_job.yaml > $(TILE_EQ)/job.yaml
+	cd $(TILE_EQ_ROOT) && $(EQCHECK) --config eqcheck/job.yaml > eqcheck/run.log 2>&1; \
+	status=$$?; tail -3 eqcheck/run.log; exit $$status
 
 # ---------------------------------------------------------------------------
 # Pictures

@@ -18,7 +18,7 @@ cases:
 	python3 model/make_cases.py
 
 throughput:
-	cd model && python3 throughput.py --lanes $(LANES) --end-on-pick --cache-pending 32 --active-fifo 128 --beat-queue 8
+	cd model && python3 throughput.py --lanes $(LANES) --contexts 3 --hop1-queue 64 --end-on-pick --cache-pending 32 --active-fifo 128 --beat-queue 8
 
 # ---------------------------------------------------------------------------
 # Function
@@ -38,17 +38,21 @@ mutants:
 # ---------------------------------------------------------------------------
 # Implementation
 # ---------------------------------------------------------------------------
-.PHONY: synth place
+.PHONY: synth place equivalence check-floorplan
 synth: synth-tile synth-top
 place: tile-place tile-views top-place
+equivalence: equivalence-tile
+
+check-floorplan: $(TILE_RESULTS)/3_place.def $(TOP_RESULTS)/3_place.def
+	python3 scripts/check_targets.py --tile-def $(TILE_RESULTS)/3_place.def --top-def $(TOP_RESULTS)/3_place.def
 
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 .PHONY: early signoff
-early:
-	signoff run signoff/ns_tile.toml --early $(TILE_RESULTS)/3_place.def
-	signoff run signoff/maragheh_ns.toml --early $(TOP_RESULTS)/3_place.def
+early: $(TILE_RESULTS)/3_place.def $(TOP_RESULTS)/3_place.def
+	signoff run -j $(FLOW_CORES) signoff/ns_tile.toml --early $(TILE_RESULTS)/3_place.def
+	signoff run -j $(FLOW_CORES) signoff/maragheh_ns.toml --early $(TOP_RESULTS)/3_place.def
 
 signoff:
 	for level in $(LEVELS); do \
@@ -59,5 +63,5 @@ signoff:
 # Continuous integration
 # ---------------------------------------------------------------------------
 .PHONY: ci
-ci: bench tile-place
-	$(MAKE) early
+ci: bench place
+	$(MAKE) -k equivalence check-floorplan early

@@ -38,27 +38,40 @@ export BC_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # ---------------------------------------------------------------------------
 # The outline is computed from the macro columns and the cell area before the
 # floorplan is initialized, so DIE_AREA and CORE_AREA are set by that script.
-export PRE_FLOORPLAN_TCL   = $(TILE_FLOW)/outline.tcl
-export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scan_swap.tcl
-export MACRO_PLACEMENT_TCL = $(TILE_FLOW)/macros.tcl
-export TILE_UTILIZATION    = 0.54
-export TILE_CHANNEL_UM     = 18.0
-export TILE_FIT_STRIP_UM   = 8.64
-export TILE_FIT_GAP_UM     = 4.32
-export TILE_FIT_SPINE_UM   = 30.0
-export MACRO_PLACE_HALO    = 2 2
-export MACRO_ROWS_HALO_X   = 2
-export MACRO_ROWS_HALO_Y   = 2
-export PDN_TCL             = $(TILE_FLOW)/pdn.tcl
+export PRE_FLOORPLAN_TCL    = $(TILE_FLOW)/outline.tcl
+export POST_FLOORPLAN_TCL   = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/check_macros.tcl
+export MACRO_PLACEMENT_TCL  = $(TILE_FLOW)/macros.tcl
+export TILE_UTILIZATION     = 0.54
+export TILE_CHANNEL_UM      = 18.0
+export TILE_FIT_STRIP_UM    = 8.64
+export TILE_FIT_GAP_UM      = 4.32
+export TILE_FIT_SPINE_UM    = 30.0
+export MACRO_PLACE_HALO     = 2 2
+export MACRO_ROWS_HALO_X    = 2
+export MACRO_ROWS_HALO_Y    = 2
+export POST_PDN_TCL         = $(PROJECT_ROOT)/flow/check_supply.tcl
+export PDN_TCL              = $(TILE_FLOW)/pdn.tcl
 
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
-export PRE_IO_PLACEMENT_TCL = $(TILE_FLOW)/pins.tcl
-export IO_PLACER_H          = M4 M6
-export IO_PLACER_V          = M5
-export PLACE_DENSITY        = 0.62
-export TNS_END_PERCENT      = 100
+export PRE_IO_PLACEMENT_TCL  = $(TILE_FLOW)/pins.tcl
+export IO_PLACER_H           = M4 M6
+export IO_PLACER_V           = M5
+export PLACE_DENSITY         = 0.62
+export TNS_END_PERCENT       = 100
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/check_endpoints.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/check_placed.tcl
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+# Chains are stitched after the first global placement, from the start edge.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export SCAN_CHAINS                   = clk:0-27
+export SCAN_MAX_FLOPS                = 700
+export SCAN_START_EDGE               = east
 
 # ---------------------------------------------------------------------------
 # Routing

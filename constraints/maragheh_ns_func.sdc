@@ -62,8 +62,8 @@ set_output_delay {*}$clk_outside -min 0.0 [get_ports {mem*_arvalid mem*_araddr* 
 # scan chains 0 to 119 (28 a tile, then 8 of the spine), west edge
 # Shift owns the 4.5 ns budget. Scan inputs keep the same share of the period in
 # the other modes. Scan outputs carry no function while scan_en is low, so they
-# are timed against the whole period: the chains end at the spine's west side,
-# about 210 um from their pins.
+# get a fifth of the period: the chains end at the spine's west side, about
+# 210 um from their pins.
 set clk_scan_in  {}
 set clk_scan_out {}
 for {set chain 0} {$chain < 120} {incr chain} {
@@ -73,7 +73,7 @@ for {set chain 0} {$chain < 120} {incr chain} {
 set clk_scan_budget [expr {0.45 * $clk_period}]
 set_input_delay  {*}$clk_outside -max $clk_scan_budget $clk_scan_in
 set_input_delay  {*}$clk_outside -min 0.0 $clk_scan_in
-set_output_delay {*}$clk_outside -max 0.0 $clk_scan_out
+set_output_delay {*}$clk_outside -max [expr {0.2 * $clk_period}] $clk_scan_out
 set_output_delay {*}$clk_outside -min 0.0 $clk_scan_out
 
 # ---------------------------------------------------------------------------

@@ -85,7 +85,7 @@ module ns_axi_rd
   logic        ar_pop;
   logic        tag_pop;
 
-  assign miss_ready = !miss_held;
+  assign miss_ready = !miss_held || (!skid_valid && tag_count != 7'(TAGS));
   assign beat_ready = !beat_count[BEAT_CNT_W-1];
 
   assign issue      = !skid_valid && tag_count != 7'(TAGS) && (miss_held || beat_count != '0);

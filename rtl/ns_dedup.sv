@@ -29,6 +29,7 @@ module ns_dedup
   output logic [1:0][RECORD_W-1:0]     out_rec,
   output logic [1:0][1:0]              out_ctx,
   input  logic                         out_room,
+  input  logic                         out_room_next,
 
   output logic [1:0]                   ram_ce,
   output logic [1:0]                   ram_we,
@@ -39,7 +40,7 @@ module ns_dedup
   output logic                         idle
 );
 
-  localparam int WINDOW  = 4;
+  localparam int WINDOW  = 6;
   localparam int ENTRIES = 256;
 
   // -------------------------------------------------------------------------
@@ -89,7 +90,7 @@ module ns_dedup
   // write a cycle.
   logic                     issue_a;
   logic                     issue_b;
-  logic [1:0]               pick_b;
+  logic [2:0]               pick_b;
   logic                     issue_eob;
   logic [1:0]               eob_ctx;
   logic [WINDOW-1:1]        b_ok;
@@ -113,12 +114,9 @@ module ns_dedup
   assign issue_b   = issue_a && !issue_eob && (b_ok != '0);
 
   always_comb begin
-    pick_b = 2'd3;
-    if (b_ok[1]) begin
-      pick_b = 2'd1;
-    end else if (b_ok[2]) begin
-      pick_b = 2'd2;
-    end
+    pick_b = 3'd1;
+    for (int k = WINDOW - 1; k >= 1; k--)
+      if (b_ok[k]) pick_b = 3'(k);
   end
 
   // -------------------------------------------------------------------------
@@ -171,6 +169,8 @@ module ns_dedup
   // The window entries keep their reset although the valid bits qualify them.
   // The library flops have an inverted output only, and the reset gate takes
   // up the inverter, so this window is smaller with the reset than without.
+  // A pair may arrive in the next cycle if two entries are free, or if one is
+  // free and out_room will let the oldest item issue.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       win_valid_q <= '0;
@@ -183,7 +183,8 @@ module ns_dedup
       win_item_q  <= win_item_d;
       win_end_q   <= win_end_d;
       win_hash_q  <= win_hash_d;
-      probe_ready <= win_count_d <= 3'(WINDOW - 2);
+      probe_ready <= win_count_d <= 3'(WINDOW - 2)
+                  || (win_count_d == 3'(WINDOW - 1) && out_room_next);
     end
   end
 
@@ -690,6 +691,21 @@ module ns_dedup
   // Checks
   // -------------------------------------------------------------------------
 `ifndef SYNTHESIS
+  // Checks are armed only after the reset has been seen low in seven cycles,
+  // because before that the flops of the reset pipeline may hold any value.
+  logic [2:0] reset_seen_q;
+  logic       checks_on;
+
+  initial reset_seen_q = 3'd0;
+
+  always @(posedge clk) begin
+    if (!rst_n && reset_seen_q != 3'd7) begin
+      reset_seen_q <= reset_seen_q + 3'd1;
+    end
+  end
+
+  assign checks_on = reset_seen_q == 3'd7 && rst_n;
+
   logic [2:0][1:0]              issued_probe;
   logic [2:0][1:0][NODE_W-1:0]  issued_node;
   logic [2:0][1:0][2:0]         issued_kind;
@@ -708,17 +724,17 @@ module ns_dedup
 
   // Every probe issued into stage 1 leaves as a record exactly three cycles later
   for (genvar b = 0; b < 2; b++) begin : g_result_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!checks_on)
       issued_probe[2][b] |->
         (out_valid[0] && out_rec[0][NODE_W-1:0] == issued_node[2][b] && out_rec[0][63:61] == issued_kind[2][b])
      || (out_valid[1] && out_rec[1][NODE_W-1:0] == issued_node[2][b] && out_rec[1][63:61] == issued_kind[2][b]));
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!checks_on)
     !(s3_hop1[0] && s3_hop1[1]));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
-    probe_ready |-> $countones(win_valid_q) <= WINDOW - 2);
+  assert property (@(posedge clk) disable iff (!checks_on)
+    probe_ready |-> $countones(win_valid_q) <= WINDOW - 2 || ($countones(win_valid_q) == WINDOW - 1 && out_room));
 `endif
 
 endmodule

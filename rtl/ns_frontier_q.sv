@@ -115,7 +115,22 @@ module ns_frontier_q #(
   assign count    = count_q;
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n || clear)
+  // Checks are armed only after the reset has been seen low in seven cycles,
+  // because before that the flops of the reset pipeline may hold any value.
+  logic [2:0] reset_seen_q;
+  logic       checks_on;
+
+  initial reset_seen_q = 3'd0;
+
+  always @(posedge clk) begin
+    if (!rst_n && reset_seen_q != 3'd7) begin
+      reset_seen_q <= reset_seen_q + 3'd1;
+    end
+  end
+
+  assign checks_on = reset_seen_q == 3'd7 && rst_n;
+
+  assert property (@(posedge clk) disable iff (!checks_on || clear)
     count_q == mem_count_q + (ADDR_W + 1)'(head_count_q) + (ADDR_W + 1)'(read_q));
 `endif
 

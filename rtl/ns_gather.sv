@@ -138,7 +138,7 @@ module ns_gather
     use_ra       = ra_ok[0];
     chosen       = use_ra ? ra_head : act_head;
     chosen_state = use_ra ? ra_state : act_state;
-    take         = (token || stall) ? 2'b00 : (use_ra ? ra_ok : act_ok);
+    take         = stall ? 2'b00 : (use_ra ? ra_ok : act_ok) & {!token, 1'b1};
     act_pop      = use_ra ? 2'd0 : 2'(take[0]) + 2'(take[1]);
     ra_pop       = use_ra ? 2'(take[0]) + 2'(take[1]) : 2'd0;
   end
@@ -177,7 +177,8 @@ module ns_gather
 
   // A dropped pick that ends its node goes on as a marker, so dedup still
   // counts the node end. The first lane takes the token, else the first kept
-  // item; the second lane takes the second item when both are kept.
+  // item; the second lane takes the next kept item. A token shares its cycle
+  // with one pick only, which is of another batch.
   always_comb begin
     lane_t [1:0] pick_lane;
 
@@ -199,7 +200,8 @@ module ns_gather
     lane_valid = '0;
     lane_d     = pick_lane;
     if (token) begin
-      lane_valid[0]       = 1'b1;
+      lane_valid          = {keep[0], 1'b1};
+      lane_d[1]           = pick_lane[0];
       lane_d[0].kind      = PROBE_SEED;
       lane_d[0].ctx       = slot_ctx[sp_slot];
       lane_d[0].parent    = INDEX_W'(sp_pos);

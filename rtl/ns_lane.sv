@@ -92,7 +92,6 @@ module ns_lane
   logic [2:0]            node_edge_low;
   logic [4:0]            node_count;
   logic                  node_direct;
-  logic [1:0]            warm;
   logic [4:0]            issued;
 
   logic [31:0]           random;
@@ -149,9 +148,10 @@ module ns_lane
 
   // The held set of the emitting node is read out from entry 0 up while the
   // next node fills it from entry 0 up, so a pick is issued only once the
-  // entry it will be written to has been emitted.
-  assign entry_free  = !out_valid || out_position > issued || out_marker;
-  assign issue       = node_valid && warm == 2'd2 && issued != node_count && entry_free;
+  // entry it will be written to is emitted, at the latest in this cycle.
+  assign entry_free  = !out_valid || out_position > issued || out_marker
+                    || (out_position == issued && em_ready);
+  assign issue       = node_valid && issued != node_count && entry_free;
 
   // -------------------------------------------------------------------------
   // Key, fanout and first j
@@ -179,25 +179,28 @@ module ns_lane
   assign count              = direct ? in_degree[4:0] : fanout;
   assign degree_minus_count = direct ? '0 : in_degree - DEGREE_W'(fanout);
 
+  // j + 1 of the first pick, and its offset with the edge's word
+  logic [DEGREE_W-1:0] first_j_plus_one;
+  logic [OFFSET_W-1:0] first_offset_j;
+
+  assign first_j_plus_one = degree_minus_count + DEGREE_W'(1);
+  assign first_offset_j   = OFFSET_W'(degree_minus_count) + OFFSET_W'(in_edge_low);
+
   // -------------------------------------------------------------------------
   // Node register and random stream
   // -------------------------------------------------------------------------
-  // The key is shifted once at the accept and twice more during warm-up, so
-  // the first pick is issued with w_0 in the register.
+  // The key is shifted three times at the accept, so the first pick can be
+  // issued in the next cycle with w_0 in the register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       node_valid <= 1'b0;
-      warm       <= 2'd0;
       issued     <= 5'd0;
     end else if (accept) begin
       node_valid <= 1'b1;
-      warm       <= 2'd0;
       issued     <= 5'd0;
     end else begin
       if (finish)
         node_valid <= 1'b0;
-      if (warm != 2'd2)
-        warm <= warm + 2'd1;
       if (issue)
         issued <= issued + 5'd1;
     end
@@ -214,13 +217,11 @@ module ns_lane
       node_edge_low <= in_edge_low;
       node_count    <= count;
       node_direct   <= direct;
-      random        <= xorshift(key);
-      j_plus_one    <= degree_minus_count;
-    end else if (node_valid) begin
-      if (warm != 2'd2 || issue)
-        random <= xorshift(random);
-      if (warm == 2'd0 || issue)
-        j_plus_one <= j_plus_one + DEGREE_W'(1);
+      random        <= xorshift(xorshift(xorshift(key)));
+      j_plus_one    <= first_j_plus_one;
+    end else if (issue) begin
+      random     <= xorshift(random);
+      j_plus_one <= j_plus_one + DEGREE_W'(1);
     end
   end
 
@@ -382,8 +383,8 @@ module ns_lane
   end
 
   always_ff @(posedge clk) begin
-    if (node_valid && warm == 2'd0)
-      offset_j <= OFFSET_W'(j_plus_one) + OFFSET_W'(node_edge_low);
+    if (accept)
+      offset_j <= first_offset_j;
     else if (insert)
       offset_j <= offset_j + OFFSET_W'(1);
   end

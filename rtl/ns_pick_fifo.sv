@@ -278,16 +278,31 @@ module ns_pick_fifo
   assign head_item[1] = unpack(read_entry[1]);
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks are armed only after the reset has been seen low in seven cycles,
+  // because before that the flops of the reset pipeline may hold any value.
+  logic [2:0] reset_seen_q;
+  logic       checks_on;
+
+  initial reset_seen_q = 3'd0;
+
+  always @(posedge clk) begin
+    if (!rst_n && reset_seen_q != 3'd7) begin
+      reset_seen_q <= reset_seen_q + 3'd1;
+    end
+  end
+
+  assign checks_on = reset_seen_q == 3'd7 && rst_n;
+
+  assert property (@(posedge clk) disable iff (!checks_on)
     7'(write_count) <= free && pop_count <= head_count_q);
 
   for (genvar l = 0; l < 2; l++) begin : g_form_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!checks_on)
       wr_valid[l] && !wr_item[l].marker && wr_item[l].hop == 2'd1 |-> wr_item[l].parent < INDEX_W'(MAX_SEEDS));
   end
 
   for (genvar l = 0; l < 2; l++) begin : g_seed_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!checks_on)
       SEEDS_ONLY && wr_valid[l] |-> !write_entry[l].hop2 && write_entry[l].parent < INDEX_W'(MAX_SEEDS));
   end
 `endif

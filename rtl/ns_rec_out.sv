@@ -11,6 +11,7 @@ module ns_rec_out
   input  logic [1:0][RECORD_W-1:0]   out_rec,
   input  logic [1:0][1:0]            out_ctx,
   output logic                       out_room,
+  output logic                       out_room_next,
 
   output logic                       h2_wr_valid,
   output logic [RECORD_W-1:0]        h2_wr_data,
@@ -175,7 +176,8 @@ module ns_rec_out
   logic [CONTEXTS-1:0][6:0] queued_q;
   logic [7:0]               queue_total;
 
-  assign queue_total = 8'(h2_count) + 8'(h2_write_q) + 8'(spill_pop) + 8'(spill_count_d);
+  assign queue_total   = 8'(h2_count) + 8'(h2_write_q) + 8'(spill_pop) + 8'(spill_count_d);
+  assign out_room_next = spill_count_d <= 4'd2 && queue_total <= 8'(QUEUE - IN_FLIGHT - 2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -192,14 +194,29 @@ module ns_rec_out
         queued_q[c]      <= queued;
         queue_empty_q[c] <= queued == '0;
       end
-      out_room <= spill_count_d <= 4'd2 && queue_total <= 8'(QUEUE - IN_FLIGHT - 2);
+      out_room <= out_room_next;
     end
   end
 
   assign idle = !(rec_valid != '0 || spill_count_q != '0 || h2_write_q || h2_count != '0);
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks are armed only after the reset has been seen low in seven cycles,
+  // because before that the flops of the reset pipeline may hold any value.
+  logic [2:0] reset_seen_q;
+  logic       checks_on;
+
+  initial reset_seen_q = 3'd0;
+
+  always @(posedge clk) begin
+    if (!rst_n && reset_seen_q != 3'd7) begin
+      reset_seen_q <= reset_seen_q + 3'd1;
+    end
+  end
+
+  assign checks_on = reset_seen_q == 3'd7 && rst_n;
+
+  assert property (@(posedge clk) disable iff (!checks_on)
     spill_count_q <= 4'(SPILL));
 `endif
 

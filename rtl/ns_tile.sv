@@ -598,6 +598,7 @@ module ns_tile
   logic [1:0][RECORD_W-1:0] out_rec;
   logic [1:0][1:0]          out_ctx;
   logic                     out_room;
+  logic                     out_room_next;
   logic [1:0]               hash_ce;
   logic [1:0]               hash_we;
   logic [1:0][7:0]          hash_addr;
@@ -627,6 +628,7 @@ module ns_tile
     .out_rec        (out_rec),
     .out_ctx        (out_ctx),
     .out_room       (out_room),
+    .out_room_next  (out_room_next),
     .ram_ce         (hash_ce),
     .ram_we         (hash_we),
     .ram_addr       (hash_addr),
@@ -717,6 +719,7 @@ module ns_tile
     .out_rec     (out_rec),
     .out_ctx     (out_ctx),
     .out_room    (out_room),
+    .out_room_next (out_room_next),
     .h2_wr_valid (h2_wr_valid),
     .h2_wr_data  (h2_wr_data),
     .h2_rd_valid (h2_rd_valid),
@@ -983,8 +986,23 @@ module ns_tile
   // Checks
   // -------------------------------------------------------------------------
 `ifndef SYNTHESIS
+  // Checks are armed only after the reset has been seen low in seven cycles,
+  // because before that the flops of the reset pipeline may hold any value.
+  logic [2:0] reset_seen_q;
+  logic       checks_on;
+
+  initial reset_seen_q = 3'd0;
+
+  always @(posedge clk) begin
+    if (!core_rst_n && reset_seen_q != 3'd7) begin
+      reset_seen_q <= reset_seen_q + 3'd1;
+    end
+  end
+
+  assign checks_on = reset_seen_q == 3'd7 && core_rst_n;
+
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
+    if (checks_on) begin
       assert (!(hq_wr_valid && !hop1_wr_ready))
         else $error("hop-1 queue written while full");
       assert (!(h2_wr_valid && !h2_wr_ready))

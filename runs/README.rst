@@ -19,12 +19,19 @@ stage does not give.
 
 .. table:: Table 1. Runs
 
-   ======  ==========  ============  =========  ========  ==========  ========  ========  =====  ======  =========  ==============================
-   Run     Commit      Level         Stage      LANES     WNS (ps)    TNS (ns)  Hold      Ovfl   DRC     Cells      Record
-   ======  ==========  ============  =========  ========  ==========  ========  ========  =====  ======  =========  ==============================
-   R001    5c93427     ns_tile       synthesis  4         -1172       -2151     --        --     --      67,778     ``r001_first_synthesis.rst``
-   R002    daa847d     ns_tile       synthesis  3, 4, 5   --          --        --        --     --      see record ``r002_lanes.rst``
-   R003    daa847d     ns_tile       placement  4         -321        -53.0     +43.5     --     --      66,014     ``r003_first_placement.rst``
-   R004    daa847d     maragheh_ns   placement  --        -16.6       -0.085    +55.7     --     --      21,763     ``r003_first_placement.rst``
-   R005    2606f6d     model         throughput 3, 4, 5   --          --        --        --     --      --         ``r005_throughput_model.rst``
-   ======  ==========  ============  =========  ========  ==========  ========  ========  =====  ======  =========  ==============================
+   =====  ========  ===========  ==========  =====  ========  ========  ========  ======  =====  ======  =============================
+   Run    Commit    Level        Stage       LANES  WNS (ps)  TNS (ns)  Hold      Ovfl    DRC    Cells   Record
+   =====  ========  ===========  ==========  =====  ========  ========  ========  ======  =====  ======  =============================
+   R001   5c93427   ns_tile      synthesis   4      -1172     -2151     --        --      --     67,778  r001_first_synthesis.rst
+   R002   daa847d   ns_tile      synthesis   3-5    --        --        --        --      --     60,986  r002_lanes.rst
+   R003   daa847d   ns_tile      placement   4      -320.8    -53.0     +43.5 ps  --      --     66,014  r003_first_placement.rst
+   R004   daa847d   maragheh_ns  placement   --     -16.6     -0.085    +55.7 ps  --      --     21,763  r003_first_placement.rst
+   R005   a35b0b3   model        throughput  3, 4   --        --        --        --      --     --      r005_throughput_model.rst
+   R006   3e03cc6   ns_tile      placement   3      -8.4      -0.008    +6.3 ps   --      --     63,175  r006_placement_scan.rst
+   R006   3e03cc6   maragheh_ns  placement   --     -105.4    -0.122    +10.7 ps  --      --     23,009  r006_placement_scan.rst
+   R007   69432c3   maragheh_ns  bench       3      --        --        --        --      --     --      r007_bench_throughput.rst
+   =====  ========  ===========  ==========  =====  ========  ========  ========  ======  =====  ======  =============================
+
+Cells of R002 are those at LANES = 3; the record gives the other values. The
+synthesis slack of R001 is the synthesis estimate. Overflow and DRC counts
+come from routing, which no run has reached yet.

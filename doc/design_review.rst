@@ -10,7 +10,8 @@ in it. They worked concrete cases through it step by step, recomputed its budget
 faults that they could show with a failing case. Every fix below is part of Maragheh-NS
 Specification. The covering runs are the testbench's runs (workload, bist, bist_fault, resets,
 crossings, backpressure, errors, degrees, batches, dedup and prefetch), the throughput model, the
-floorplan check in CI and the layout runs recorded in the runs table. Table 1 lists the findings.
+floorplan check in CI and the layout runs recorded in the runs table. All eleven testbench runs
+pass on commit 69432c3. Table 1 lists the findings.
 
 .. list-table:: Table 1. Findings on the plan
    :header-rows: 1
@@ -31,9 +32,12 @@ floorplan check in CI and the layout runs recorded in the runs table. Table 1 li
        Gather reads only picks of batches that hold a context. The throughput budget gains a latency
        row, and the model must show 1.4 per tile. The model then showed that two contexts still cap
        a tile near 1.4, so a third dedup context and a fourth batch slot were added, with the node
-       end carried on the last pick and larger queues (Specification, sections 6.2 and 9.1).
+       end carried on the last pick and larger queues. The RTL reached the bench goal once the
+       row-pointer cache stopped holding a miss behind an older lookup of its index, and the read
+       master, lanes, dedup and gather lost their idle cycles (Specification, sections 5.4, 6.1, 6.2
+       and 9.1).
      - throughput model run R005 (1.44 to 1.47 per tile at LANES = 3), workload run
-       (bench_samples_per_kcycle at least 5,000, not yet met)
+       (bench_samples_per_kcycle 5,493 against at least 5,000 on commit 69432c3, run R007)
    * - DR-2
      - With linear probing, a node of batch 21 was stored one entry past its home, which batch 20
        held. When batch 20 finished and its bitmap cleared, a second sample of the node found the
@@ -66,7 +70,8 @@ floorplan check in CI and the layout runs recorded in the runs table. Table 1 li
        even home entries also met in one bank half the time.
      - medium
      - One entry per probe, forwarding from every insertion in flight, two probes per cycle in
-       different banks, a four-item pairing window (Specification, section 5.4).
+       different banks, a six-item pairing window that takes in a pair with one entry free when
+       the oldest item is sure to launch (Specification, section 5.4).
      - RTL assertion of the three-cycle result in every run, dedup run with one node four times and
        two nodes on one entry in each bank
    * - DR-6

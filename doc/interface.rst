@@ -431,11 +431,15 @@ Maragheh-NS Specification, section 5.4.
      - The register files have separate read and write ports and both proceed. A row is read only
        after its beat has arrived and is never read while it is written.
    * - a cache miss and a lookup of the same node
-     - Lookups complete in order, and both return the node's row pointer. The second lookup may read
-       memory again if it is checked before the fill, and the number of row-pointer reads is free.
-       Data and tag are written in one cycle, and no lookup sees half an entry.
+     - Lookups complete in order, and both return the node's row pointer. While the miss is
+       pending, the second lookup reads memory again and its word goes to the spare entry (the
+       index with bit 7 inverted), so the number of row-pointer reads is free. No lookup reads an
+       entry before its fill has been written, and none sees half an entry.
    * - a cache fill and a lookup of another node on the same index
-     - Both return their own row pointers. The entry ends with the node whose fill came last.
+     - Both return their own row pointers. If the earlier lookup is still pending, the later node's
+       word goes to the spare entry, which is invalidated, and the entry and its tag keep the
+       earlier node. Otherwise the later node replaces the earlier one. The later lookup waits only
+       while a pending lookup also holds the spare entry.
    * - APB during a configuration copy
      - Writes to CTRL and the staging registers receive PSLVERR and change nothing. A read of 0x004
        to 0x01C returns each register entirely from the old or entirely from the new core copy,

@@ -510,10 +510,12 @@ twice after a collision. Because randomness is keyed by node, the second expansi
 one's picks.
 
 The result of a probe is due three cycles after it is launched, which an RTL assertion checks. The
-items that reach dedup are seed tokens, picks and node-end markers, and a window of up to four of
+items that reach dedup are seed tokens, picks and node-end markers, and a window of up to six of
 them pairs items for launch. The oldest item always launches. One younger item may launch beside it
 when it needs the other bank (a marker needs none) and the two are not both hop-1 probes, because
-the hop-1 queue takes one write per cycle. The window keeps two ordering rules:
+the hop-1 queue takes one write per cycle. The window takes in up to two items per cycle, either
+with two entries free, or with one entry free while the record output has room, because the oldest
+item is then sure to launch. The window keeps two ordering rules:
 
 * no item launches ahead of an older seed token of its batch (the window in fact holds every item
   behind an older seed token of any batch),
@@ -573,14 +575,20 @@ in Table 13 in data-flow order.
      -
    * - ``ns_rowptr_cache``
      - direct mapped, 256 entries, index node[7:0], tag node[31:8]. Valid bits in flops, cleared by
-       ``rst_n``, ``cfg_clear`` and the end of BIST. Lookups in order through a 32-entry pending FIFO.
-       A fill writes data and tag in the same cycle.
+       ``rst_n``, ``cfg_clear`` and the end of BIST. Lookups in order through a 32-entry pending FIFO,
+       one lookup per cycle. A miss sets its valid bit when it is resolved, and its tag waits in a
+       holding register for the next cycle without a tag read. The fill writes the data word. A miss
+       on an index that an older pending lookup still holds, or a hit on an index with an older
+       pending miss, is instead sent to memory as a miss to the spare entry (the index with bit 7
+       inverted). The spare entry is invalidated and the tags are left alone. Such a lookup waits
+       only while a pending lookup also holds the spare entry.
      - ``fakeram_256x64`` data, ``fakeram7_256x32`` tags
    * - ``ns_lane`` x LANES
      - Floyd selection, one pick per cycle, 16 held entries, double-buffered so that one node's picks
        leave while the next node's selection runs. Each pick carries first-of-beat, last-of-beat and
        a leader index. A node's last pick carries its node end, and a node without picks (degree 0
-       or a failed row-pointer read) emits one node-end marker instead.
+       or a failed row-pointer read) emits one node-end marker instead. The key is advanced when
+       the node is accepted, so the first pick can issue in the next cycle.
      -
    * - ``ns_fetch``
      - merges up to 2 lane emissions per cycle. Allocates a prefetch row on each first-of-beat pick
@@ -589,14 +597,16 @@ in Table 13 in data-flow order.
      - ``fakeregfile_128x64`` x 4 (prefetch buffer, row r holds beat r, bank b holds words 2b and
        2b+1)
    * - ``ns_axi_rd``
-     - one AR channel (cache misses before neighbor beats), ARLEN 0. An 8-entry neighbor-beat
+     - one AR channel (cache misses before neighbor beats), ARLEN 0. A cache miss is held in one
+       register, and a new miss is taken in the cycle the held one issues. An 8-entry neighbor-beat
        request queue lets fetch allocate a row and queue its read without waiting for the AR grant.
        A 64-entry in-order tag FIFO steers each R beat to a cache fill or a prefetch row.
      -
    * - ``ns_gather``
      - active pick FIFO (128 entries) and run-ahead pick FIFO (72 entries). Reads up to 2 picks per
        cycle whose rows are valid and in different banks, frees a row after its last pick, passes
-       probes, seed tokens and node ends to dedup.
+       probes, seed tokens and node ends to dedup. A seed token shares its cycle with at most one
+       pick, which belongs to another batch.
      -
    * - ``ns_dedup``
      - section 5.4, three contexts. Per context, pending count, frontier counter, record count and
@@ -620,7 +630,8 @@ collar.
 
 The tile is built with LANES = 3, the value nearest the planned size (Table 4). With three dedup
 contexts the throughput model meets its goal of 1.4 samples per cycle per tile at LANES = 3, and a
-fourth lane adds little (run R005, section 9.1).
+fourth lane adds little (run R005). The RTL meets the bench goal at LANES = 3 (run R007), as
+section 9.1 shows.
 
 6.2 Batch slots and run-ahead
 -----------------------------
@@ -725,6 +736,11 @@ index, which also numbers their BIST pass bits.
 
 Every piece of state that lives in an SRAM is qualified by flops (cache valid bits, dedup bitmaps,
 queue pointers), which ``rst_n``, the end of BIST and, for the cache, a configuration change clear.
+
+The row-pointer cache serves one lookup per cycle only because its data macro keeps its read output
+while it is idle and while it is written. The word of the oldest pending lookup waits in the macro
+output until the output register takes it, and the next lookup is read in that same cycle. The
+macro models behave so, and any macro that replaces them must do the same.
 
 7 Spine
 =======
@@ -919,8 +935,13 @@ R005), from this command:
 
 The testbench's workload run measures the sustained rate of the whole block on the RTL
 (bench_samples_per_kcycle, goal at least 5,000) and records the activity used for power analysis. On
-commit a35b0b3 it read 3,967 samples per 1,000 cycles, about 0.99 per tile. The RTL therefore meets
-neither the model figure nor the 5,000 goal, and closing that gap is open work.
+commit 69432c3 with LANES = 3 it reads 5,493 samples per 1,000 cycles in Verilator, about 1.37 per
+tile, and 5,368 to 5,479 over seeds 2 to 6 (run R007). The four-state simulator reads 5,323, because
+it draws the bench's random stream in another order. The RTL therefore meets the 5,000 goal.
+
+The model figure of 1.44 to 1.47 remains the estimate made before the RTL. The model does not
+include the RTL details of the row-pointer cache, the lanes, the dedup window and gather given in
+sections 5.4 and 6.1.
 
 9.2 Timing at SS
 ----------------

@@ -30,6 +30,8 @@ stage does not give.
    R006   3e03cc6   ns_tile      placement   3      -8.4      -0.008    +6.3 ps   --      --     63,175  r006_placement_scan.rst
    R006   3e03cc6   maragheh_ns  placement   --     -105.4    -0.122    +10.7 ps  --      --     23,009  r006_placement_scan.rst
    R007   69432c3   maragheh_ns  bench       3      --        --        --        --      --     --      r007_bench_throughput.rst
+   R008   cc53b9c   ns_tile      placement   3      -20.5     -0.021    0 misses  --      --     66,306  r008_placement_final_rtl.rst
+   R008   cc53b9c   maragheh_ns  placement   --     0.0       0.0       0 misses  --      --     27,306  r008_placement_final_rtl.rst
    =====  ========  ===========  ==========  =====  ========  ========  ========  ======  =====  ======  =============================
 
 Cells of R002 are those at LANES = 3; the record gives the other values. The

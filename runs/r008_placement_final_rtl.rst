@@ -2,9 +2,9 @@
 .. r008_placement_final_rtl.rst: placement of both levels on the faster RTL
 .. ---------------------------------------------------------------------------
 
-==============================================
+===============================================
 R008 Placement of both levels on commit cc53b9c
-==============================================
+===============================================
 
 Both levels were synthesized and placed from a clean checkout of commit
 cc53b9c, which holds the throughput RTL of commit 69432c3 and the scan

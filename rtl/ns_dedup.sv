@@ -204,6 +204,8 @@ module ns_dedup
   lane_t [1:0]              s1_q;
   logic                     s1_older_q;
   lane_t [1:0]              s1_d;
+  lane_t                    older;
+  lane_t                    younger;
   logic                     s1_older_d;
 
   probe_t                   item_a;
@@ -225,19 +227,26 @@ module ns_dedup
     end
 
     s1_older_d = lane_a;
-    s1_d[lane_a].valid     = issue_a;
-    s1_d[lane_a].eob       = 1'b0;
-    s1_d[lane_a].item      = item_a;
-    s1_d[lane_a].node_end  = win_end_q[0];
-    s1_d[lane_a].index     = win_hash_q[0][7:0];
-    s1_d[!lane_a].valid    = issue_b || issue_eob;
-    s1_d[!lane_a].eob      = issue_eob;
-    s1_d[!lane_a].item     = item_b;
-    s1_d[!lane_a].node_end = win_end_q[pick_b];
-    s1_d[!lane_a].index    = win_hash_q[pick_b][7:0];
+
+    older.valid     = issue_a;
+    older.eob       = 1'b0;
+    older.item      = item_a;
+    older.node_end  = win_end_q[0];
+    older.index     = win_hash_q[0][7:0];
+
+    younger.valid    = issue_b || issue_eob;
+    younger.eob      = issue_eob;
+    younger.item     = item_b;
+    younger.node_end = win_end_q[pick_b];
+    younger.index    = win_hash_q[pick_b][7:0];
     if (issue_eob) begin
-      s1_d[!lane_a].item.ctx = eob_ctx;
+      younger.item.ctx = eob_ctx;
     end
+
+    // Both lanes are written whole: a write through the lane index reads the
+    // other lane back, which netlist tools take for a combinational loop.
+    s1_d[0] = lane_a ? younger : older;
+    s1_d[1] = lane_a ? older : younger;
   end
 
   // Only the valid and end-of-batch bits of a stage are reset

@@ -125,11 +125,23 @@ module ns_rec_packer #(
   logic [3:0]      base_next;
   logic [3:0]      room_next;
 
+  // Rows are written whole: a write through the row index reads the other row
+  // back, which netlist tools take for a combinational loop.
+  logic [3:0] fill_target;
+  logic [3:0] fill_other;
+  logic       end_target;
+  logic       end_other;
+
   always_comb begin
-    fill_next[target_row]  = full ? 4'(ROW) : total[3:0];
-    fill_next[!target_row] = spill ? 4'(total - 5'(ROW)) : (pop ? 4'd0 : fill_q[!target_row]);
-    end_next[target_row]   = end_q[target_row] || |(in_end & in_target);
-    end_next[!target_row]  = (end_q[!target_row] && !pop) || |(in_end & ~in_target);
+    fill_target = full ? 4'(ROW) : total[3:0];
+    fill_other  = spill ? 4'(total - 5'(ROW)) : (pop ? 4'd0 : fill_q[!target_row]);
+    end_target  = end_q[target_row] || |(in_end & in_target);
+    end_other   = (end_q[!target_row] && !pop) || |(in_end & ~in_target);
+
+    fill_next[0] = target_row ? fill_other : fill_target;
+    fill_next[1] = target_row ? fill_target : fill_other;
+    end_next[0]  = target_row ? end_other : end_target;
+    end_next[1]  = target_row ? end_target : end_other;
   end
 
   // Partial beat timeout
@@ -261,8 +273,8 @@ module ns_rec_packer #(
 
   // Rotating window of granted tiles
   always_comb begin
-    for (int i = 0; i < TILES; i++) begin
-      grant[(int'(rotate_q) + i) % TILES] = 3'(i) < grant_count;
+    for (int t = 0; t < TILES; t++) begin
+      grant[t] = 3'((t - int'(rotate_q) + TILES) % TILES) < grant_count;
     end
   end
 

@@ -63,5 +63,5 @@ signoff:
 # Continuous integration
 # ---------------------------------------------------------------------------
 .PHONY: ci
-ci: bench place
+ci: bench mutants place
 	$(MAKE) -k equivalence check-floorplan early

@@ -15,7 +15,7 @@ the memory BIST of all 40 SRAMs are reached over APB.
 The table gives each target of the requirements against the figure measured on this design, with
 the run that measured it (records in `runs/`) and its commit. Nothing is signed off yet: the design
 has been placed, not routed, and the sign-off command has judged only its lock, design, bench and
-early checks.
+early and mutation checks.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
@@ -62,7 +62,8 @@ The test command, which CI runs through `.ci/run` on a clean checkout, is
 
     make ci
 
-It runs the bench at both levels (`signoff run ... --only lock,design,bench`), the flow of `ns_tile`
+It runs the bench at both levels (`signoff run ... --only lock,design,bench`), the mutation check of
+the top (`--only mutants`, about ten minutes), the flow of `ns_tile`
 through global placement with its constraint and supply checks, the equivalence of that netlist with
 the RTL, `signoff run --early` at both levels and the check of the placed design against the
 floorplan and scan targets. Other targets:
@@ -72,6 +73,7 @@ floorplan and scan targets. Other targets:
 | `make lint` | Verilator lint of the whole RTL |
 | `make model`, `make cases`, `make throughput` | reference model self-check, directed cases, tile throughput model |
 | `make bench` | the testbench through the sign-off command at both levels |
+| `make mutants` | the sign-off command's mutation check of the top |
 | `make synth` | synthesis of the tile and of the spine |
 | `make place` | floorplan and placement of the tile, its views, then the top |
 | `make early` | `signoff run --early` on both placed levels |

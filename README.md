@@ -14,8 +14,8 @@ the memory BIST of all 40 SRAMs are reached over APB.
 
 The table gives each target of the requirements against the figure measured on this design, with
 the run that measured it (records in `runs/`) and its commit. Nothing is signed off yet: the design
-has been placed, not routed, and the sign-off command has judged only its lock, design, bench and
-early and mutation checks.
+has been placed, not routed, and the sign-off command has judged only its lock, design, bench,
+mutation and early checks.
 
 | target | required | measured | run, commit |
 |---|---|---|---|

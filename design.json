@@ -76,7 +76,8 @@
       "+test=degrees",
       "+test=batches",
       "+test=dedup",
-      "+test=prefetch"
+      "+test=prefetch",
+      "+test=cache"
     ],
     "timescale": "1ns/1ps"
   },

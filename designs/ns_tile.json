@@ -65,7 +65,8 @@
       "+test=degrees",
       "+test=batches",
       "+test=dedup",
-      "+test=prefetch"
+      "+test=prefetch",
+      "+test=cache"
     ],
     "instance": "dut.u_tile0",
     "timescale": "1ns/1ps"

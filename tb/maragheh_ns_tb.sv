@@ -1035,6 +1035,30 @@ module maragheh_ns_tb;
     clk_wait(1500);
     drain();
     check_counters();
+
+    // clk stopped 2 and 4 edges after the release: the synchronizer has let go, the tiles have not
+    for (int edges = 2; edges <= 4; edges += 2) begin
+      @(negedge clk);
+      rst_n = 1'b0;
+      #(80.0);
+      @(negedge clk);
+      rst_n = 1'b1;
+      repeat (edges) @(posedge clk);
+      clk_run = 1'b0;
+      pclk_wait(6);
+      apb_read(REG_STATUS, value, slverr);
+      if (slverr || value != 32'h0000_0040)
+        fail($sformatf("STATUS %h (PSLVERR %0d) with clk stopped %0d edges after rst_n", value, slverr, edges));
+      apb_read(REG_FANOUT, value, slverr);
+      if (!slverr)
+        fail($sformatf("FANOUT read without PSLVERR with clk stopped %0d edges after rst_n", edges));
+      clk_run = 1'b1;
+      wait_core_out_of_reset();
+    end
+    configure(first);
+    send_graph_seeds(40, 20);
+    drain();
+    check_counters();
   endtask
 
   // -------------------------------------------------------------------------
@@ -1266,12 +1290,20 @@ module maragheh_ns_tb;
     return (draw() & 32'h0000_FFE0) | 32'(degree_code);
   endfunction
 
+  // Synthetic nodes of degrees 24 to 40, set before any traffic so that no cache holds the default
+  function automatic logic [31:0] deep_node(int degree);
+    return 32'h0000_E018 | (32'(degree) << 5);
+  endfunction
+
   task automatic run_degrees();
     config_t     c;
     config_t     wide;
     logic [31:0] value;
     bit          slverr;
     int          codes[$];
+    int          degree;
+    for (int d = 24; d <= 40; d++)
+      synth_rowptr[deep_node(d)] = {24'(d), 40'(deep_node(d)) * 40'd8192};
     start_bench();
 
     // Register access rules
@@ -1329,6 +1361,25 @@ module maragheh_ns_tb;
       push_seed(synth_node(codes[below(codes.size())]), 1'b0);
     drain();
 
+    // Fanout 16 over degrees 17 to 40, so that picks share beats with leaders deep in the held set
+    wide.f1   = 5'd16;
+    wide.f2   = 5'd1;
+    wide.seed = 32'hD1CE_0017;
+    configure(wide);
+    for (int k = 0; k < 64; k++) begin
+      degree = 17 + below(24);
+      push_seed((degree < 24) ? synth_node(degree) : deep_node(degree), 1'b0);
+    end
+    drain();
+    wide.f1 = 5'd3;
+    wide.f2 = 5'd16;
+    configure(wide);
+    for (int k = 0; k < 24; k++) begin
+      degree = 17 + below(24);
+      push_seed((degree < 24) ? synth_node(degree) : deep_node(degree), 1'b0);
+    end
+    drain();
+
     // Base registers ignore the low five bits
     wide.seed = 32'h0101_0101;
     write_staging(wide);
@@ -1343,8 +1394,10 @@ module maragheh_ns_tb;
   // batches
   // -------------------------------------------------------------------------
   task automatic run_batches();
-    config_t c;
-    config_t other;
+    config_t     c;
+    config_t     other;
+    config_t     disabled;
+    logic [31:0] status;
     start_bench();
     c     = graph_config(10, 5, 32'hABCD_0123);
     other = graph_config(8, 4, 32'h0F0F_F0F0);
@@ -1388,6 +1441,41 @@ module maragheh_ns_tb;
     clk_wait(800);
     drain();
     expect_core_config(current, 1'b1);
+
+    // A disable held up by records that cannot leave: the core keeps its whole configuration until the copy
+    disabled        = other;
+    disabled.enable = 1'b0;
+    send_graph_seeds(39, 0);
+    push_seed(graph_node(), 1'b1);
+    while (seed_queue.size() > 0 || seed_tvalid)
+      clk_wait(1);
+    sample_hold_cycles = 4000;
+    write_staging(disabled);
+    u_checker.request_config(disabled);
+    apb_write(REG_CTRL, 32'h2);
+    pclk_wait(4);
+    expect_core_config(c, 1'b1);
+    read_status(status);
+    if (!status[STATUS_APPLY_PENDING] || !status[STATUS_BUSY])
+      fail($sformatf("apply of a disable completed while records were held (STATUS %h)", status));
+    sample_hold_cycles = 0;
+    begin
+      bit done;
+      wait_apply(400, done);
+      if (!done)
+        fail("disable still pending after the records left");
+    end
+    u_checker.config_applied();
+    current = disabled;
+    expect_core_config(disabled, 1'b1);
+    for (int k = 0; k < 200; k++) begin
+      @(posedge clk);
+      if (seed_tready)
+        fail("seed_tready high after a disable");
+    end
+    configure(c);
+    send_graph_seeds(40, 20);
+    drain();
     check_counters();
   endtask
 
@@ -1412,17 +1500,33 @@ module maragheh_ns_tb;
     return 32'h0;
   endfunction
 
-  task automatic seed_batch(logic [31:0] nodes[$], bit close, string firsts = "", int collisions = 0);
+  task automatic seed_batch(logic [31:0] nodes[$], bit close, string firsts = "", int collisions = 0,
+                            int first_total = -1);
     if (firsts.len() > 0)
-      u_checker.expect_batch(batch_number, firsts, collisions);
+      u_checker.expect_batch(batch_number, firsts, collisions, first_total);
     foreach (nodes[k])
       push_seed(nodes[k], close && k == nodes.size() - 1);
     if (close || nodes.size() == batch_seeds(current))
       batch_number++;
   endtask
 
+  // Sweep nodes on a given entry: a seed of degree 5 whose picks are the nodes on the next three
+  // entries (the first two twice), and a node of degree 0
+  localparam int          SWEEP_BATCHES = 600;
+  localparam logic [39:0] SWEEP_EDGES   = 40'h00_0200_0000;
+
+  function automatic logic [31:0] sweep_seed(int e);
+    return {16'b0, 7'h7F, 9'(e) ^ 9'h07F};
+  endfunction
+
+  function automatic logic [31:0] sweep_pick(int e);
+    return {14'b0, 9'h1A5, 9'(e) ^ 9'h1A5};
+  endfunction
+
   task automatic run_dedup();
     config_t     c;
+    config_t     sweep;
+    int          base;
     logic [31:0] x;
     logic [31:0] y;
     logic [31:0] z;
@@ -1489,6 +1593,28 @@ module maragheh_ns_tb;
     seed_batch('{p, p}, 1'b1);
     drain();
     check_counters();
+
+    // Every entry of both banks, with three contexts busy on each tile and the records held back now and then
+    sweep             = graph_config(5, 1, 32'h0DED_0002);
+    sweep.rowptr_base = SYNTH_ROWPTR_BASE;
+    sweep.col_base    = CUSTOM_COL_BASE;
+    for (int e = 0; e < 512; e++) begin
+      synth_rowptr[sweep_seed(e)] = {24'd5, SWEEP_EDGES + 40'(8 * e)};
+      for (int k = 0; k < 5; k++)
+        custom_neighbor[longint'(SWEEP_EDGES) + 8 * e + k] = sweep_pick(e + 1 + k / 2);
+    end
+    configure(sweep);
+    for (int k = 0; k < SWEEP_BATCHES; k++) begin
+      base = (16 * k + k / 32) % 512;
+      while (seed_queue.size() > 8)
+        clk_wait(1);
+      seed_batch('{sweep_seed(base), sweep_seed(base + 4), sweep_seed(base + 8), sweep_seed(base + 12)}, 1'b0,
+                 "1111", 0, 16);
+      if (k % 24 == 23)
+        sample_hold_cycles = 100 + below(200);
+    end
+    drain();
+    check_counters();
   endtask
 
   // -------------------------------------------------------------------------
@@ -1520,22 +1646,122 @@ module maragheh_ns_tb;
   endtask
 
   // -------------------------------------------------------------------------
+  // cache
+  // -------------------------------------------------------------------------
+  // With every tile free, batches are dealt round robin, so each run of four
+  // batches puts one on every tile.
+  function automatic int port_reads(int port, logic [39:0] address);
+    case (port)
+      0:       return g_memory[0].u_memory.reads_of(address);
+      1:       return g_memory[1].u_memory.reads_of(address);
+      2:       return g_memory[2].u_memory.reads_of(address);
+      default: return g_memory[3].u_memory.reads_of(address);
+    endcase
+  endfunction
+
+  function automatic logic [39:0] rowptr_beat(config_t c, logic [31:0] node);
+    logic [39:0] address;
+    address = c.rowptr_base + {5'b0, node, 3'b0};
+    return {address[39:5], 5'b0};
+  endfunction
+
+  task automatic expect_reads(string what, logic [39:0] address, int low, int high);
+    for (int p = 0; p < 4; p++)
+      if (port_reads(p, address) < low || port_reads(p, address) > high)
+        fail($sformatf("%s: mem%0d read beat %h %0d times, expected %0d to %0d", what, p, address,
+                       port_reads(p, address), low, high));
+  endtask
+
+  // Neighbors of a synthetic node: degree-0 nodes whose cache entries no test node uses
+  function automatic void quiet_neighbors(logic [31:0] node);
+    for (int k = 0; k < 32; k++)
+      custom_neighbor[longint'(node) * 8192 + k] = {8'h01, node[15:0], 8'(8'h10 + 8'h20 * k)};
+  endfunction
+
+  task automatic each_tile(logic [31:0] nodes[$]);
+    for (int t = 0; t < 4; t++)
+      seed_batch(nodes, 1'b1);
+    drain();
+  endtask
+
+  task automatic run_cache();
+    config_t     c;
+    config_t     moved;
+    logic [31:0] hit;
+    logic [31:0] failed;
+    logic [31:0] failed_other;
+    logic [31:0] stalled;
+    logic [31:0] stalled_other;
+    logic [31:0] spare;
+    logic [31:0] nodes[$];
+
+    // Nodes of degree 5. Each pair shares a cache entry, and spare sits on the spare entry of stalled.
+    hit           = 32'h0000_1A05;
+    failed        = 32'h0000_3C45;
+    failed_other  = 32'h0000_3D45;
+    stalled       = 32'h0000_3E85;
+    stalled_other = 32'h0000_3F85;
+    spare         = 32'h0000_3E05;
+    nodes         = '{hit, failed, failed_other, stalled, stalled_other, spare};
+    foreach (nodes[k])
+      quiet_neighbors(nodes[k]);
+    start_bench();
+    c             = graph_config(4, 2, 32'hCAC4_E001);
+    c.rowptr_base = SYNTH_ROWPTR_BASE;
+    c.col_base    = CUSTOM_COL_BASE;
+    configure(c);
+    batch_number = 0;
+
+    // A node looked up again on its tile, with nothing else on its entry, hits
+    for (int k = 0; k < 2; k++)
+      each_tile('{hit});
+    expect_reads("node looked up twice", rowptr_beat(c, hit), 1, 1);
+
+    // An apply empties the cache, so the node is read from the moved table
+    moved             = c;
+    moved.rowptr_base = SYNTH_ROWPTR_BASE + 40'h20;
+    configure(moved);
+    each_tile('{hit});
+    expect_reads("node after the table moved", rowptr_beat(moved, hit), 1, 2);
+    configure(c);
+
+    // A failed row-pointer read leaves no valid entry behind it
+    each_tile('{failed_other});
+    failing_beats[longint'(rowptr_beat(c, failed))] = 1'b1;
+    each_tile('{failed});
+    each_tile('{failed});
+    expect_reads("node after a failed read", rowptr_beat(c, failed), 2, 2);
+
+    // The same while a second lookup of the node waits for the spare entry
+    each_tile('{stalled_other});
+    failing_beats[longint'(rowptr_beat(c, stalled))] = 1'b1;
+    each_tile('{stalled, spare, stalled});
+    expect_reads("node looked up again behind a failed read", rowptr_beat(c, stalled), 2, 2);
+    check_counters();
+  endtask
+
+  // -------------------------------------------------------------------------
   // Run selection
   // -------------------------------------------------------------------------
   // Runs, selected by +test=NAME, with the review findings and cases each one covers:
   //   workload     sustained rate on the bench graph (DR-1, DR-3), record order (case 4)
   //   bist         BIST of all 40 instances, before and after traffic, under traffic, with APPLY
   //   bist_fault   instances made faulty by +sram_fault=PATH, named by +fault_instance=N or +fault_mask=HEX
-  //   resets       rst_n alone, presetn alone and both in mid-traffic, from the power-up state (DR-8, DR-9)
+  //   resets       rst_n alone, presetn alone and both in mid-traffic, from the power-up state (DR-8, DR-9),
+  //                core reset seen on APB while the reset pipeline runs
   //   crossings    a reset in each cycle of a crossing handshake, presetn and rst_n during a pending
   //                apply (case 3), handshake outputs at every offset of rst_n and with clk stopped (DR-9)
   //   backpressure the same seeds at full rate and under random backpressure (DR-7, DR-3)
   //   errors       read response errors by RRESP and by RLAST
-  //   degrees      degrees 0, 1, f-1, f, f+1, refused configurations (DR-10), register access rules
-  //   batches      one-seed batches, TLAST patterns, reconfiguration under continuous seeds (case 2)
+  //   degrees      degrees 0, 1, f-1, f, f+1, refused configurations (DR-10), register access rules,
+  //                fanout 16 over degrees 17 to 40
+  //   batches      one-seed batches, TLAST patterns, reconfiguration under continuous seeds (case 2),
+  //                a disable that waits for held records
   //   dedup        one node and two nodes on one entry (DR-5), two contexts on one entry across the end
-  //                of a batch (DR-2), back-to-back duplicate at hop 1 (case 5)
+  //                of a batch (DR-2), back-to-back duplicate at hop 1 (case 5), every entry of both banks
+  //                with three contexts per tile and held records
   //   prefetch     run-ahead batches that fill their share of the prefetch rows (case 1)
+  //   cache        row-pointer cache hits, emptied by an apply, no entry left by a failed read
   // Every run checks each batch's records (case 4) and the handshake outputs at every rst_n (DR-9).
 
   int run_seed;
@@ -1601,6 +1827,7 @@ module maragheh_ns_tb;
       "batches":      run_batches();
       "dedup":        run_dedup();
       "prefetch":     run_prefetch();
+      "cache":        run_cache();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%s: %0d clk cycles, %0d batches checked, %0d memory requests", test_name, clk_cycles,

@@ -100,6 +100,7 @@ module ns_tb_checker (
   // -------------------------------------------------------------------------
   string       expected_firsts[int];
   int          expected_collisions[int];
+  int          expected_first_total[int];
 
   // -------------------------------------------------------------------------
   // Sample stream stability
@@ -172,9 +173,11 @@ module ns_tb_checker (
     close_allowance++;
   endfunction
 
-  function automatic void expect_batch(int batch, string firsts, int collisions);
-    expected_firsts[batch]     = firsts;
-    expected_collisions[batch] = collisions;
+  // A first_total of -1 leaves the number of first-seen records unchecked
+  function automatic void expect_batch(int batch, string firsts, int collisions, int first_total = -1);
+    expected_firsts[batch]      = firsts;
+    expected_collisions[batch]  = collisions;
+    expected_first_total[batch] = first_total;
   endfunction
 
   function automatic bit quiet();
@@ -520,6 +523,11 @@ module ns_tb_checker (
         notes.push_back($sformatf("seed first marks %s with %0d collisions, expected %s with %0d", seen_firsts,
                                   collisions, expected_firsts[int'(batch)], expected_collisions[int'(batch)]));
       end
+      if (expected_first_total[int'(batch)] >= 0 && all_firsts != expected_first_total[int'(batch)]) begin
+        errors++;
+        notes.push_back($sformatf("%0d first-seen records, expected %0d", all_firsts,
+                                  expected_first_total[int'(batch)]));
+      end
     end
     return errors;
   endfunction
@@ -568,6 +576,7 @@ module ns_tb_checker (
     if (expected_firsts.exists(int'(batch))) begin
       expected_firsts.delete(int'(batch));
       expected_collisions.delete(int'(batch));
+      expected_first_total.delete(int'(batch));
     end
 
     // Hand the seeds to the order check
@@ -681,6 +690,7 @@ module ns_tb_checker (
     epoch++;
     expected_firsts.delete();
     expected_collisions.delete();
+    expected_first_total.delete();
     versions.push_back(default_config());
     staged_version  = versions.size() - 1;
     applied_version = staged_version;

@@ -37,6 +37,10 @@ module ns_tb_memory #(
   int          errors_injected;
   int          protocol_errors;
 
+  // Accepted reads by beat address, and the failing beats already failed here
+  int          beat_reads[longint unsigned];
+  bit          failed_beats[longint unsigned];
+
   logic        ar_held;
   logic [39:0] ar_held_address;
   logic [7:0]  ar_held_length;
@@ -67,6 +71,12 @@ module ns_tb_memory #(
     rresp           = 2'b00;
     rlast           = 1'b1;
   end
+
+  function automatic int reads_of(logic [39:0] address);
+    if (beat_reads.exists(longint'(address)))
+      return beat_reads[longint'(address)];
+    return 0;
+  endfunction
 
   task automatic protocol_error(string text);
     if (!armed)
@@ -108,6 +118,10 @@ module ns_tb_memory #(
         pending_address.push_back(araddr);
         pending_due.push_back(cycle + LATENCY);
         requests++;
+        if (beat_reads.exists(longint'(araddr)))
+          beat_reads[longint'(araddr)]++;
+        else
+          beat_reads[longint'(araddr)] = 1;
       end
       arready <= !freeze && (percent_draw() >= ar_stall_percent);
 
@@ -122,7 +136,12 @@ module ns_tb_memory #(
           rdata  <= memory_beat(pending_address[0]);
           rresp  <= 2'b00;
           rlast  <= 1'b1;
-          if (error_percent > 0 && percent_draw() < error_percent) begin
+          if (failing_beats.exists(longint'(pending_address[0])) &&
+              !failed_beats.exists(longint'(pending_address[0]))) begin
+            failed_beats[longint'(pending_address[0])] = 1'b1;
+            errors_injected++;
+            rresp <= 2'b10;
+          end else if (error_percent > 0 && percent_draw() < error_percent) begin
             errors_injected++;
             random_state = xs(random_state);
             rdata <= {8{random_state}};

@@ -121,6 +121,9 @@ package ns_tb_pkg;
   logic [63:0] synth_rowptr[int unsigned];
   logic [31:0] custom_neighbor[longint unsigned];
 
+  // Beats whose first read on each port gets an error response
+  bit          failing_beats[longint unsigned];
+
   // Degree of node n: min(2048, 2^43 / (2^41 - 511 u)), u the (n + 1)-th xorshift word
   function automatic void build_graph();
     logic [31:0]     state;

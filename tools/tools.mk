@@ -85,7 +85,7 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH)/maragheh_ns.v $(TOOLS_ROOT)/constraints
 	rm -f $(TOP_RESULTS)/1_synth.odb
 
 TILE_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(TOOLS_ROOT)/flow/ns_tile/config.mk \
-            -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
+            -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc CTS_ARGS="$(TILE_CTS_ARGS)"
 TOP_FLOW  = $(FLOW_MAKE) DESIGN_CONFIG=$(TOOLS_ROOT)/flow/maragheh_ns/config.mk \
             -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
@@ -95,20 +95,59 @@ tile-floorplan: $(TILE_RESULTS)/1_2_yosys.v
 tile-place: $(TILE_RESULTS)/1_2_yosys.v
 	$(TILE_FLOW) place
 
+# Stages after placement. A stage whose hooks are newer than its database is
+# built again, and ORFS then rebuilds every stage after it.
+TILE_CTS_HOOKS   := $(TOOLS_ROOT)/flow/cts_prepare.tcl $(TOOLS_ROOT)/flow/cts_finish.tcl
+TILE_GRT_HOOKS   := $(wildcard $(TOOLS_ROOT)/flow/grt_*.tcl)
+TILE_ROUTE_HOOKS := $(wildcard $(TOOLS_ROOT)/flow/route_*.tcl)
+
+# The tree aims at the slew limit set by the hooks, with its skew bounded so
+# that the registers at the ports stay near the mean arrival (ps).
+TILE_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 30
+
+define restart_stage
+	for hook in $(2); do \
+	    if [ -f $(TILE_RESULTS)/$(1).odb ] && [ $$hook -nt $(TILE_RESULTS)/$(1).odb ]; then rm -f $(TILE_RESULTS)/$(1).odb; fi; \
+	done
+endef
+
+.PHONY: tile-cts tile-grt tile-route tile-final
+tile-cts: $(TILE_RESULTS)/1_2_yosys.v
+	$(call restart_stage,4_1_cts,$(TILE_CTS_HOOKS))
+	$(TILE_FLOW) cts
+tile-grt: tile-cts
+	$(call restart_stage,5_1_grt,$(TILE_GRT_HOOKS))
+	$(TILE_FLOW) grt
+tile-route: tile-grt
+	$(call restart_stage,5_2_route,$(TILE_ROUTE_HOOKS))
+	$(TILE_FLOW) route
+tile-final: tile-route
+	$(TILE_FLOW) finish
+	$(MAKE) --no-print-directory tile-views TILE_VIEW_STAGE=6_final
+
 top-floorplan: $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_FLOW) floorplan
 top-place: $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_FLOW) place
 
 # Tile views for the top: abstract and one timing view per corner, each written
-# in a session that holds that corner alone.
-TILE_VIEW_STAGE ?= 3_place
+# in a session that holds that corner alone. They come from the routed tile
+# once it is newer than the placement, else from the placement.
+TILE_VIEW_STAGE ?=
 TILE_CORNERS    ?= WC TC BC
 
 .PHONY: tile-views
 tile-views:
+	stage=$(TILE_VIEW_STAGE); \
+	if [ -z "$$stage" ]; then \
+	    stage=3_place; \
+	    if [ $(TILE_RESULTS)/6_final.odb -nt $(TILE_RESULTS)/3_place.odb ]; then stage=6_final; fi; \
+	fi; \
+	lef=1; \
 	for corner in $(TILE_CORNERS); do \
-	    $(TILE_FLOW) ABSTRACT_SOURCE=$(TILE_VIEW_STAGE) CORNERS=$$corner do-generate_abstract || exit 1; \
+	    $(TILE_FLOW) RUN_SCRIPT=$(TOOLS_ROOT)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	        VIEW_CORNER=$$corner VIEW_STAGE=$$stage VIEW_SDC=$(TOOLS_ROOT)/constraints/ns_tile_func.sdc VIEW_LEF=$$lef run || exit 1; \
+	    lef=0; \
 	done
 
 # ---------------------------------------------------------------------------

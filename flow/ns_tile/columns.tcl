@@ -7,14 +7,19 @@
 # channel; the last column faces the main logic and the spine-facing edge. The
 # 42 um macros stand alone and the shorter ones in pairs, so no column is taller
 # than 68 um and the tile's height is left to the top level's fit.
+#
+# Each pair holds the macros of one unit (row-pointer cache, dedup banks,
+# prefetch banks), so their buses stay inside one channel. With the prefetch
+# banks facing apart, their read data crossed two columns on M6 alone and
+# global routing overflowed.
 set tile_columns {
+    {MY fakeram_256x64     0 1}
+    {R0 fakeram7_256x32    0 1}
+    {MY fakeram7_256x34    0 1}
+    {R0 fakeram7_256x34    1 1}
+    {MY fakeregfile_128x64 0 2}
+    {R0 fakeregfile_128x64 2 2}
     {MY fakeregfile_64x64  0 2}
-    {R0 fakeram_256x64     0 1}
-    {MY fakeram7_256x32    0 1}
-    {R0 fakeregfile_128x64 0 2}
-    {MY fakeregfile_128x64 2 2}
-    {R0 fakeram7_256x34    0 1}
-    {MY fakeram7_256x34    1 1}
 }
 
 # Macros stand on rows (0.27 um) and their pins on M4 tracks (0.048 um).

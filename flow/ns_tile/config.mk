@@ -33,6 +33,11 @@ export WC_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TC_LIB_FILES        = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export BC_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# Repairs see the slow corner for setup and the fast one for hold.
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_LIB_FILES)
+export FAST_LIB_FILES      = $(BC_LIB_FILES)
+
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
@@ -44,6 +49,10 @@ export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/check_macros.tcl
 export MACRO_PLACEMENT_TCL  = $(TILE_FLOW)/macros.tcl
 export TILE_UTILIZATION     = 0.54
 export TILE_CHANNEL_UM      = 18.0
+# The columns stand 2.16 um above the core's south edge. Flush with it, the
+# lowest pin of a west-facing register file was reached from below through
+# its supply bar, and the router left a short there.
+export TILE_FLOOR_UM        = 2.16
 export TILE_FIT_STRIP_UM    = 8.64
 export TILE_FIT_GAP_UM      = 4.32
 export TILE_FIT_SPINE_UM    = 30.0
@@ -59,7 +68,9 @@ export PDN_TCL              = $(TILE_FLOW)/pdn.tcl
 export PRE_IO_PLACEMENT_TCL  = $(TILE_FLOW)/pins.tcl
 export IO_PLACER_H           = M4 M6
 export IO_PLACER_V           = M5
-export PLACE_DENSITY         = 0.62
+# Below the 0.62 of the first placements, the channel logic spreads into the
+# rows above the short columns: less overflow at global route and more slack.
+export PLACE_DENSITY         = 0.58
 export TNS_END_PERCENT       = 100
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/check_endpoints.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/check_placed.tcl
@@ -74,7 +85,27 @@ export SCAN_MAX_FLOPS                = 700
 export SCAN_START_EDGE               = east
 
 # ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# The SRAMs' clock pins come off before the tree and hang on it after. The
+# tree's own timing repair is skipped, so that the port budgets are read again
+# from the built tree before setup and hold are repaired.
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/cts_prepare.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_WIRE_LAYER       = M5
+export MACRO_CLOCK_BUFFER     = BUFx24_ASAP7_75t_R
+export MODE_REGISTERS         = u_mbist.active_q*
+
+# Sign-off holds clock pins to 60 ps at the typical corner; the tree aims
+# lower at the slow one. Hold is repaired with 10 ps in hand, since flat
+# timing reads hold inside a block a few ps worse than the block alone.
+export CLOCK_MAX_SLEW         = 55
+export HOLD_SLACK_MARGIN      = 10
+
+# ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
+# M7 and above belong to the top level.
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M6

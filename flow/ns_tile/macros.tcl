@@ -4,6 +4,7 @@
 source [file join [file dirname [info script]] columns.tcl]
 
 set channel $::env(TILE_CHANNEL_UM)
+set floor   $::env(TILE_FLOOR_UM)
 set core    [[ord::get_db_block] getCoreArea]
 set core_x  [um [$core xMin]]
 set core_y  [um [$core yMin]]
@@ -12,7 +13,7 @@ set x    $core_x
 set last [lindex $tile_columns end]
 foreach column $tile_columns {
     set orientation [lindex $column 0]
-    set y     $core_y
+    set y     [expr {$core_y + $floor}]
     set width 0.0
     foreach inst [column_macros $column] {
         set master [$inst getMaster]

@@ -40,7 +40,7 @@ foreach column $tile_columns {
         set width  [expr {max($width, [um [$master getWidth]])}]
         set height [expr {[snap_up $height $macro_step_y] + [um [$master getHeight]]}]
     }
-    set core_height [expr {max($core_height, $height)}]
+    set core_height [expr {max($core_height, $::env(TILE_FLOOR_UM) + $height)}]
     set blocked [expr {$blocked + ($width + 2 * $halo_x) * ($height + $halo_y)}]
     set region_width [expr {$region_width + $width}]
     if {$column ne $last} {

@@ -1,0 +1,37 @@
+# ---------------------------------------------------------------------------
+# cts_prepare.tcl: clock wire values, slew aim, macro clocks off
+# ---------------------------------------------------------------------------
+# Clock wires
+# The platform estimates clock wires at about 51 ohm/um. The tree is routed on
+# the upper layers, so it is estimated as CLOCK_WIRE_LAYER.
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+
+# Clock slew
+set_max_transition $::env(CLOCK_MAX_SLEW) -clock_path [all_clocks]
+
+# Macro clock pins
+# The tree builder gives macros a tree of their own, which reaches them well
+# ahead of the registers. Their clock pins are taken off the source net here,
+# and cts_finish.tcl hangs them on the register tree once it is built.
+set block [ord::get_db_block]
+set ::macro_clock_pins {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set port [$block findBTerm [get_full_name $source]]
+        if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+            continue
+        }
+        set net [$port getNet]
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                lappend ::macro_clock_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName]]
+            }
+        }
+    }
+}
+
+foreach entry $::macro_clock_pins {
+    lassign $entry inst_name pin_name net_name
+    [[$block findInst $inst_name] findITerm $pin_name] disconnect
+}
+puts "cts_prepare: [llength $::macro_clock_pins] macro clock pins taken off the tree"

@@ -1,0 +1,55 @@
+# ---------------------------------------------------------------------------
+# write_views.tcl: block abstract and one corner's timing view
+# ---------------------------------------------------------------------------
+# Each corner is written in a session that loads that corner alone. With
+# several loaded, the fast view took the slow clock-to-output.
+set corner  $::env(VIEW_CORNER)
+set stage   $::env(VIEW_STAGE)
+set results $::env(RESULTS_DIR)
+set design  $::env(DESIGN_NAME)
+
+foreach lib $::env(${corner}_LIB_FILES) {
+    read_liberty $lib
+}
+read_db $results/$stage.odb
+
+# ---------------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------------
+# They are in place before the constraints, which pick the reference register
+# of the port budgets from the clock arrivals.
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[file exists $results/$stage.spef]} {
+    read_spef $results/$stage.spef
+} else {
+    estimate_parasitics -placement
+}
+
+# ---------------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------------
+# The driving cells are left out, or every arc of the view would carry the
+# clock port's driver into the top's timing. Behind a built tree the port
+# budgets count from the registers' mean clock arrival.
+set ::clock_tree_built [expr {[scan $stage %d] >= 4}]
+set channel [open $::env(VIEW_SDC)]
+set constraints [read $channel]
+close $channel
+regsub -all -line {^\s*set_driving_cell\M.*$} $constraints {} constraints
+set view_sdc $::env(OBJECTS_DIR)/views_$corner.sdc
+set channel [open $view_sdc w]
+puts -nonewline $channel $constraints
+close $channel
+read_sdc $view_sdc
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ---------------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------------
+write_timing_model $results/${design}_$corner.lib
+if {$::env(VIEW_LEF)} {
+    write_abstract_lef -bloat_occupied_layers $results/$design.lef
+}
+puts "write_views: $design at $stage, corner $corner"

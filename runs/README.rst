@@ -32,8 +32,15 @@ stage does not give.
    R007   69432c3   maragheh_ns  bench       3      --        --        --        --      --     --      r007_bench_throughput.rst
    R008   cc53b9c   ns_tile      placement   3      -20.5     -0.021    0 misses  --      --     66,306  r008_placement_final_rtl.rst
    R008   cc53b9c   maragheh_ns  placement   --     0.0       0.0       0 misses  --      --     27,306  r008_placement_final_rtl.rst
+   R009   9cd6ca2   ns_tile      tree        3      +12.4     0.0       +10.0 ps  --      --     72,519  r009_tile_route.rst
+   R009   9cd6ca2   ns_tile      global rt   3      +17.8     0.0       +10.4 ps  15      --     73,892  r009_tile_route.rst
+   R009   9cd6ca2   ns_tile      routed      3      +39.2     0.0       +8.5 ps   --      0      73,892  r009_tile_route.rst
    =====  ========  ===========  ==========  =====  ========  ========  ========  ======  =====  ======  =============================
 
 Cells of R002 are those at LANES = 3; the record gives the other values. The
-synthesis slack of R001 is the synthesis estimate. Overflow and DRC counts
-come from routing, which no run has reached yet.
+synthesis slack of R001 is the synthesis estimate. From R009 on, slack after
+the tree is taken with propagated clocks, and hold is the worst over the
+corners. The routed row of R009 gives the sign-off command's figures, whose
+hold is the worst over the modes too. Overflow counts the tracks over the adjusted capacity of global
+routing, and DRC the violations left by detailed routing; the cells of a
+routed row leave out filler cells.

@@ -83,23 +83,25 @@ module maragheh_ns
   // -------------------------------------------------------------------------
   // Resets
   // -------------------------------------------------------------------------
-  logic port_enable;
-  logic spine_rst_n;
-  logic tile_rst_n;
-  logic core_up;
-  logic apb_rst_n;
+  logic [5:0] port_enable;
+  logic       core_rst_sync_n;
+  logic       spine_rst_n;
+  logic       tile_rst_n;
+  logic       core_up;
+  logic       apb_rst_n;
 
   ns_reset_ctrl u_reset_ctrl (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .pclk        (pclk),
-    .presetn     (presetn),
-    .scan_mode   (scan_mode),
-    .port_enable (port_enable),
-    .spine_rst_n (spine_rst_n),
-    .tile_rst_n  (tile_rst_n),
-    .core_up     (core_up),
-    .apb_rst_n   (apb_rst_n)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .pclk            (pclk),
+    .presetn         (presetn),
+    .scan_mode       (scan_mode),
+    .port_enable     (port_enable),
+    .core_rst_sync_n (core_rst_sync_n),
+    .spine_rst_n     (spine_rst_n),
+    .tile_rst_n      (tile_rst_n),
+    .core_up         (core_up),
+    .apb_rst_n       (apb_rst_n)
   );
 
   // -------------------------------------------------------------------------
@@ -175,7 +177,7 @@ module maragheh_ns
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign seed_tready = seed_port_ready && port_enable;
+  assign seed_tready = seed_port_ready && port_enable[0];
 
   ns_seed_dealer #(
     .TILES (TILES)
@@ -243,7 +245,7 @@ module maragheh_ns
     .empty         (sample_skid_empty)
   );
 
-  assign sample_tvalid = sample_valid && port_enable;
+  assign sample_tvalid = sample_valid && port_enable[1];
 
   // End-of-batch records leaving, for the BATCHES counter
   always_comb begin
@@ -314,42 +316,42 @@ module maragheh_ns
   end
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign mem0_arvalid    = port_arvalid[0] && port_enable;
+  assign mem0_arvalid    = port_arvalid[0] && port_enable[2];
   assign port_arready[0] = mem0_arready;
   assign mem0_araddr     = port_araddr[0];
   assign mem0_arlen      = 8'd0;
   assign port_rvalid[0]  = mem0_rvalid;
-  assign mem0_rready     = port_rready[0] && port_enable;
+  assign mem0_rready     = port_rready[0] && port_enable[2];
   assign port_rdata[0]   = mem0_rdata;
   assign port_rresp[0]   = mem0_rresp;
   assign port_rlast[0]   = mem0_rlast;
 
-  assign mem1_arvalid    = port_arvalid[1] && port_enable;
+  assign mem1_arvalid    = port_arvalid[1] && port_enable[3];
   assign port_arready[1] = mem1_arready;
   assign mem1_araddr     = port_araddr[1];
   assign mem1_arlen      = 8'd0;
   assign port_rvalid[1]  = mem1_rvalid;
-  assign mem1_rready     = port_rready[1] && port_enable;
+  assign mem1_rready     = port_rready[1] && port_enable[3];
   assign port_rdata[1]   = mem1_rdata;
   assign port_rresp[1]   = mem1_rresp;
   assign port_rlast[1]   = mem1_rlast;
 
-  assign mem2_arvalid    = port_arvalid[2] && port_enable;
+  assign mem2_arvalid    = port_arvalid[2] && port_enable[4];
   assign port_arready[2] = mem2_arready;
   assign mem2_araddr     = port_araddr[2];
   assign mem2_arlen      = 8'd0;
   assign port_rvalid[2]  = mem2_rvalid;
-  assign mem2_rready     = port_rready[2] && port_enable;
+  assign mem2_rready     = port_rready[2] && port_enable[4];
   assign port_rdata[2]   = mem2_rdata;
   assign port_rresp[2]   = mem2_rresp;
   assign port_rlast[2]   = mem2_rlast;
 
-  assign mem3_arvalid    = port_arvalid[3] && port_enable;
+  assign mem3_arvalid    = port_arvalid[3] && port_enable[5];
   assign port_arready[3] = mem3_arready;
   assign mem3_araddr     = port_araddr[3];
   assign mem3_arlen      = 8'd0;
   assign port_rvalid[3]  = mem3_rvalid;
-  assign mem3_rready     = port_rready[3] && port_enable;
+  assign mem3_rready     = port_rready[3] && port_enable[5];
   assign port_rdata[3]   = mem3_rdata;
   assign port_rresp[3]   = mem3_rresp;
   assign port_rlast[3]   = mem3_rlast;
@@ -388,7 +390,7 @@ module maragheh_ns
   ) u_core_state_sync (
     .clk      (pclk),
     .rst_n    (1'b1),
-    .async_in ({core_up, port_enable}),
+    .async_in ({core_up, core_rst_sync_n}),
     .sync_out (core_state_sync)
   );
 

@@ -12,8 +12,9 @@ module ns_reset_sync (
   logic sync_q;
 
   // Asynchronous reset flops
-  // These two are the only asynchronous-reset flops in the design and stay off
-  // the scan chains. In scan mode the raw pin drives the reset network instead.
+  // The synchronizers hold the design's only asynchronous-reset flops, which
+  // stay off the scan chains. In scan mode the raw pin drives the reset
+  // network instead.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       meta_q <= 1'b0;

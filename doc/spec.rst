@@ -158,8 +158,9 @@ Each mode has its own constraint set. Table 6 states what each mode holds.
 ----------
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer in its own
-domain. These two synchronizers are the only flops with an asynchronous reset, because no ASAP7 scan
-flop has one. They stay off the scan chains, and ``scan_mode`` = 1 routes the raw pin to the reset
+domain. The reset synchronizers (one for ``presetn``, one for the ``rst_n`` core and one at each of
+the six port groups, described below) hold the only flops with an asynchronous reset, because no ASAP7
+scan flop has one. They stay off the scan chains, and ``scan_mode`` = 1 routes the raw pin to the reset
 network. Every other flop resets synchronously. The spine passes the synchronized ``rst_n`` to the
 tiles through two further registers (the reset pipeline), and the tile registers it once more at its
 edge.
@@ -193,8 +194,11 @@ A reset of one domain alone has the effects listed in Table 7.
 
 ``rst_n`` is also ARESETn of the four memory ports and both streams. No read response from before a
 reset can therefore arrive after it. The four port outputs named in Table 7 are ANDed, after their edge
-registers, with the asynchronously asserted output of the ``rst_n`` synchronizer, which a
-synchronous-reset register alone could not do.
+registers, with the asynchronously asserted output of an ``rst_n`` synchronizer, which a
+synchronous-reset register alone could not do. Each port group (seed, sample and the four memory
+ports) has a synchronizer of its own beside its gate, because one synchronizer could not reach every
+edge of the die within the output budgets (run R010). A gate may release one cycle apart from the
+core, while the edge registers behind it are still in reset, so no transfer is taken early.
 
 2.4 Minimum reset length
 ------------------------

@@ -19,9 +19,9 @@ stage does not give.
 
 .. table:: Table 1. Runs
 
-   =====  ========  ===========  ==========  =====  ========  ========  ========  ======  =====  ======  =============================
+   =====  ========  ===========  ==========  =====  ========  ========  ========  ======  =====  ======  =====================================
    Run    Commit    Level        Stage       LANES  WNS (ps)  TNS (ns)  Hold      Ovfl    DRC    Cells   Record
-   =====  ========  ===========  ==========  =====  ========  ========  ========  ======  =====  ======  =============================
+   =====  ========  ===========  ==========  =====  ========  ========  ========  ======  =====  ======  =====================================
    R001   5c93427   ns_tile      synthesis   4      -1172     -2151     --        --      --     67,778  r001_first_synthesis.rst
    R002   daa847d   ns_tile      synthesis   3-5    --        --        --        --      --     60,986  r002_lanes.rst
    R003   daa847d   ns_tile      placement   4      -320.8    -53.0     +43.5 ps  --      --     66,014  r003_first_placement.rst
@@ -35,7 +35,9 @@ stage does not give.
    R009   9cd6ca2   ns_tile      tree        3      +12.4     0.0       +10.0 ps  --      --     72,519  r009_tile_route.rst
    R009   9cd6ca2   ns_tile      global rt   3      +17.8     0.0       +10.4 ps  15      --     73,892  r009_tile_route.rst
    R009   9cd6ca2   ns_tile      routed      3      +39.2     0.0       +8.5 ps   --      0      73,892  r009_tile_route.rst
-   =====  ========  ===========  ==========  =====  ========  ========  ========  ======  =====  ======  =============================
+   R010   6b2ec9e   ns_tile      placement   3      0.0       0.0       10 at FF  --      --     66,400  r010_placement_paired_columns.rst
+   R010   6b2ec9e   maragheh_ns  placement   --     -4.7      -0.005    0 misses  --      --     28,031  r010_placement_paired_columns.rst
+   =====  ========  ===========  ==========  =====  ========  ========  ========  ======  =====  ======  =====================================
 
 Cells of R002 are those at LANES = 3; the record gives the other values. The
 synthesis slack of R001 is the synthesis estimate. From R009 on, slack after

@@ -188,7 +188,7 @@ early: $(TILE_RESULTS)/3_place.def $(TOP_RESULTS)/3_place.def
 # the tile's run to its verdict, then the top's, which reads the tile's run,
 # then every own check. Each step runs even when an earlier one failed, and
 # the target fails if any did.
-OWN_CHECKS := gates-scan-tile gates-scan-top gates-reset-tile gates-reset-top \
+OWN_CHECKS := gates-scan-tile gates-scan-top gates-reset-tile gates-reset-top gates-bist \
               sta-tile-timing sta-sram-pins sta-tile-clocks sta-top-timing sta-top-clocks \
               check-targets check-sram-drc
 SIGNOFF_SUMMARY := build/signoff/summary.txt

@@ -141,6 +141,7 @@ and the check of the placed design against the floorplan and scan targets. Other
 | `make signoff` | both levels to GDS, the tile's whole sign-off, then the top's (`--record`), then every own check; summary in `build/signoff/summary.txt` |
 | `make check-sram-drc` | the top's M4.W.3 and M4.S.2 markers, each on an SRAM |
 | `make gates` | scan shift through every chain and the four-state reset simulation, both final netlists |
+| `make gates-bist` | the bench's BIST, one BIST run for each of the 40 SRAMs made faulty and the workload (seeds 1 to 3, beside the RTL's) on both final netlists; summary in `build/gates/bist/summary.txt` |
 | `make sta-tile`, `make sta-top` | flat timing, SRAM pin slack and clock slew on the sign-off runs' views |
 | `make check-targets` | the final layouts against the targets that the sign-off command does not measure |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, stand-alone SDC per mode and corner, scan chains, tile budgets and BIST map in `build/handoff`; fails on a missing or empty view |

@@ -238,19 +238,20 @@ and the grid of the tile 1% (6.3 mV). The drops of the two levels add. Table 9 g
 that measured them. Power is an estimate on the bench workload's activity, because the SRAM power is
 the models' abstract Liberty power plus the locked estimate of 3 mW or 1.5 mW per instance.
 
-.. table:: Table 9. Static IR drop and power (R013)
+.. table:: Table 9. Static IR drop and power (R014, release)
 
    ====================================  =================  ======
    Figure                                Value              Run
    ====================================  =================  ======
-   tile grid, VDD and VSS                0.700%, 0.917%     R013
-   top grid with the tiles, VDD and VSS  1.321%, 1.441%     R013
-   one tile                              82.24 mW           R013
-   SRAMs of one tile                     61.1 mW            R013
-   block, tiles included                 342.8 mW           R013
+   tile grid, VDD and VSS                0.700%, 0.917%     R014
+   top grid with the tiles, VDD and VSS  1.321%, 1.441%     R014
+   one tile                              82.24 mW           R014
+   SRAMs of one tile                     61.1 mW            R014
+   block, tiles included                 342.8 mW           R014
    ====================================  =================  ======
 
-The top level without the tiles draws about 13.8 mW of the 342.8 mW (R013). A tile draws four times
+The top level without the tiles draws about 13.8 mW of the 342.8 mW (R014, as in R013). A rail's
+drop over both grids is 2.021% for VDD and 2.358% for VSS, against 3%. A tile draws four times
 the 21 mW planned for its SRAMs, and the grids are sized for the measured figure.
 
 6 Memory BIST
@@ -287,7 +288,12 @@ The procedure runs as follows:
    the test. BIST_RUNNING reads 1 during the test.
 4. Poll STATUS until APPLY_PENDING reads 0 and BIST_DONE reads 1. BIST_PASS = 1 means every instance
    passed.
-5. Read BIST_CYCLES. The testbench's bist run reads 5,129 cycles (R013), about 5.7 us at 1,111 ps.
+5. Read BIST_CYCLES. The testbench's bist run reads 5,129 cycles on the RTL and on the final
+   netlists (R014), about 5.7 us at 1,111 ps.
+
+On the final netlists of both levels (``make gates-bist``, R014), the BIST passed at three
+seeds. In 40 more runs, one SRAM at a time had bit 0 of word 5 stuck at 1, and each run reported
+exactly that SRAM's pass bit as 0 and no other.
 
 A pass bit reads 0 for a failing instance. Instance n = 10 x tile + index (Table 2) is bit n of
 BIST_PASS_LO for n below 32 and bit n - 32 of BIST_PASS_HI otherwise. Tile 2's dedup bank 1, for
@@ -312,14 +318,14 @@ chip enables low. Table 11 gives the chains and their lengths in the final layou
    ===================  ==========  ===================  ==================  ======
    Domain               Chains      Port index           Length (flops)      Run
    ===================  ==========  ===================  ==================  ======
-   tile t, ``clk``      28 a tile   28 t + c, 0 to 111   591 or 592          R013
-   spine, ``clk``       8           112 to 119           502                 R013
-   spine, ``pclk``      1           120                  169                 R013
+   tile t, ``clk``      28 a tile   28 t + c, 0 to 111   591 or 592          R014
+   spine, ``clk``       8           112 to 119           502                 R014
+   spine, ``pclk``      1           120                  169                 R014
    ===================  ==========  ===================  ==================  ======
 
 The block has 121 ``scan_in`` and 121 ``scan_out`` pins, 244 test pins with ``scan_en`` and
 ``scan_mode``. The chains of the tile are stitched once in the partition and are the same in all
-four tiles. All 121 chains shifted through the gate-level scan bench (R013).
+four tiles. All 121 chains shifted through the gate-level scan bench (R013, R014).
 
 Each SDFH flop drives the next stage from its inverting output QN, so the value held in a flop is
 inverted once for every inversion between it and ``scan_in``, buffer-tree inverters included. The
@@ -362,7 +368,8 @@ sign-off run at each corner (SS, TT, FF), in which every port delay counts from 
 sign-off session of that corner chose as nearest the mean clock arrival (``-reference_pin``), so each
 corner has its own file and names that register by its instance. Each file was read
 again on the final netlist and parasitics, and its worst setup and hold slack compared with the
-sign-off run's (``make handoff``). The writer drops the comments of the project's constraints, so
+sign-off run's (``make handoff``). In the release run R014 all 18 files loaded in OpenSTA with no
+warning, and each gave the sign-off run's worst setup and hold slack within 0.001 ps. The writer drops the comments of the project's constraints, so
 the reasons for the exceptions are in ``constraints/``.
 
 The abstract of the top leaves the notch free on every layer. Its obstructions cover the rest of the
@@ -371,7 +378,7 @@ outline, the pins on the notch wall included, as those of every other edge do.
 9 Known limits
 ==============
 
-The items in Table 13 are open at the closure run R013.
+The items in Table 13 are open at the release run R014 (release 1.0, commit 8bc80e9).
 
 .. list-table:: Table 13. Known limits and open items
    :header-rows: 1
@@ -385,7 +392,7 @@ The items in Table 13 are open at the closure run R013.
        bars, and between those pads and the wires on the pins beside them. The sign-off command
        draws the SRAMs' LEF pins under them in the tile's run, which passes, and not at the top. A
        project check finds every marker on an SRAM. The top is not signed off on these two rules.
-     - R013
+     - R013, R014
    * - DRC sampling
      - the deck ran on 58 of the tile's 286 windows and 343 of the top's 1,715 in each of three draws
      - R013
@@ -398,7 +405,12 @@ The items in Table 13 are open at the closure run R013.
      - R013
    * - memory port load
      - 5,493 samples per 1,000 cycles against 5,000, with the AR channel 84% busy
-     - R007
+     - R007, R014
+   * - bench random stream
+     - the bench's clocked processes share one random stream, so the workload figure depends on
+       the simulator's process order: 5,493 in Verilator and 5,323 in the project's simulator at
+       seed 1, in each on the RTL and the final netlists alike
+     - R014
    * - sample pins
      - 72 nm inside the notch wall (section 2)
      - R013

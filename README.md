@@ -13,52 +13,92 @@ the memory BIST of all 40 SRAMs are reached over APB.
 ## Targets and measured figures
 
 The table gives each target of the requirements against the figure measured on this design, with
-the run that measured it (records in `runs/`) and its commit. The closure run R013 is one `make
-signoff` on a clean clone of commit 0967cef. Figures that rest on the SRAMs' typical-only timing
-views or their abstract power are estimates.
+the run that measured it (records in `runs/`) and its commit. The figures come from commit 8bc80e9:
+the release run R014 is one `make signoff`, `make handoff` and `signoff run --release` at each level
+on a clean checkout of that commit. Its netlists and figures equal those of the closure run R013
+(commit 0967cef). Figures that rest on the SRAMs' typical-only timing views or their abstract power
+are estimates.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| sampled neighbors per 1,000 cycles (bench workload) | at least 5,000 | 5,493 (RTL; the gate-level runs pass the same bench) | R007, R013 0967cef |
-| memory BIST length | at most 50,000 cycles | 5,129 cycles | R007, R013 0967cef |
+| sampled neighbors per 1,000 cycles (bench workload) | at least 5,000 | 5,493 on the RTL and on both final netlists (sign-off, Verilator); 5,323 to 5,414 at seeds 1 to 3 in the project's simulator, on the netlists as on the RTL | R014, 8bc80e9 |
+| memory BIST length | at most 50,000 cycles | 5,129 cycles, RTL and final netlists | R014, 8bc80e9 |
+| BIST pass/fail per instance | each of the 40 SRAMs at its own bit | on the final netlists, each SRAM made faulty alone is reported at its own pass bit and no other (40 runs) | R014, 8bc80e9 |
 | throughput model, samples per cycle per tile | at least 1.4 before the RTL | 1.44 to 1.47 at LANES = 3 | R005, a35b0b3 |
-| cells per tile (estimate, locked ceiling) | about 26,000 (ceiling 52,000) | 57,857 synthesized, 69,977 placed and routed | R013, 0967cef |
-| cells in the spine (estimate, ceiling) | about 14,000 (ceiling 28,000) | 16,519 synthesized | R013, 0967cef |
-| clock | 900 MHz (1.111 ns) at SS | tile setup +31.5 ps; top setup +16.2 ps; flat setup +16.8 ps (OpenSTA) | R013, 0967cef |
-| hold at every corner and mode | not negative | tile +8.5 ps (FF); top +9.4 ps (FF); flat +9.4 ps (FF), +26.1 ps (SS) | R013, 0967cef |
-| setup slack at every SRAM pin, func SS | at least 55 ps | 169.1 ps worst (56 pin groups, inputs and outputs) | R013, 0967cef |
-| tile utilization | 54% | 54% at sizing; 58.5% of the rows routed (cells over free rows) | R010, R013 |
-| channels between tiles | at most 10 um | 6.48 um in both columns | R013, 0967cef |
-| scan chains | at most 700 flops, identical in every tile | 28 chains of 591 or 592 flops per tile; spine 8 of 502 and 1 of 169; all 121 shift | R013, 0967cef |
-| scan_en tree | at most 64 loads a driver (own target) | 64 in the tile, 22 at the top | R013, 0967cef |
-| SLVT share | at most 25% of cells | 3.6% of the tile, 1.9% of the top, 3.4% over the die | R013, 0967cef |
-| static IR drop | 3% per rail, split 1% tile and 2% top | tile 0.700% VDD, 0.917% VSS; top 1.321% VDD, 1.441% VSS with the tiles' 82.24 mW each | R013, 0967cef |
-| clock slew | 60 ps at clock pins, TT | 32.7 ps tile, 30.0 ps top (sign-off); flat, every clock pin in every mode at SS, TT and FF: 32.7 ps at register pins at TT, worst 58.0 ps at SS at a tile's SRAM clock buffer input | R013, 0967cef |
-| routing | tiles M1 to M6, top to M7, supply on M8 and M9 | as required; 0 router markers at both levels | R013, 0967cef |
-| DRC | no class of error beyond a stock block's | tile 0 in three draws; top M4.W.3 and M4.S.2 on the SRAM pads only ('tool:' rows) | R013, 0967cef |
-| coverage | 90% of lines and branches | 99.87% and 99.83% (tile); 99.70% and 99.35% (top) | R013, 0967cef |
-| mutants | 85% of all, 70% of control | tile 100% and 100%; top 93.3% and 100% | R013, 0967cef |
+| cells per tile (estimate, locked ceiling) | about 26,000 (ceiling 52,000) | 57,857 synthesized, 69,977 placed and routed | R014, 8bc80e9 |
+| cells in the spine (estimate, ceiling) | about 14,000 (ceiling 28,000) | 16,519 synthesized | R014, 8bc80e9 |
+| clock | 900 MHz (1.111 ns) at SS | tile setup +31.5 ps; top setup +16.2 ps; flat setup +16.8 ps (OpenSTA) | R014, 8bc80e9 |
+| hold at every corner and mode | not negative | tile +8.5 ps (FF); top +9.4 ps (FF); flat +9.4 ps (FF), +26.1 ps (SS) | R014, 8bc80e9 |
+| setup slack at every SRAM pin, func SS | at least 55 ps | 169.1 ps worst (56 pin groups, inputs and outputs) | R014, 8bc80e9 |
+| tile utilization | 54% | 54% at sizing; 58.5% of the rows routed (cells over free rows) | R010, R014 |
+| channels between tiles | at most 10 um | 6.48 um in both columns | R014, 8bc80e9 |
+| scan chains | at most 700 flops, identical in every tile | 28 chains of 591 or 592 flops per tile; spine 8 of 502 and 1 of 169; all 121 shift | R014, 8bc80e9 |
+| scan_en tree | at most 64 loads a driver (own target) | 64 in the tile, 22 at the top | R014, 8bc80e9 |
+| SLVT share | at most 25% of cells | 3.6% of the tile, 1.9% of the top, 3.4% over the die | R014, 8bc80e9 |
+| static IR drop | 3% per rail, split 1% tile and 2% top | tile 0.700% VDD, 0.917% VSS; top 1.321% VDD, 1.441% VSS with the tiles' 82.24 mW each | R014, 8bc80e9 |
+| clock slew | 60 ps at clock pins, TT | 32.7 ps tile, 30.0 ps top (sign-off); flat, every clock pin in every mode at SS, TT and FF: 32.7 ps at register pins at TT, worst 58.0 ps at SS at a tile's SRAM clock buffer input | R014, 8bc80e9 |
+| routing | tiles M1 to M6, top to M7, supply on M8 and M9 | as required; 0 router markers at both levels | R014, 8bc80e9 |
+| DRC | no class of error beyond a stock block's | tile 0 (three draws in R013); top M4.W.3 and M4.S.2 on the SRAM pads only ('tool:' rows) | R014, 8bc80e9 |
+| coverage | 90% of lines and branches | 99.87% and 99.83% (tile); 99.70% and 99.35% (top) | R014, 8bc80e9 |
+| mutants | 85% of all, 70% of control | tile 100% and 100%; top 93.3% and 100% | R014, 8bc80e9 |
 
 ## Sign-off state
 
-`make signoff` ran once on a clean clone of commit 0967cef with the lock beside it (run R013,
-recorded in `runs/signoff.csv`). It rebuilt both levels to GDS, ran the tile's whole sign-off, then
-the top's, then every own check:
+The release run R014 ran `make signoff` once on a clean clone of commit 8bc80e9 with the lock
+beside it (1 h 53 min, exit 0; record in `runs/r014_release.rst`, figures in `runs/signoff.csv`).
+It rebuilt both levels to GDS, ran the tile's whole sign-off, then the top's, then every own check:
 
-- `ns_tile`: SIGNOFF PASS, every check passed or had nothing to judge.
+- `ns_tile`: SIGNOFF PASS, every check passed or had nothing to judge. `signoff run --release` on
+  the same checkout also gave SIGNOFF PASS.
 - `maragheh_ns`: SIGNOFF OPEN. Every check passed but drc, whose two rules M4.W.3 and M4.S.2 are on
-  the pending list with reasons that start with 'tool:'. The top is therefore not signed off on those
-  two rules. Their markers lie on the V4 pads by which the tile's straps meet the SRAMs' M4 supply
-  bars: the command draws the SRAMs' LEF pins under those pads in the tile's run and passes them, and
-  at the top, where the SRAMs sit inside the tile's GDS, it takes no black box and judges the pads
-  alone (R013). `make check-sram-drc` (`scripts/check_sram_drc.py`) stands in and passes: every
-  marker of the two rules lies on one of the 40 SRAMs.
-- Own checks: all passed in the same run: scan shift through the 28 chains of the tile and the
-  121 of the top, the four-state reset simulation of both final netlists, flat timing of the tile
-  and of the top with its four tiles in func, shift and bist at SS and FF (OpenSTA; worst flat
-  setup +16.8 ps, hold +9.4 ps), SRAM pin slack, clock-path slew at every pin in every mode at SS,
-  TT and FF, the target check of the final layouts (SLVT, utilization, channels, chains, scan_en
-  fanout, IR split) with the BIST map, and the SRAM DRC marker check.
+  the pending list with reasons that start with 'tool:'. **The top is not signed off on those two
+  rules.** Their markers lie on the V4 pads by which the tile's straps meet the SRAMs' M4 supply
+  bars. The command draws the SRAMs' LEF pins under those pads in the tile's run and passes them.
+  At the top, where the SRAMs sit inside the tile's GDS, it takes no black box and judges the pads
+  alone (R013, tried again in R014). `make check-sram-drc` (`scripts/check_sram_drc.py`) stands
+  in and passes: every marker of the two rules lies on one of the 40 SRAMs. At a release nothing may
+  stay open: the top's `signoff run --release` gave SIGNOFF FAIL on drc alone, with 29 checks
+  passed.
+- Own checks: all 12 passed in the same run:
+  - scan shift through the 28 chains of the tile and the 121 of the top;
+  - the four-state reset simulation of both final netlists;
+  - the BIST and the workload on both final netlists, with each of the 40 SRAMs made faulty in turn
+    and reported at its own pass bit;
+  - flat timing of the tile, and of the top with its four tiles, in func, shift and bist at SS and
+    FF (OpenSTA; worst flat setup +16.8 ps, hold +9.4 ps);
+  - SRAM pin slack;
+  - clock-path slew at every pin in every mode at SS, TT and FF;
+  - the target check of the final layouts (SLVT, utilization, channels, chains, scan_en fanout, IR
+    split) with the BIST map;
+  - the SRAM DRC marker check.
+
+## Release 1.0
+
+Release 1.0 is commit 8bc80e9. The release run R014 used that commit; the record and the documents
+were committed after it. `make handoff` on that checkout (after `make signoff`) wrote the views of
+both levels:
+
+| where | what |
+|---|---|
+| `build/handoff/ns_tile/` | `ns_tile.gds`, `ns_tile.v`, `ns_tile.lef`, `ns_tile_{WC,TC,BC}.lib`, `ns_tile_{SS,TT,FF}.spef`, `ns_tile_{func,shift,bist}_{SS,TT,FF}.sdc`, `scan_chains.txt`, `tile_budgets.{tsv,rst,txt}` |
+| `build/handoff/maragheh_ns/` | `maragheh_ns.gds` (tiles merged), `maragheh_ns.v`, `maragheh_ns.lef` (notch free), `maragheh_ns_{WC,TC,BC}.lib`, `maragheh_ns_{SS,TT,FF}.spef`, `maragheh_ns_{func,shift,bist}_{SS,TT,FF}.sdc`, `scan_chains.txt`, `bist_map.txt` |
+
+The SDC files stand alone: each port delay counts from a named register, and each file was read
+again in OpenSTA on the final netlist and parasitics with no warning, giving the sign-off run's
+worst slack (R014). `doc/integration.rst` is the integrator's guide to these views.
+
+Signed off at release: `ns_tile` (SIGNOFF PASS in `make signoff`, and again with `--release`).
+Not signed off: `maragheh_ns`, on the DRC rules M4.W.3 and M4.S.2 alone. These are the two pending
+rows below, and `make check-sram-drc` stands in for them. The top gave SIGNOFF OPEN in `make signoff`
+and SIGNOFF FAIL with `--release`, since a release allows no open row. Every other check of the top
+passed in both runs.
+
+Pending rows at release (`signoff/pending`):
+
+| row | reason, in short |
+|---|---|
+| `maragheh_ns:drc:rule/M4.W.3` | tool: at the top the SRAMs inside `ns_tile` are not taken as black boxes, so each V4 landing pad of the tile's straps on an SRAM supply bar is judged alone (1,348 markers in R013 and R014); `scripts/check_sram_drc.py` stands in |
+| `maragheh_ns:drc:rule/M4.S.2` | tool: the same SRAMs are not drawn at the top, so the pads at the register files' bar ends are judged 24 nm from the wire ends on the pins beside them (18 markers in R013 and R014); `scripts/check_sram_drc.py` stands in |
 
 ## RTL freeze
 
@@ -70,7 +110,11 @@ or a failing test. The bench, the SRAM models in `rtl/macros/` and the scripts s
 
 - The top is not signed off on DRC rules M4.W.3 and M4.S.2 (pending rows with 'tool:'): the sign-off
   command judges the tile's pads on the SRAM supply bars alone at the top and with the SRAMs' LEF pins
-  at the tile (R012, R013). `scripts/check_sram_drc.py` stands in.
+  at the tile (R012, R013, R014). `scripts/check_sram_drc.py` stands in.
+- The bench's clocked processes share one random stream, so the order in which a simulator runs them
+  picks each one's draws. The workload at seed 1 therefore reads 5,493 samples per 1,000 cycles in
+  Verilator (the sign-off command) and 5,323 in the project's simulator. In each simulator the final
+  netlists give the RTL's figure (R014). The release ran on the bench as it is.
 - The DRC deck runs on a sample of windows. Three draws ran at each level in R013 (the default and
   `--seed 2` and `3`): the tile had no marker of a judged rule in any draw, and the top only the two 'tool:' rules, all on the SRAMs (M4.W.3 and M4.S.2: 1,348 and 18, 1,144 and 46, 1,192 and 60). The other windows were not checked.
 - The SRAMs have typical-only timing views and abstract power, so every figure that touches them
@@ -104,7 +148,7 @@ or a failing test. The bench, the SRAM models in `rtl/macros/` and the scripts s
 - The tile's hand-off SDC for a corner names the reference register of sign-off's session at that
   corner, so there is one file per mode and corner.
 - CI runs the flow through placement only; routing, GDS, the sign-off runs and the own checks run
-  in `make signoff`, which takes about three hours (R013).
+  in `make signoff`, which took 1 h 53 min in R014.
 - No locked limit was found that misstates the requirements.
 
 ## Tools

@@ -7,6 +7,10 @@ include tools/tools.mk
 
 LEVELS := ns_tile maragheh_ns
 
+# Sign-off configurations of the release: the tile, and the top's release 1.1
+# ECO (signoff/maragheh_ns.toml still signs off release 1.0's top)
+RELEASE_CONFIGS := ns_tile maragheh_ns_eco
+
 # ---------------------------------------------------------------------------
 # Model and directed cases
 # ---------------------------------------------------------------------------
@@ -58,16 +62,18 @@ check-floorplan: $(TILE_RESULTS)/3_place.def $(TOP_RESULTS)/3_place.def
 
 # The top's DRC markers of the SRAMs' abstract rules, which the sign-off
 # command judges at the top alone (signoff/pending)
-SRAM_DRC_RUN ?= build/signoff/maragheh_ns/drc
+SRAM_DRC_RUN ?= build/signoff/maragheh_ns_eco/drc
 .PHONY: check-sram-drc
 check-sram-drc:
-	python3 scripts/check_sram_drc.py --drc $(SRAM_DRC_RUN) --top-def $(TOP_RESULTS)/6_final.def
+	python3 scripts/check_sram_drc.py --drc $(SRAM_DRC_RUN) --top-def $(TOP_ECO_RESULTS)/6_final.def
 
-# Final layouts against the targets, with the sign-off runs' IR figures
+# Final layouts against the targets, with the sign-off runs' IR figures; the
+# top is release 1.1's ECO, whose sample pins must end on the notch wall
 .PHONY: check-targets
 check-targets:
-	python3 scripts/check_targets.py --final
-	python3 scripts/bist_map.py --out build/signoff/bist_map.txt
+	python3 scripts/check_targets.py --final --top-def $(TOP_ECO_RESULTS)/6_final.def \
+	    --top-lef $(TOP_ECO_RESULTS)/maragheh_ns.lef --top-signoff build/signoff/maragheh_ns_eco
+	python3 scripts/bist_map.py --top-netlist $(TOP_ECO_RESULTS)/6_final.v --out build/signoff/bist_map.txt
 
 # ---------------------------------------------------------------------------
 # Hand-off views
@@ -88,7 +94,7 @@ MODES   := func shift bist
 # timing views must be the ones the top's sign-off read.
 HANDOFF_SDC_RUNS            ?= build/handoff-sdc
 HANDOFF_SIGNOFF_ns_tile     ?= build/signoff/ns_tile
-HANDOFF_SIGNOFF_maragheh_ns ?= build/signoff/maragheh_ns
+HANDOFF_SIGNOFF_maragheh_ns ?= build/signoff/maragheh_ns_eco
 HANDOFF_TILE_VIEWS          ?= $(TILE_RESULTS)
 HANDOFF_STA                 := sta -no_splash -threads 1 -exit
 
@@ -146,13 +152,16 @@ HANDOFF_VIEWS = $(1).gds $(1).v $(1).lef $(foreach corner,WC TC BC,$(1)_$(corner
                 $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).sdc)) \
                 scan_chains.txt
 
-# One level's views
+# One level's views: the tile's layout, and the top's release 1.1 ECO
+HANDOFF_VARIANT_ns_tile     ?= base
+HANDOFF_VARIANT_maragheh_ns ?= eco
+
 define handoff_level
 	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
-	cp build/flow/$(1)/results/asap7/$(1)/base/6_final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp build/flow/$(1)/results/asap7/$(1)/base/6_final.v $(HANDOFF)/$(1)/$(1).v
-	cp build/flow/$(1)/results/asap7/$(1)/base/$(1).lef $(HANDOFF)/$(1)/$(1).lef
-	cp $(foreach corner,WC TC BC,build/flow/$(1)/results/asap7/$(1)/base/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
+	cp build/flow/$(1)/results/asap7/$(1)/$(HANDOFF_VARIANT_$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp build/flow/$(1)/results/asap7/$(1)/$(HANDOFF_VARIANT_$(1))/6_final.v $(HANDOFF)/$(1)/$(1).v
+	cp build/flow/$(1)/results/asap7/$(1)/$(HANDOFF_VARIANT_$(1))/$(1).lef $(HANDOFF)/$(1)/$(1).lef
+	cp $(foreach corner,WC TC BC,build/flow/$(1)/results/asap7/$(1)/$(HANDOFF_VARIANT_$(1))/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
 	$(foreach corner,SS TT FF,cp $(HANDOFF_SIGNOFF_$(1))/parasitics/$(corner).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef;)
 	cp $(HANDOFF_SDC_RUNS)/$(1)_*_*.sdc $(HANDOFF)/$(1)/
 	cp build/gates/$(1)/scan_chains.txt $(HANDOFF)/$(1)/scan_chains.txt
@@ -163,7 +172,7 @@ endef
 handoff: top-views gates-chains-tile gates-chains-top handoff-sdc-check tile-budgets
 	$(foreach level,$(LEVELS),$(call handoff_level,$(level)))
 	cp $(HANDOFF_SDC_RUNS)/budgets/tile_budgets.* $(HANDOFF)/ns_tile/
-	python3 scripts/bist_map.py --out $(HANDOFF)/maragheh_ns/bist_map.txt
+	python3 scripts/bist_map.py --top-netlist $(TOP_ECO_RESULTS)/6_final.v --out $(HANDOFF)/maragheh_ns/bist_map.txt
 	$(MAKE) --no-print-directory handoff-verify
 
 # Every view of both levels is there and not empty
@@ -185,9 +194,10 @@ early: $(TILE_RESULTS)/3_place.def $(TOP_RESULTS)/3_place.def
 	signoff run -j $(FLOW_CORES) signoff/maragheh_ns.toml --early $(TOP_RESULTS)/3_place.def
 
 # The whole sign-off: both levels rebuilt to GDS where their inputs changed,
-# the tile's run to its verdict, then the top's, which reads the tile's run,
-# then every own check. Each step runs even when an earlier one failed, and
-# the target fails if any did.
+# the ECO applied to the top with its abstract written, the tile's run to its
+# verdict, then the ECO top's, which reads the tile's run, then every own
+# check. Each step runs even when an earlier one failed, and the target fails
+# if any did.
 OWN_CHECKS := gates-scan-tile gates-scan-top gates-reset-tile gates-reset-top gates-bist \
               sta-tile-timing sta-sram-pins sta-tile-clocks sta-top-timing sta-top-clocks \
               check-targets check-sram-drc
@@ -202,9 +212,9 @@ signoff:
 	step() { name=$$1; shift; echo "=== $$name"; \
 	    if "$$@"; then echo "pass  $$name" >> $(SIGNOFF_SUMMARY); \
 	    else echo "FAIL  $$name" >> $(SIGNOFF_SUMMARY); failed=1; fi; }; \
-	step layout $(MAKE) --no-print-directory tile-final top-final; \
-	for level in $(LEVELS); do \
-	    step "sign-off $$level" signoff run signoff/$$level.toml --record; \
+	step layout $(MAKE) --no-print-directory tile-final top-final top-eco top-views; \
+	for config in $(RELEASE_CONFIGS); do \
+	    step "sign-off $$config" signoff run signoff/$$config.toml --record; \
 	done; \
 	for check in $(OWN_CHECKS); do \
 	    step $$check $(MAKE) --no-print-directory -j$(OWN_CHECK_JOBS) $$check; \

@@ -73,17 +73,28 @@ if {$::env(VIEW_LEF)} {
     set die    [$block getDieArea]
     set width  [expr {[$die dx] / $micron}]
     set height [expr {[$die dy] / $micron}]
+    # The release 1.1 ECO steps the notch back from the wall on the pin
+    # layers in the pin band, so the notch is the box around all pieces.
     set notches {}
-    foreach obstruction [$block getObstructions] {
-        set box [$obstruction getBBox]
-        set notch [list [expr {[$box xMin] / $micron}] [expr {[$box yMin] / $micron}] \
-                        [expr {[$box xMax] / $micron}] [expr {[$box yMax] / $micron}]]
-        if {$notch ni $notches} {
-            lappend notches $notch
+    set pieces [$block getObstructions]
+    if {[llength $pieces]} {
+        set box [[lindex $pieces 0] getBBox]
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        foreach obstruction $pieces {
+            set box [$obstruction getBBox]
+            set x0 [expr {min($x0, [$box xMin])}]
+            set y0 [expr {min($y0, [$box yMin])}]
+            set x1 [expr {max($x1, [$box xMax])}]
+            set y1 [expr {max($y1, [$box yMax])}]
         }
-    }
-    if {[llength $notches] > 1} {
-        error "write_views: [llength $notches] outline obstructions, one expected"
+        if {$x1 != [$die xMax] || $y1 != [$die yMax]} {
+            error "write_views: obstructions end at ($x1, $y1), not in the die's north-east corner"
+        }
+        set notches [list [list [expr {$x0 / $micron}] [expr {$y0 / $micron}] [expr {$x1 / $micron}] [expr {$y1 / $micron}]]]
+        puts "write_views: [llength $pieces] obstructions, notch [lindex $notches 0]"
     }
     if {[llength $notches]} {
         lassign [lindex $notches 0] x0 y0 x1 y1

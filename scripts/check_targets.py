@@ -17,6 +17,7 @@ PLATFORM     = FLOW_HOME / "platforms" / "asap7"
 BUILD        = ROOT / "build" / "flow"
 TILE_RESULTS = BUILD / "ns_tile" / "results" / "asap7" / "ns_tile" / "base"
 TOP_RESULTS  = BUILD / "maragheh_ns" / "results" / "asap7" / "maragheh_ns" / "base"
+TOP_ECO      = BUILD / "maragheh_ns" / "results" / "asap7" / "maragheh_ns" / "eco"
 SRAMS        = ["fakeram_256x64", "fakeram7_256x32", "fakeram7_256x34", "fakeregfile_128x64", "fakeregfile_64x64"]
 
 # The outline is sized for 54% from the synthesized cell area. Resizing, the
@@ -118,13 +119,23 @@ class Def:
             name, net, rest = match.groups()
             use = re.search(r"\+\s+USE\s+(\w+)", rest)
             layers = re.findall(r"\+\s+LAYER\s+(\S+)", rest)
-            place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)
+            place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
+            rects = []
+            if place:
+                x, y = int(place.group(1)), int(place.group(2))
+                for layer, x0, y0, x1, y1 in re.findall(
+                        r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest):
+                    if place.group(3) != "N":
+                        raise ValueError(f"{path}: pin {name} placed {place.group(3)}, only N is read")
+                    rects.append((layer, (x + int(x0)) / self.units, (y + int(y0)) / self.units,
+                                  (x + int(x1)) / self.units, (y + int(y1)) / self.units))
             self.pins[name] = {
                 "net": net,
                 "use": use.group(1) if use else "SIGNAL",
                 "layers": layers,
                 "x": int(place.group(1)) / self.units if place else None,
                 "y": int(place.group(2)) / self.units if place else None,
+                "rects": rects,
             }
         self.nets = {}
         section = self.section(text, "NETS")
@@ -668,6 +679,50 @@ def check_top(report, def_path, settings, tile_lef, tile):
     return mix, len(tiles)
 
 
+# ---------------------------------------------------------------------------
+# Sample stream pins on the notch wall
+# ---------------------------------------------------------------------------
+# The feature-gather engine abuts the notch, so each sample pin must end on
+# the wall, in the layout and in the abstract alike.
+def notch_wall(outline):
+    xs = sorted({point[0] for point in outline})
+    edges = zip(outline, outline[1:] + outline[:1])
+    walls = [first[0] for first, second in edges
+             if first[0] == second[0] and xs[0] < first[0] < xs[-1]]
+    return walls[0] if len(walls) == 1 else None
+
+
+def wall_distances(rects, wall):
+    return {name: max(wall - box[2] for box in boxes) if boxes else None for name, boxes in rects.items()}
+
+
+def check_notch_pins(report, layout, lef_path):
+    wall = notch_wall(layout.outline)
+    if not report.check(wall is not None, f"maragheh_ns: one notch wall in the outline of {layout.path}"):
+        return
+    layout_rects = {name: [rect[1:] for rect in pin["rects"]]
+                    for name, pin in layout.pins.items() if name.startswith("sample_")}
+    sources = [("layout", layout_rects)]
+    lef_path = Path(lef_path)
+    if report.check(lef_path.is_file(), f"maragheh_ns: abstract {lef_path}"):
+        macro = Lef([lef_path]).macros.get("maragheh_ns", {"pins": {}})
+        sources.append(("abstract", {name: list(pin["rects"]) for name, pin in macro["pins"].items()
+                                     if name.startswith("sample_")}))
+    for source, rects in sources:
+        distances = wall_distances(rects, wall)
+        report.check(len(distances) == 515, f"maragheh_ns: {len(distances)} sample pins in the {source} (515)")
+        missing = sorted(name for name, distance in distances.items() if distance is None)
+        placed = [distance for distance in distances.values() if distance is not None]
+        worst = max(placed, key=abs, default=None)
+        off = sorted(name for name, distance in distances.items()
+                     if distance is not None and abs(distance) > 0.0005)
+        report.check(not missing and not off and worst is not None,
+                     f"maragheh_ns: sample pins from the notch wall at x = {wall:.3f} um in the {source}, "
+                     + (f"worst {worst * 1000:.0f} nm" if worst is not None else "none found")
+                     + (f", {len(off)} off the wall (first {off[0]})" if off else "")
+                     + (f", {len(missing)} without a shape" if missing else ""))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--final", action="store_true", help="routed layouts and their sign-off reports")
@@ -678,13 +733,15 @@ def main():
     parser.add_argument("--tile-lef", default=TILE_RESULTS / "ns_tile.lef")
     parser.add_argument("--tile-signoff", default=ROOT / "build" / "signoff" / "ns_tile",
                         help="sign-off folder or report.json of the tile")
-    parser.add_argument("--top-signoff", default=ROOT / "build" / "signoff" / "maragheh_ns",
+    parser.add_argument("--top-signoff", default=ROOT / "build" / "signoff" / "maragheh_ns_eco",
                         help="sign-off folder or report.json of the top")
+    parser.add_argument("--top-lef", default=TOP_ECO / "maragheh_ns.lef",
+                        help="the top's abstract, with --final")
     parser.add_argument("--tile-only", action="store_true")
     options = parser.parse_args()
     stage = "6_final.def" if options.final else "3_place.def"
     tile_def = Path(options.tile_def or TILE_RESULTS / stage)
-    top_def = Path(options.top_def or TOP_RESULTS / stage)
+    top_def = Path(options.top_def or (TOP_ECO if options.final else TOP_RESULTS) / stage)
 
     report = Report()
     tile = top = None
@@ -698,6 +755,8 @@ def main():
         report.check(False, f"maragheh_ns: no layout at {top_def}")
     elif tile:
         top = check_top(report, top_def, read_settings(options.top_config), options.tile_lef, tile)
+        if options.final:
+            check_notch_pins(report, Def(top_def), options.top_lef)
 
     # Whole design: the top's own cells and every tile copy
     if tile and top:

@@ -75,6 +75,21 @@ check-targets:
 	    --top-lef $(TOP_ECO_RESULTS)/maragheh_ns.lef --top-signoff build/signoff/maragheh_ns_eco
 	python3 scripts/bist_map.py --top-netlist $(TOP_ECO_RESULTS)/6_final.v --out build/signoff/bist_map.txt
 
+# DRC windows along the notch wall. The deck runs on a sample of the windows,
+# so the ECO top's drc runs again on other draws, and every window that holds
+# a sample pin must have been checked by the sign-off run's draw or by one of
+# these. Run it after make signoff.
+DRC_WALL_SEEDS ?= 2
+.PHONY: drc-wall
+drc-wall:
+	for seed in $(DRC_WALL_SEEDS); do \
+	    signoff run signoff/maragheh_ns_eco.toml --only drc --seed $$seed \
+	        --out build/signoff/maragheh_ns_eco.seed$$seed || exit 1; \
+	done
+	python3 scripts/drc_windows.py --top-def $(TOP_ECO_RESULTS)/6_final.def \
+	    --drc default=build/signoff/maragheh_ns_eco/drc \
+	    $(foreach seed,$(DRC_WALL_SEEDS),seed$(seed)=build/signoff/maragheh_ns_eco.seed$(seed)/drc)
+
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------

@@ -519,7 +519,7 @@ def read_drops(source):
     return {"name": run.get("name"), "figure": float(figure), "drops": drops, "path": path}, ""
 
 
-def check_ir(report, level, source, limits_path):
+def check_ir(report, level, source, limits_path, run_name=None):
     try:
         limit = float(tomllib.loads(Path(limits_path).read_text())["limits"]["ir_drop_pct"])
     except (OSError, KeyError, ValueError) as error:
@@ -529,7 +529,8 @@ def check_ir(report, level, source, limits_path):
     if run is None:
         report.check(False, f"{level}: static IR drop not known, {reason}")
         return None
-    report.check(run["name"] == level, f"{level}: sign-off report {run['path']} is of {run['name']}")
+    report.check(run["name"] == (run_name or level), f"{level}: sign-off report {run['path']} is of {run['name']}"
+                 f" ({run_name or level} expected)")
     for net, drop in sorted(run["drops"].items()):
         report.check(drop <= limit, f"{level}: static IR drop on {net} {drop:.3f}% (at most {limit:g}%)")
     report.check(run["figure"] <= limit, f"{level}: ir_drop_pct {run['figure']:.3f}% over all rails (at most {limit:g}%)")
@@ -735,6 +736,8 @@ def main():
                         help="sign-off folder or report.json of the tile")
     parser.add_argument("--top-signoff", default=ROOT / "build" / "signoff" / "maragheh_ns_eco",
                         help="sign-off folder or report.json of the top")
+    parser.add_argument("--top-run", default="maragheh_ns_eco",
+                        help="configuration whose sign-off run the top's IR figures come from")
     parser.add_argument("--top-lef", default=TOP_ECO / "maragheh_ns.lef",
                         help="the top's abstract, with --final")
     parser.add_argument("--tile-only", action="store_true")
@@ -771,7 +774,7 @@ def main():
         drops = {"ns_tile": check_ir(report, "ns_tile", options.tile_signoff, ROOT / "signoff" / "ns_tile.limits.toml")}
         if not options.tile_only:
             drops["maragheh_ns"] = check_ir(report, "maragheh_ns", options.top_signoff,
-                                            ROOT / "signoff" / "maragheh_ns.limits.toml")
+                                            ROOT / "signoff" / "maragheh_ns.limits.toml", options.top_run)
             # Both levels' drops add on each rail
             if drops["ns_tile"] and drops["maragheh_ns"]:
                 for net in sorted(drops["maragheh_ns"].keys() & drops["ns_tile"].keys()):

@@ -90,6 +90,15 @@ drc-wall:
 	    --drc default=build/signoff/maragheh_ns_eco/drc \
 	    $(foreach seed,$(DRC_WALL_SEEDS),seed$(seed)=build/signoff/maragheh_ns_eco.seed$(seed)/drc)
 
+# The sample pins at the notch wall in release 1.0 and in the ECO, side by side
+.PHONY: wall-image
+wall-image:
+	python3 scripts/wall_image.py --before $(TOP_RESULTS)/6_final.gds --after $(TOP_ECO_RESULTS)/6_final.gds \
+	    --out build/wall_before.png build/wall_after.png
+	magick build/wall_before.png build/wall_after.png -bordercolor white -border 6 +append \
+	    -gravity north -splice 0x20 -font DejaVu-Sans -pointsize 14 -annotate +0+2 "release 1.0 (left) and 1.1 (right): M4 blue, M6 red, notch wall black" \
+	    -colors 16 -strip doc/images/maragheh_ns_wall.png
+
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------

@@ -219,7 +219,6 @@ module maragheh_ns_tb;
   // -------------------------------------------------------------------------
   string test_name;
   int    bench_failures;
-  logic [31:0] random_state;
 
   function automatic void fail(string text);
     bench_failures++;
@@ -243,15 +242,6 @@ module maragheh_ns_tb;
     $finish;
   endtask
 
-  function automatic logic [31:0] draw();
-    random_state = xs(random_state);
-    return random_state;
-  endfunction
-
-  function automatic int below(int limit);
-    return int'(draw() % 32'(limit));
-  endfunction
-
   // Stop early on a flood of failures, and on a hang
   always @(posedge clk)
     if (all_failures() >= 200) begin
@@ -265,6 +255,24 @@ module maragheh_ns_tb;
       fail($sformatf("watchdog: run still going after %0d clk cycles", clk_cycles));
       finish_bench();
     end
+
+  // -------------------------------------------------------------------------
+  // Random streams
+  // -------------------------------------------------------------------------
+  // One state for each process that draws, seeded from +seed and the process's name
+  logic [31:0] run_stream;
+  logic [31:0] step_stream;
+  logic [31:0] seed_stream;
+  logic [31:0] sample_stream;
+
+  // Draws of the runs
+  function automatic logic [31:0] draw();
+    return next_word(run_stream);
+  endfunction
+
+  function automatic int below(int limit);
+    return next_below(run_stream, limit);
+  endfunction
 
   // -------------------------------------------------------------------------
   // Handshake outputs during rst_n
@@ -552,8 +560,12 @@ module maragheh_ns_tb;
   int          seed_auto_last_percent;
   int          seeds_sent;
 
+  function automatic logic [31:0] node_of(logic [31:0] word);
+    return word & 32'h0000_FFFF;
+  endfunction
+
   function automatic logic [31:0] graph_node();
-    return draw() & 32'h0000_FFFF;
+    return node_of(draw());
   endfunction
 
   // Seeds queued since the last batch boundary, so that a drain can close a partial batch
@@ -572,8 +584,10 @@ module maragheh_ns_tb;
     seed_batch_open = 0;
   end
 
-  // A seed offered while rst_n is low is withdrawn, as a master in reset must
+  // A seed offered while rst_n is low is withdrawn, as a master in reset must. Two draws in one
+  // call are made one per statement, because the order of a call's arguments is not defined.
   always @(posedge clk) begin
+    logic [31:0] node;
     if (!rst_n) begin
       seed_tvalid <= 1'b0;
     end else begin
@@ -581,11 +595,13 @@ module maragheh_ns_tb;
         seeds_sent++;
       if (!seed_tvalid || seed_tready) begin
         seed_tvalid <= 1'b0;
-        if (seed_auto && seed_queue.size() < 4)
-          push_seed(graph_node(), below(100) < seed_auto_last_percent);
-        if (seed_queue.size() > 0 && below(100) >= seed_gap_percent) begin
+        if (seed_auto && seed_queue.size() < 4) begin
+          node = node_of(next_word(seed_stream));
+          push_seed(node, next_below(seed_stream, 100) < seed_auto_last_percent);
+        end
+        if (seed_queue.size() > 0 && next_below(seed_stream, 100) >= seed_gap_percent) begin
           seed_tvalid <= 1'b1;
-          seed_tdata  <= {draw(), seed_queue[0][31:0]};
+          seed_tdata  <= {next_word(seed_stream), seed_queue[0][31:0]};
           seed_tlast  <= seed_queue[0][32];
           void'(seed_queue.pop_front());
         end
@@ -604,7 +620,7 @@ module maragheh_ns_tb;
       sample_hold_cycles <= sample_hold_cycles - 1;
       sample_tready      <= 1'b0;
     end else begin
-      sample_tready <= below(100) >= sample_stall_percent;
+      sample_tready <= next_below(sample_stream, 100) >= sample_stall_percent;
     end
   end
 
@@ -647,15 +663,16 @@ module maragheh_ns_tb;
       fail("core still in reset or request pending long after rst_n");
   endtask
 
-  // Waits until every accepted seed is in a finished batch, then settles the checks
+  // Waits until every accepted seed is in a finished batch, then settles the checks. The queue and the
+  // checker change at the rising edge of clk, so they are polled at the falling edge.
   task automatic do_drain(int limit_cycles);
     int k;
     if (seed_batch_open > 0)
-      push_seed(graph_node(), 1'b1);
+      push_seed(node_of(next_word(step_stream)), 1'b1);
     seed_auto = 1'b0;
     k         = 0;
     while (seed_queue.size() > 0 || seed_tvalid) begin
-      clk_wait(1);
+      @(negedge clk);
       k++;
       if (k > limit_cycles) begin
         fail($sformatf("seeds not taken: %0d queued", seed_queue.size()));
@@ -663,7 +680,7 @@ module maragheh_ns_tb;
       end
     end
     while (!u_checker.quiet()) begin
-      clk_wait(16);
+      repeat (16) @(negedge clk);
       k += 16;
       if (k > limit_cycles) begin
         fail($sformatf("design did not drain: %0d batches open, %0d of %0d seeds finished", u_checker.open_count,
@@ -821,8 +838,11 @@ module maragheh_ns_tb;
   endtask
 
   task automatic send_graph_seeds(int count, int last_percent);
-    for (int k = 0; k < count; k++)
-      push_seed(graph_node(), below(100) < last_percent);
+    logic [31:0] node;
+    for (int k = 0; k < count; k++) begin
+      node = graph_node();
+      push_seed(node, below(100) < last_percent);
+    end
   endtask
 
   // =========================================================================
@@ -841,12 +861,16 @@ module maragheh_ns_tb;
     window = 20000;
     start_bench();
     configure(graph_config(10, 5, 32'h1357_9BDF));
+
+    // The seed stream's settings and the checker's counters change at the rising edge of clk, so they
+    // are set and read at the falling edge
+    @(negedge clk);
     seed_auto_last_percent = 0;
     seed_auto              = 1'b1;
-    clk_wait(3000);
+    repeat (3000) @(negedge clk);
     start_records = u_checker.sample_records;
     start_cycle   = clk_cycles;
-    clk_wait(window);
+    repeat (window) @(negedge clk);
     records = u_checker.sample_records - start_records;
     rate    = records * 1000 / (clk_cycles - start_cycle);
     $display("FIGURE samples_per_kcycle %0d", rate);
@@ -975,18 +999,22 @@ module maragheh_ns_tb;
     logic [5:0]  held;
     logic [5:0]  released;
     longint      held_cycles;
+    real         core_release;
+    real         bus_release;
     first  = graph_config(10, 5, 32'h2468_ACE0);
     second = graph_config(8, 4, 32'hFEED_0001);
 
     // Power-up state as it comes, both resets released at their own random times, the first access at once
     sample_stall_percent = 50;
+    core_release         = 80.0 + below(1000) * 0.01;
+    bus_release          = 80.0 + below(1000) * 0.01;
     fork
       begin
-        #(80.0 + below(1000) * 0.01);
+        #(core_release);
         rst_n = 1'b1;
       end
       begin
-        #(80.0 + below(1000) * 0.01);
+        #(bus_release);
         presetn = 1'b1;
       end
     join
@@ -1290,10 +1318,13 @@ module maragheh_ns_tb;
   // -------------------------------------------------------------------------
   task automatic run_backpressure();
     logic [32:0] seeds[$];
+    bit          last;
     config_t     c;
     c = graph_config(10, 5, 32'h7777_1234);
-    for (int k = 0; k < 240; k++)
-      seeds.push_back({below(100) < 10, graph_node()});
+    for (int k = 0; k < 240; k++) begin
+      last = below(100) < 10;
+      seeds.push_back({last, graph_node()});
+    end
 
     // Full rate
     start_bench();
@@ -1366,6 +1397,7 @@ module maragheh_ns_tb;
     config_t     wide;
     config_t     zero;
     logic [31:0] zero_node;
+    logic [31:0] node;
     logic [31:0] value;
     bit          slverr;
     int          codes[$];
@@ -1415,8 +1447,10 @@ module maragheh_ns_tb;
     c.rowptr_base = SYNTH_ROWPTR_BASE;
     configure(c);
     codes = '{0, 1, 4, 5, 6, 9, 10, 11, 24, 31};
-    for (int k = 0; k < 160; k++)
-      push_seed(synth_node(codes[below(codes.size())]), below(100) < 25);
+    for (int k = 0; k < 160; k++) begin
+      node = synth_node(codes[below(codes.size())]);
+      push_seed(node, below(100) < 25);
+    end
     drain();
 
     // Fanouts at the ends of their range
@@ -1621,6 +1655,17 @@ module maragheh_ns_tb;
     return {14'b0, 9'h1A5, 9'(e) ^ 9'h1A5};
   endfunction
 
+  // Waits until the queued seeds are taken, then until every tile is eligible again, so that the next
+  // batches are dealt one to a tile. The queue is polled at the falling edge, as in a drain.
+  task automatic settle_seeds(int round);
+    for (int k = 0; k < 2000 && (seed_queue.size() > 0 || seed_tvalid); k++)
+      @(negedge clk);
+    if (seed_queue.size() > 0)
+      fail($sformatf("context 2 sweep, round %0d: %0d seeds not taken with the memory frozen", round,
+                     seed_queue.size()));
+    clk_wait(50);
+  endtask
+
   task automatic run_dedup();
     config_t     c;
     config_t     sweep;
@@ -1631,6 +1676,8 @@ module maragheh_ns_tb;
     logic [31:0] q[4];
     logic [31:0] p;
     logic [31:0] hop1;
+    logic [31:0] held_node;
+    logic [31:0] window[$];
     logic [31:0] avoid[$];
     int          eob_before;
     start_bench();
@@ -1712,6 +1759,36 @@ module maragheh_ns_tb;
         sample_hold_cycles = 100 + below(200);
     end
     drain();
+
+    // Every entry of both banks in context 2 of each tile. Two one-node batches per tile wait on the
+    // frozen memory in contexts 0 and 1, so the sweep batch that each tile takes next runs in context 2.
+    // The four passes shift the windows and reverse their seeds, so that each entry takes other places
+    // in the probe order. The held nodes sit 64 entries from every window, and a reset every 64 rounds
+    // keeps the batch numbers below 1024.
+    for (int round = 0; round < 128; round++) begin
+      if (round % 64 == 0) begin
+        restart(sweep);
+        batch_number = 0;
+      end
+      memory_freeze = 1'b1;
+      for (int k = 0; k < 8; k++) begin
+        held_node = empty_node(9'((16 * round + 64 + 128 * (k % 4) + k / 4) % 512), avoid);
+        seed_batch('{held_node}, 1'b1);
+        if (k % 4 == 3)
+          settle_seeds(round);
+      end
+      for (int t = 0; t < 4; t++) begin
+        base = (16 * (round % 32) + 2 * (round / 64) + 128 * t) % 512;
+        if (round % 64 < 32)
+          window = '{sweep_seed(base), sweep_seed(base + 4), sweep_seed(base + 8), sweep_seed(base + 12)};
+        else
+          window = '{sweep_seed(base + 12), sweep_seed(base + 8), sweep_seed(base + 4), sweep_seed(base)};
+        seed_batch(window, 1'b0, "1111", 0, 16);
+      end
+      settle_seeds(round);
+      memory_freeze = 1'b0;
+      drain();
+    end
     check_counters();
   endtask
 
@@ -1762,6 +1839,7 @@ module maragheh_ns_tb;
 
   task automatic run_prefetch();
     config_t     c;
+    logic [31:0] node;
     logic [31:0] lone;
     logic [63:0] pointer;
     start_bench();
@@ -1780,8 +1858,10 @@ module maragheh_ns_tb;
     c.f2 = 5'd3;
     configure(c);
     ar_stall_percent = 40;
-    for (int k = 0; k < 120; k++)
-      push_seed(synth_node(24 + below(8)), below(100) < 5);
+    for (int k = 0; k < 120; k++) begin
+      node = synth_node(24 + below(8));
+      push_seed(node, below(100) < 5);
+    end
     drain(150000);
     ar_stall_percent = 0;
     check_counters();
@@ -1928,7 +2008,7 @@ module maragheh_ns_tb;
   //                a disable that waits for held records, two seeds per batch at fanouts 10 and 10
   //   dedup        one node and two nodes on one entry (DR-5), two contexts on one entry across the end
   //                of a batch (DR-2), back-to-back duplicate at hop 1 (case 5), every entry of both banks
-  //                with three contexts per tile and held records
+  //                with three contexts per tile and held records, and in context 2 of every tile
   //   prefetch     run-ahead batches that fill their share of the prefetch rows (case 1), run-ahead batches
   //                held with their pick FIFO full, a lone seed's picks read on consecutive cycles
   //   cache        row-pointer cache hits, emptied by an apply, no entry left by a failed read
@@ -1973,11 +2053,13 @@ module maragheh_ns_tb;
     burst_high             = '0;
     burst_reads            = 0;
 
-    run_seed     = 1;
     release_wait = 0;
     void'($value$plusargs("release_wait=%d", release_wait));
-    void'($value$plusargs("seed=%d", run_seed));
-    random_state = 32'h6A09_E667 ^ 32'(run_seed);
+    run_seed      = bench_seed();
+    run_stream    = stream_start("runs");
+    step_stream   = stream_start("steps");
+    seed_stream   = stream_start("seed stream");
+    sample_stream = stream_start("sample stream");
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     build_graph();

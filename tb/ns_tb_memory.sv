@@ -57,7 +57,7 @@ module ns_tb_memory #(
   endfunction
 
   initial begin
-    random_state    = 32'h1234_5678 ^ (32'(PORT) * 32'h0101_0101) ^ 32'h5A5A_0000;
+    random_state    = stream_start($sformatf("memory %0d", PORT));
     cycle           = 0;
     requests        = 0;
     beats           = 0;

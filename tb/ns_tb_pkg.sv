@@ -90,7 +90,7 @@ package ns_tb_pkg;
   endfunction
 
   // -------------------------------------------------------------------------
-  // Random stream and hash
+  // Xorshift and neighbor hash
   // -------------------------------------------------------------------------
   function automatic logic [31:0] xs(logic [31:0] x);
     x = x ^ (x << 13);
@@ -108,6 +108,39 @@ package ns_tb_pkg;
     x = edge_index[31:0] + GOLDEN;
     x = xs(xs(xs(x)));
     return x & 32'h0000_FFFF;
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Random streams of the bench processes
+  // -------------------------------------------------------------------------
+  // Every process that draws has a state of its own, so that the order in which a simulator runs
+  // the processes of one edge cannot change what any of them draws.
+  function automatic int bench_seed();
+    int seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    return seed;
+  endfunction
+
+  // FNV-1a of the process name, mixed with the run's seed
+  function automatic logic [31:0] stream_start(string name);
+    logic [31:0] state;
+    state = 32'h811C_9DC5;
+    for (int k = 0; k < name.len(); k++)
+      state = (state ^ 32'(name[k])) * 32'h0100_0193;
+    state = state ^ (32'(bench_seed()) * GOLDEN);
+    if (state == 32'b0)
+      state = GOLDEN;
+    return xs(xs(state));
+  endfunction
+
+  function automatic logic [31:0] next_word(ref logic [31:0] state);
+    state = xs(state);
+    return state;
+  endfunction
+
+  function automatic int next_below(ref logic [31:0] state, input int limit);
+    return int'(next_word(state) % 32'(limit));
   endfunction
 
   // -------------------------------------------------------------------------

@@ -46,6 +46,8 @@ stage does not give.
    R013   0967cef   maragheh_ns  sign-off    --     +16.2     0.0       +9.4 ps   478     0      35,284  r013_closure.rst
    R014   8bc80e9   ns_tile      release     3      +31.5     0.0       +8.5 ps   27      0      69,977  r014_release.rst
    R014   8bc80e9   maragheh_ns  release     --     +16.2     0.0       +9.4 ps   478     0      35,284  r014_release.rst
+   R015   9ee2ea9   ns_tile      release     3      +31.5     0.0       +8.5 ps   27      0      69,977  r015_release.rst
+   R015   9ee2ea9   top ECO      release     --     +16.2     0.0       +9.4 ps   --      0      35,284  r015_release.rst
    =====  ========  ===========  ==========  =====  ========  ========  ========  ======  =====  ======  =====================================
 
 Cells of R002 are those at LANES = 3; the record gives the other values. The
@@ -58,7 +60,10 @@ routed row leave out filler cells. The top's 1,030 router markers are all
 between the sample pins and the die's notch, which the router counts as an
 obstruction (R011); with the pins 72 nm off the wall it reports none (R013).
 Sign-off rows give the sign-off command's figures, with hold the worst over
-modes and corners. The DRC deck's 1,366 markers at the top in R013 and R014
-are its two 'tool:' rows (M4.W.3 and M4.S.2 on the SRAM pads). R014 is the
+modes and corners. The DRC deck's 1,366 markers at the top in R013, R014
+and R015 are its two 'tool:' rows (M4.W.3 and M4.S.2 on the SRAM pads). R014 is the
 release 1.0: ``make signoff``, ``make handoff`` and ``--release`` at each
-level on one clean checkout, with R013's netlists and figures.
+level on one clean checkout, with R013's netlists and figures. R015 is the
+release 1.1: the same steps, with the top signed off as its ECO, which
+moves the sample pins onto the notch wall. Its top row gives the ECO's
+figures, and its DRC column the router's markers after the ECO.

@@ -14,8 +14,23 @@ maragheh_ns,setup_slack_ns,0.016193
 maragheh_ns,synth_cells,16519
 maragheh_ns,timed_endpoints,34570
 maragheh_ns,wire_length_um,700784
+maragheh_ns_eco,bench_bist_cycles,5129
+maragheh_ns_eco,bench_samples_per_kcycle,5390
+maragheh_ns_eco,cell_area_um2,4481.57
+maragheh_ns_eco,core_area_um2,163651
+maragheh_ns_eco,die_area_um2,167215
+maragheh_ns_eco,excepted_endpoints,1374
+maragheh_ns_eco,exceptions,27
+maragheh_ns_eco,hold_slack_ns,0.009446
+maragheh_ns_eco,max_delays_ns,32.445
+maragheh_ns_eco,period_ns,1.111
+maragheh_ns_eco,power_mw,342.964
+maragheh_ns_eco,setup_slack_ns,0.016193
+maragheh_ns_eco,synth_cells,16519
+maragheh_ns_eco,timed_endpoints,34570
+maragheh_ns_eco,wire_length_um,700820
 ns_tile,bench_bist_cycles,5129
-ns_tile,bench_samples_per_kcycle,5493
+ns_tile,bench_samples_per_kcycle,5390
 ns_tile,cell_area_um2,11792.2
 ns_tile,core_area_um2,24993.6
 ns_tile,die_area_um2,26434.4
@@ -23,7 +38,7 @@ ns_tile,excepted_endpoints,0
 ns_tile,exceptions,8
 ns_tile,hold_slack_ns,0.008507
 ns_tile,period_ns,1.111
-ns_tile,power_mw,82.239
+ns_tile,power_mw,82.2877
 ns_tile,setup_slack_ns,0.031536
 ns_tile,synth_cells,57857
 ns_tile,timed_endpoints,108776

@@ -96,11 +96,34 @@ a tile. From the north down they are the APB group with ``pclk`` and ``presetn``
 ``rst_n``, and the test pins.
 
 The 515 sample stream pins line the west wall of the notch (x = 362.88 um), from 4 um above its
-floor northward. They alternate between M4 and M6, each layer at a pitch of 0.192 um, and every pin
-is 0.192 um long. Note that the pins stop 72 nm short of the wall. The router treats the notch as an
-obstruction and keeps the wide-metal spacing of M4 and M6 from it, and pins that touched the wall gave
-1,030 router markers (R011), against none since (R013). Wires from the feature-gather engine therefore reach 72 nm into the
-outline of the block to land on these pins.
+floor northward. Each pin ends on the wall, so the feature-gather engine's wires land on them from the
+notch without entering the outline. The pins alternate between M4 and M6 in the order of Table 4,
+each layer at a pitch of 0.192 um, and every pin is 0.192 um long. Their shapes in the layout and in
+the abstract are given in Table 4 (release 1.1, R015).
+
+.. list-table:: Table 4. Sample stream pin shapes (release 1.1)
+   :header-rows: 1
+
+   * - Pins, in order
+     - Layer
+     - x (um)
+     - y of the first (um)
+     - Width
+   * - ``sample_tdata[0]``, ``[2]`` to ``[510]``, ``sample_tlast``, ``sample_tvalid``
+     - M4
+     - 362.688 to 362.880
+     - 280.512 to 280.536
+     - 24 nm
+   * - ``sample_tdata[1]``, ``[3]`` to ``[511]``, ``sample_tready``
+     - M6
+     - 362.688 to 362.880
+     - 280.640 to 280.672
+     - 32 nm
+
+Each following pin of a layer lies 0.192 um north of the one before, so ``sample_tvalid`` is the last
+M4 pin at y = 329.856 to 329.880 um and ``sample_tready`` the last M6 pin at y = 329.792 to
+329.824 um. Release 1.0 had the same pins 72 nm west of the wall. Along the rest of the wall, and
+on every other layer, the block's own metal keeps 72 nm from the wall.
 
 3 Clocks and resets
 ===================
@@ -108,10 +131,10 @@ outline of the block to land on these pins.
 3.1 Clocks
 ----------
 
-The two clocks enter at their own pins and are asynchronous to each other. Table 4 gives their periods
+The two clocks enter at their own pins and are asynchronous to each other. Table 5 gives their periods
 in each mode.
 
-.. table:: Table 4. Clocks
+.. table:: Table 5. Clocks
 
    =========  ======================  =============  =================================================
    Clock      ``func``, ``bist``      ``shift``      Use
@@ -129,9 +152,9 @@ arrival at the tile's registers meets that of the spine.
 ----------
 
 Both resets are active low and may assert at any time. Each is asserted asynchronously and released
-through a two-flop synchronizer in its own domain. Table 5 gives the minimum lengths.
+through a two-flop synchronizer in its own domain. Table 6 gives the minimum lengths.
 
-.. table:: Table 5. Resets
+.. table:: Table 6. Resets
 
    ===========  ========  ==============  =============================================
    Reset        Domain    Minimum length  Condition
@@ -142,9 +165,9 @@ through a two-flop synchronizer in its own domain. Table 5 gives the minimum len
 
 ``rst_n`` is also ARESETn of the four memory ports and both streams. After its release the core leaves
 reset about 5 ``clk`` cycles later, and the APB side sees it about 3 ``pclk`` cycles after that. Until
-then STATUS[6] (CORE_RESET) reads 1. A reset of one domain alone has the effects in Table 6.
+then STATUS[6] (CORE_RESET) reads 1. A reset of one domain alone has the effects in Table 7.
 
-.. list-table:: Table 6. Effect of one reset alone
+.. list-table:: Table 7. Effect of one reset alone
    :header-rows: 1
    :widths: 18 41 41
 
@@ -178,11 +201,11 @@ The budgets are the external delays that the block allows at its pins. They coun
 arrival at the registers of the block, taken at the mean arrival over the registers of that clock,
 and not from the clock pin. The top's tree balances the registers of the tiles to the mean of the
 spine, so timing of the flat design and of the top with tile views count from the same reference.
-Inputs are driven by a BUFx4_ASAP7_75t_R and outputs have a 5 fF load, in all modes. Table 7 gives
+Inputs are driven by a BUFx4_ASAP7_75t_R and outputs have a 5 fF load, in all modes. Table 8 gives
 the maximum input and output delay of each interface. Inputs and outputs of an interface take the
 same budget.
 
-.. table:: Table 7. Port budgets
+.. table:: Table 8. Port budgets
 
    ===========================  ========  ==============  ===========  ====================
    Ports                        Clock     func and bist   shift        Left inside in func
@@ -212,9 +235,9 @@ take no budget.
 -------------------
 
 The block has one supply, VDD, and its ground, VSS. Its supply pins are the top's M8 and M9 straps.
-Table 8 gives the straps at both levels.
+Table 9 gives the straps at both levels.
 
-.. table:: Table 8. Supply straps
+.. table:: Table 9. Supply straps
 
    =====  ======  ==========  ==========  =====================================================
    Level  Layer   Width (um)  Pitch (um)  Use
@@ -234,23 +257,23 @@ Table 8 gives the straps at both levels.
 ---------------------
 
 The static drop allowed is 3% per rail, of which the grid of the top takes 2% (12.6 mV at 0.63 V)
-and the grid of the tile 1% (6.3 mV). The drops of the two levels add. Table 9 gives the figures of the latest run
+and the grid of the tile 1% (6.3 mV). The drops of the two levels add. Table 10 gives the figures of the latest run
 that measured them. Power is an estimate on the bench workload's activity, because the SRAM power is
 the models' abstract Liberty power plus the locked estimate of 3 mW or 1.5 mW per instance.
 
-.. table:: Table 9. Static IR drop and power (R014, release)
+.. table:: Table 10. Static IR drop and power (R015, release 1.1)
 
    ====================================  =================  ======
    Figure                                Value              Run
    ====================================  =================  ======
-   tile grid, VDD and VSS                0.700%, 0.917%     R014
-   top grid with the tiles, VDD and VSS  1.321%, 1.441%     R014
-   one tile                              82.24 mW           R014
-   SRAMs of one tile                     61.1 mW            R014
-   block, tiles included                 342.8 mW           R014
+   tile grid, VDD and VSS                0.700%, 0.917%     R015
+   top grid with the tiles, VDD and VSS  1.322%, 1.442%     R015
+   one tile                              82.29 mW           R015
+   SRAMs of one tile                     61.1 mW            R015
+   block, tiles included                 343.0 mW           R015
    ====================================  =================  ======
 
-The top level without the tiles draws about 13.8 mW of the 342.8 mW (R014, as in R013). A rail's
+The top level without the tiles draws about 13.8 mW of the 343.0 mW (R015; 342.8 mW in R013 and R014). A rail's
 drop over both grids is 2.021% for VDD and 2.358% for VSS, against 3%. A tile draws four times
 the 21 mW planned for its SRAMs, and the grids are sized for the measured figure.
 
@@ -258,10 +281,10 @@ the 21 mW planned for its SRAMs, and the grids are sized for the measured figure
 =============
 
 The BIST runs March C- with two data backgrounds on all 40 SRAMs, the four tiles in parallel, with
-``clk`` at 900 MHz, ``scan_en`` = 0 and ``scan_mode`` = 0. It is started and read over APB. Table 10
+``clk`` at 900 MHz, ``scan_en`` = 0 and ``scan_mode`` = 0. It is started and read over APB. Table 11
 lists the registers involved.
 
-.. table:: Table 10. BIST registers
+.. table:: Table 11. BIST registers
 
    =======  ==============  ======  =========================================================
    Address  Register        Bits    Meaning
@@ -289,9 +312,9 @@ The procedure runs as follows:
 4. Poll STATUS until APPLY_PENDING reads 0 and BIST_DONE reads 1. BIST_PASS = 1 means every instance
    passed.
 5. Read BIST_CYCLES. The testbench's bist run reads 5,129 cycles on the RTL and on the final
-   netlists (R014), about 5.7 us at 1,111 ps.
+   netlists (R015), about 5.7 us at 1,111 ps.
 
-On the final netlists of both levels (``make gates-bist``, R014), the BIST passed at three
+On the final netlists of both levels (``make gates-bist``, R015), the BIST passed at three
 seeds. In 40 more runs, one SRAM at a time had bit 0 of word 5 stuck at 1, and each run reported
 exactly that SRAM's pass bit as 0 and no other.
 
@@ -311,21 +334,21 @@ and seeds resume after the test if ENABLE is 1.
 Scan uses muxed-D flops (ASAP7 SDFH) and is entered with ``scan_mode`` = 1 and ``scan_en`` = 1. Both
 clocks then shift at 100 MHz (10 ns). Every chain runs on one clock, and no lockup latch is used.
 Clock gates take ``scan_en`` on their SE pin, and while ``scan_en`` is high every SRAM collar holds its
-chip enables low. Table 11 gives the chains and their lengths in the final layouts.
+chip enables low. Table 12 gives the chains and their lengths in the final layouts.
 
-.. table:: Table 11. Scan chains
+.. table:: Table 12. Scan chains
 
    ===================  ==========  ===================  ==================  ======
    Domain               Chains      Port index           Length (flops)      Run
    ===================  ==========  ===================  ==================  ======
-   tile t, ``clk``      28 a tile   28 t + c, 0 to 111   591 or 592          R014
-   spine, ``clk``       8           112 to 119           502                 R014
-   spine, ``pclk``      1           120                  169                 R014
+   tile t, ``clk``      28 a tile   28 t + c, 0 to 111   591 or 592          R015
+   spine, ``clk``       8           112 to 119           502                 R015
+   spine, ``pclk``      1           120                  169                 R015
    ===================  ==========  ===================  ==================  ======
 
 The block has 121 ``scan_in`` and 121 ``scan_out`` pins, 244 test pins with ``scan_en`` and
 ``scan_mode``. The chains of the tile are stitched once in the partition and are the same in all
-four tiles. All 121 chains shifted through the gate-level scan bench (R013, R014).
+four tiles. All 121 chains shifted through the gate-level scan bench (R013, R014, R015).
 
 Each SDFH flop drives the next stage from its inverting output QN, so the value held in a flop is
 inverted once for every inversion between it and ``scan_in``, buffer-tree inverters included. The
@@ -342,10 +365,10 @@ and position, position 0 next to ``scan_in``. The top's file names the tiles' fl
 
 ``make handoff`` writes the views of each level into ``build/handoff/<level>/``, for ``ns_tile`` and
 ``maragheh_ns``. It copies the final layout's results and the sign-off run's parasitics, so both
-levels must have been through the final flow and the sign-off command first. Table 12 lists the files
+levels must have been through the final flow and the sign-off command first. Table 13 lists the files
 of one level.
 
-.. table:: Table 12. Hand-off files of a level
+.. table:: Table 13. Hand-off files of a level
 
    =============================================  ======================================================
    File                                           Content
@@ -368,8 +391,9 @@ sign-off run at each corner (SS, TT, FF), in which every port delay counts from 
 sign-off session of that corner chose as nearest the mean clock arrival (``-reference_pin``), so each
 corner has its own file and names that register by its instance. Each file was read
 again on the final netlist and parasitics, and its worst setup and hold slack compared with the
-sign-off run's (``make handoff``). In the release run R014 all 18 files loaded in OpenSTA with no
-warning, and each gave the sign-off run's worst setup and hold slack within 0.001 ps. The writer drops the comments of the project's constraints, so
+sign-off run's (``make handoff``). In the release run R015 all 18 files loaded in OpenSTA with no
+warning, and each gave the sign-off run's worst setup and hold slack within 0.001 ps. The top's
+views come from the release 1.1 ECO. The writer drops the comments of the project's constraints, so
 the reasons for the exceptions are in ``constraints/``.
 
 The abstract of the top leaves the notch free on every layer. Its obstructions cover the rest of the
@@ -378,9 +402,9 @@ outline, the pins on the notch wall included, as those of every other edge do.
 9 Known limits
 ==============
 
-The items in Table 13 are open at the release run R014 (release 1.0, commit 8bc80e9).
+The items in Table 14 are open at the release run R015 (release 1.1, commit 9ee2ea9).
 
-.. list-table:: Table 13. Known limits and open items
+.. list-table:: Table 14. Known limits and open items
    :header-rows: 1
    :widths: 34 46 20
 
@@ -392,10 +416,12 @@ The items in Table 13 are open at the release run R014 (release 1.0, commit 8bc8
        bars, and between those pads and the wires on the pins beside them. The sign-off command
        draws the SRAMs' LEF pins under them in the tile's run, which passes, and not at the top. A
        project check finds every marker on an SRAM. The top is not signed off on these two rules.
-     - R013, R014
+     - R013, R014, R015
    * - DRC sampling
-     - the deck ran on 58 of the tile's 286 windows and 343 of the top's 1,715 in each of three draws
-     - R013
+     - the deck runs on 58 of the tile's 286 windows and 343 of the top's 1,715 in each draw. Three
+       draws ran at each level on release 1.0 and two on the top of release 1.1, whose windows
+       along the notch wall cover every pin of the sample stream
+     - R013, R015
    * - SRAM views
      - typical-only timing and abstract power, so SRAM pin slack, power and IR drop are estimates
      - R013
@@ -404,13 +430,6 @@ The items in Table 13 are open at the release run R014 (release 1.0, commit 8bc8
        a clock tree about 630 ps deep at the slow corner
      - R013
    * - memory port load
-     - 5,493 samples per 1,000 cycles against 5,000, with the AR channel 84% busy
-     - R007, R014
-   * - bench random stream
-     - the bench's clocked processes share one random stream, so the workload figure depends on
-       the simulator's process order: 5,493 in Verilator and 5,323 in the project's simulator at
-       seed 1, in each on the RTL and the final netlists alike
-     - R014
-   * - sample pins
-     - 72 nm inside the notch wall (section 2)
-     - R013
+     - 5,356 to 5,404 samples per 1,000 cycles at seeds 1 to 3 against 5,000, in both simulators,
+       on the RTL and the final netlists alike; the AR channel was 84% busy in R007
+     - R007, R015

@@ -940,8 +940,11 @@ R005), from this command:
 The testbench's workload run measures the sustained rate of the whole block on the RTL
 (bench_samples_per_kcycle, goal at least 5,000) and records the activity used for power analysis. On
 commit 69432c3 with LANES = 3 it reads 5,493 samples per 1,000 cycles in Verilator, about 1.37 per
-tile, and 5,368 to 5,479 over seeds 2 to 6 (run R007). The four-state simulator reads 5,323, because
-it draws the bench's random stream in another order. The RTL therefore meets the 5,000 goal.
+tile, and 5,368 to 5,479 over seeds 2 to 6 (run R007). The four-state simulator then read 5,323,
+because the bench's processes shared one random stream and it runs them in another order. Since
+release 1.1 every process of the bench draws from its own stream, and the workload reads 5,390,
+5,356 and 5,404 samples per 1,000 cycles at seeds 1 to 3 in both simulators (run R015). The RTL
+therefore meets the 5,000 goal.
 
 The model figure of 1.44 to 1.47 remains the estimate made before the RTL. The model does not
 include the RTL details of the row-pointer cache, the lanes, the dedup window and gather given in

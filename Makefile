@@ -61,7 +61,7 @@ check-floorplan: $(TILE_RESULTS)/3_place.def $(TOP_RESULTS)/3_place.def
 	python3 scripts/check_targets.py --tile-def $(TILE_RESULTS)/3_place.def --top-def $(TOP_RESULTS)/3_place.def
 
 # The top's DRC markers of the SRAMs' abstract rules, which the sign-off
-# command judges at the top alone (signoff/pending)
+# command judges at the top alone (tb/pending)
 SRAM_DRC_RUN ?= build/signoff/maragheh_ns_eco/drc
 .PHONY: check-sram-drc
 check-sram-drc:

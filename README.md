@@ -151,7 +151,7 @@ check of the top passed in both runs. The DRC deck runs on a sample of windows: 
 default draw and `make drc-wall`'s `--seed 2` together checked all six windows along the notch wall
 that hold sample pins (`scripts/drc_windows.py`), with no marker of another rule.
 
-Pending rows at release (`signoff/pending`):
+Pending rows at release (`tb/pending`):
 
 | row | reason, in short |
 |---|---|

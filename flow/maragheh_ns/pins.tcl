@@ -82,15 +82,18 @@ foreach names $west_groups {
 # over a tile, so pins there could only reach the packer through that gap:
 # global routing overflowed it 3.5 times over (R011). Region constraints name
 # only the outer edges, so these are placed here.
-# The router models the notch as an obstruction on every layer, and a pin
-# that ends on the wall touches it: each pin then gave one short and one
-# end-of-line marker (R011, 1,030). The pins stop short of the wall by the
-# spacing that M4 and M6 keep from wide metal (72 nm), which the router
-# applies to the obstruction; 56 nm still left 515 spacing markers.
+# The floorplan models the notch as an obstruction on every layer, and the
+# router takes it for metal of another net as wide as the notch: a pin that
+# ends on the wall shorts to it and breaks the end-of-line rule (R011, 1,030
+# markers). In the pin band the notch holds only the neighbour's wires that
+# land on these same pins, so there the obstruction on M4 and M6 steps back
+# from the wall by the spacing that the router keeps from it (72 nm, wide
+# metal), and the pins end on the wall. Elsewhere, and on every other layer,
+# the notch keeps the block's wires 72 nm from the wall.
 set sample [ports sample_*]
 set pitch  0.192
 set length 0.192
-set inset  0.072
+set clear  0.072
 set floor  [expr {$notch_y + $margin}]
 set m4_y   [expr {0.012 + 0.048 * ceil(($floor - 0.012) / 0.048)}]
 set m6_y   [expr {0.016 + 0.064 * ceil(($m4_y + $pitch / 2 - 0.016) / 0.064)}]
@@ -99,6 +102,8 @@ if {[llength $sample] > $room} {
     error "pins: [llength $sample] sample pins, room for $room on the notch wall"
 }
 set index 0
+set band_bottom $height
+set band_top    0.0
 foreach name $sample {
     if {$index % 2} {
         lassign {M6 0.032} layer width
@@ -108,6 +113,39 @@ foreach name $sample {
         set y [expr {$m4_y + ($index / 2) * $pitch}]
     }
     place_pin -pin_name $name -layer $layer -pin_size [list $length $width] \
-        -location [list [expr {$notch_x - $inset - $length / 2}] $y]
+        -location [list [expr {$notch_x - $length / 2}] $y]
+    set band_bottom [expr {min($band_bottom, $y - $width / 2)}]
+    set band_top    [expr {max($band_top, $y + $width / 2)}]
     incr index
 }
+
+# Notch model in the pin band
+set wall   [expr {round($notch_x * $micron)}]
+set step   [expr {round($clear * $micron)}]
+set bottom [expr {round(($band_bottom - $clear) * $micron)}]
+set top    [expr {round(($band_top + $clear) * $micron)}]
+set pieces 0
+foreach obstruction [$block getObstructions] {
+    set box   [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if {[$layer getName] ni {M4 M6} || [$box xMin] != $wall} {
+        continue
+    }
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    if {$y0 > $bottom || $y1 < $top} {
+        error "pins: the notch obstruction on [$layer getName] does not span the pin band"
+    }
+    odb::dbObstruction_destroy $obstruction
+    odb::dbObstruction_create $block $layer $x0 $y0 $x1 $bottom
+    odb::dbObstruction_create $block $layer $x0 $top $x1 $y1
+    odb::dbObstruction_create $block $layer [expr {$x0 + $step}] $bottom $x1 $top
+    incr pieces 3
+}
+if {$pieces != 6} {
+    error "pins: $pieces notch pieces on M4 and M6, six expected"
+}
+puts [format "pins: %d sample pins on the notch wall at x = %.3f um from y = %.3f to %.3f um; notch on M4 and M6 clear of the wall by %.3f um there" \
+    [llength $sample] $notch_x $band_bottom $band_top $clear]

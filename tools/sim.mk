@@ -6,7 +6,7 @@ GATES_BUILD        ?= $(TOOLS_ROOT)/build/gates
 GATES_SEED         ?= 1
 GATES_THREADS      ?= 2
 GATES_TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
-GATES_TOP_NETLIST  ?= $(TOP_ECO_RESULTS)/6_final.v
+GATES_TOP_NETLIST  ?= $(TOP_RESULTS)/6_final.v
 GATES_TILE_CHAINS  ?= $(GATES_BUILD)/ns_tile/scan_chains.txt
 GATES_TOP_CHAINS   ?= $(GATES_BUILD)/maragheh_ns/scan_chains.txt
 

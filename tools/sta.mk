@@ -4,7 +4,7 @@
 STA_ROOT         := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 STA_RUNS         ?= $(STA_ROOT)/build/sta
 STA_TILE_SIGNOFF ?= $(STA_ROOT)/build/signoff/ns_tile
-STA_TOP_SIGNOFF  ?= $(STA_ROOT)/build/signoff/maragheh_ns_eco
+STA_TOP_SIGNOFF  ?= $(STA_ROOT)/build/signoff/maragheh_ns
 STA_TIMER        ?= sta
 STA_THREADS      ?= 1
 

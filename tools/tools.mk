@@ -196,40 +196,12 @@ tile-views:
 	done
 
 # ---------------------------------------------------------------------------
-# Release 1.1 ECO of the top
+# Top views
 # ---------------------------------------------------------------------------
-# The ECO starts from release 1.0's routed top as the flow rebuilds it, runs
-# eco/maragheh_ns/pins_on_wall.tcl on it and writes the fill stage of the
-# flow variant eco, whose final report and GDS merge the stock flow makes.
-# It is redone when the start database or the ECO's scripts change in content.
-TOP_ECO_RESULTS := $(FLOW_BUILD)/maragheh_ns/results/asap7/maragheh_ns/eco
-TOP_ECO_REPORTS := $(FLOW_BUILD)/maragheh_ns/reports/asap7/maragheh_ns/eco
-TOP_ECO_LOGS    := $(FLOW_BUILD)/maragheh_ns/logs/asap7/maragheh_ns/eco
-TOP_ECO_STAMP   := $(FLOW_BUILD)/maragheh_ns/eco_inputs.sha
-TOP_ECO_SCRIPTS := $(sort $(wildcard $(TOOLS_ROOT)/eco/maragheh_ns/*.tcl))
-
-$(TOP_ECO_STAMP): FORCE
-	$(call stamp,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_SCRIPTS),FLOW_CORES=$(FLOW_CORES))
-
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_STAMP)
-	rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS) $(TOP_ECO_LOGS)
-	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS) $(TOP_ECO_LOGS)
-	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/
-	ECO_START=$(TOP_RESULTS)/6_final.odb ECO_RESULTS=$(TOP_ECO_RESULTS) ECO_REPORTS=$(TOP_ECO_REPORTS) \
-	    $(LAYPNR) -threads $(FLOW_CORES) -exit $(TOOLS_ROOT)/eco/maragheh_ns/pins_on_wall.tcl \
-	    > $(TOP_ECO_LOGS)/6_0_eco.log 2>&1 || { tail -20 $(TOP_ECO_LOGS)/6_0_eco.log; exit 1; }
-	grep '^eco:' $(TOP_ECO_LOGS)/6_0_eco.log
-	$(TOP_FLOW) CTS_ARGS="$(TOP_CTS_ARGS)" FLOW_VARIANT=eco do-6_report do-gds
-	test -s $@
-
-.PHONY: top-eco
-top-eco: top-final
-	$(MAKE) --no-print-directory $(TOP_ECO_RESULTS)/6_final.gds
-
 # The top's own views for the hand-off, written the same way from its final
-# layout: release 1.1's ECO by default, release 1.0's with TOP_VIEW_VARIANT=base.
+# layout.
 TOP_CORNERS      ?= WC TC BC
-TOP_VIEW_VARIANT ?= eco
+TOP_VIEW_VARIANT ?= base
 
 .PHONY: top-views
 top-views:

@@ -7,9 +7,8 @@ include tools/tools.mk
 
 LEVELS := ns_tile maragheh_ns
 
-# Sign-off configurations of the release: the tile, and the top's release 1.1
-# ECO (signoff/maragheh_ns.toml still signs off release 1.0's top)
-RELEASE_CONFIGS := ns_tile maragheh_ns_eco
+# Sign-off configurations of the release
+RELEASE_CONFIGS := ns_tile maragheh_ns
 
 # ---------------------------------------------------------------------------
 # Model and directed cases
@@ -62,42 +61,33 @@ check-floorplan: $(TILE_RESULTS)/3_place.def $(TOP_RESULTS)/3_place.def
 
 # The top's DRC markers of the SRAMs' abstract rules, which the sign-off
 # command judges at the top alone (tb/pending)
-SRAM_DRC_RUN ?= build/signoff/maragheh_ns_eco/drc
+SRAM_DRC_RUN ?= build/signoff/maragheh_ns/drc
 .PHONY: check-sram-drc
 check-sram-drc:
-	python3 scripts/check_sram_drc.py --drc $(SRAM_DRC_RUN) --top-def $(TOP_ECO_RESULTS)/6_final.def
+	python3 scripts/check_sram_drc.py --drc $(SRAM_DRC_RUN) --top-def $(TOP_RESULTS)/6_final.def
 
 # Final layouts against the targets, with the sign-off runs' IR figures; the
-# top is release 1.1's ECO, whose sample pins must end on the notch wall
+# top's sample pins must end on the notch wall
 .PHONY: check-targets
 check-targets:
-	python3 scripts/check_targets.py --final --top-def $(TOP_ECO_RESULTS)/6_final.def \
-	    --top-lef $(TOP_ECO_RESULTS)/maragheh_ns.lef --top-signoff build/signoff/maragheh_ns_eco
-	python3 scripts/bist_map.py --top-netlist $(TOP_ECO_RESULTS)/6_final.v --out build/signoff/bist_map.txt
+	python3 scripts/check_targets.py --final --top-def $(TOP_RESULTS)/6_final.def \
+	    --top-lef $(TOP_RESULTS)/maragheh_ns.lef --top-signoff build/signoff/maragheh_ns
+	python3 scripts/bist_map.py --top-netlist $(TOP_RESULTS)/6_final.v --out build/signoff/bist_map.txt
 
 # DRC windows along the notch wall. The deck runs on a sample of the windows,
-# so the ECO top's drc runs again on other draws, and every window that holds
+# so the top's drc runs again on other draws, and every window that holds
 # a sample pin must have been checked by the sign-off run's draw or by one of
 # these. Run it after make signoff.
 DRC_WALL_SEEDS ?= 2
 .PHONY: drc-wall
 drc-wall:
 	for seed in $(DRC_WALL_SEEDS); do \
-	    signoff run signoff/maragheh_ns_eco.toml --only drc --seed $$seed \
-	        --out build/signoff/maragheh_ns_eco.seed$$seed || exit 1; \
+	    signoff run signoff/maragheh_ns.toml --only drc --seed $$seed \
+	        --out build/signoff/maragheh_ns.seed$$seed || exit 1; \
 	done
-	python3 scripts/drc_windows.py --top-def $(TOP_ECO_RESULTS)/6_final.def \
-	    --drc default=build/signoff/maragheh_ns_eco/drc \
-	    $(foreach seed,$(DRC_WALL_SEEDS),seed$(seed)=build/signoff/maragheh_ns_eco.seed$(seed)/drc)
-
-# The sample pins at the notch wall in release 1.0 and in the ECO, side by side
-.PHONY: wall-image
-wall-image:
-	python3 scripts/wall_image.py --before $(TOP_RESULTS)/6_final.gds --after $(TOP_ECO_RESULTS)/6_final.gds \
-	    --out build/wall_before.png build/wall_after.png
-	magick build/wall_before.png build/wall_after.png -bordercolor white -border 6 +append \
-	    -gravity north -splice 0x20 -font DejaVu-Sans -pointsize 14 -annotate +0+2 "release 1.0 (left) and 1.1 (right): M4 blue, M6 red, notch wall black" \
-	    -colors 16 -strip doc/images/maragheh_ns_wall.png
+	python3 scripts/drc_windows.py --top-def $(TOP_RESULTS)/6_final.def \
+	    --drc default=build/signoff/maragheh_ns/drc \
+	    $(foreach seed,$(DRC_WALL_SEEDS),seed$(seed)=build/signoff/maragheh_ns.seed$(seed)/drc)
 
 # ---------------------------------------------------------------------------
 # Hand-off views
@@ -118,7 +108,7 @@ MODES   := func shift bist
 # timing views must be the ones the top's sign-off read.
 HANDOFF_SDC_RUNS            ?= build/handoff-sdc
 HANDOFF_SIGNOFF_ns_tile     ?= build/signoff/ns_tile
-HANDOFF_SIGNOFF_maragheh_ns ?= build/signoff/maragheh_ns_eco
+HANDOFF_SIGNOFF_maragheh_ns ?= build/signoff/maragheh_ns
 HANDOFF_TILE_VIEWS          ?= $(TILE_RESULTS)
 HANDOFF_STA                 := sta -no_splash -threads 1 -exit
 
@@ -176,9 +166,9 @@ HANDOFF_VIEWS = $(1).gds $(1).v $(1).lef $(foreach corner,WC TC BC,$(1)_$(corner
                 $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).sdc)) \
                 scan_chains.txt
 
-# One level's views: the tile's layout, and the top's release 1.1 ECO
+# One level's views from its final layout
 HANDOFF_VARIANT_ns_tile     ?= base
-HANDOFF_VARIANT_maragheh_ns ?= eco
+HANDOFF_VARIANT_maragheh_ns ?= base
 
 define handoff_level
 	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
@@ -196,7 +186,7 @@ endef
 handoff: top-views gates-chains-tile gates-chains-top handoff-sdc-check tile-budgets
 	$(foreach level,$(LEVELS),$(call handoff_level,$(level)))
 	cp $(HANDOFF_SDC_RUNS)/budgets/tile_budgets.* $(HANDOFF)/ns_tile/
-	python3 scripts/bist_map.py --top-netlist $(TOP_ECO_RESULTS)/6_final.v --out $(HANDOFF)/maragheh_ns/bist_map.txt
+	python3 scripts/bist_map.py --top-netlist $(TOP_RESULTS)/6_final.v --out $(HANDOFF)/maragheh_ns/bist_map.txt
 	$(MAKE) --no-print-directory handoff-verify
 
 # Every view of both levels is there and not empty
@@ -218,9 +208,8 @@ early: $(TILE_RESULTS)/3_place.def $(TOP_RESULTS)/3_place.def
 	signoff run -j $(FLOW_CORES) signoff/maragheh_ns.toml --early $(TOP_RESULTS)/3_place.def
 
 # The whole sign-off: both levels rebuilt to GDS where their inputs changed,
-# the ECO applied to the top with its abstract written, the tile's run to its
-# verdict, then the ECO top's, which reads the tile's run, then every own
-# check. Each step runs even when an earlier one failed, and the target fails
+# the top's abstract written, the tile's run to its verdict, then the top's,
+# which reads the tile's run, then every own check. Each step runs even when an earlier one failed, and the target fails
 # if any did.
 OWN_CHECKS := gates-scan-tile gates-scan-top gates-reset-tile gates-reset-top gates-bist \
               sta-tile-timing sta-sram-pins sta-tile-clocks sta-top-timing sta-top-clocks \
@@ -236,7 +225,7 @@ signoff:
 	step() { name=$$1; shift; echo "=== $$name"; \
 	    if "$$@"; then echo "pass  $$name" >> $(SIGNOFF_SUMMARY); \
 	    else echo "FAIL  $$name" >> $(SIGNOFF_SUMMARY); failed=1; fi; }; \
-	step layout $(MAKE) --no-print-directory tile-final top-final top-eco top-views; \
+	step layout $(MAKE) --no-print-directory tile-final top-final top-views; \
 	for config in $(RELEASE_CONFIGS); do \
 	    step "sign-off $$config" signoff run signoff/$$config.toml --record; \
 	done; \

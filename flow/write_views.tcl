@@ -73,8 +73,8 @@ if {$::env(VIEW_LEF)} {
     set die    [$block getDieArea]
     set width  [expr {[$die dx] / $micron}]
     set height [expr {[$die dy] / $micron}]
-    # The release 1.1 ECO steps the notch back from the wall on the pin
-    # layers in the pin band, so the notch is the box around all pieces.
+    # In the sample pins' band the notch steps back from the wall on the pin
+    # layers, so the notch is the box around all pieces.
     set notches {}
     set pieces [$block getObstructions]
     if {[llength $pieces]} {

@@ -17,7 +17,6 @@ PLATFORM     = FLOW_HOME / "platforms" / "asap7"
 BUILD        = ROOT / "build" / "flow"
 TILE_RESULTS = BUILD / "ns_tile" / "results" / "asap7" / "ns_tile" / "base"
 TOP_RESULTS  = BUILD / "maragheh_ns" / "results" / "asap7" / "maragheh_ns" / "base"
-TOP_ECO      = BUILD / "maragheh_ns" / "results" / "asap7" / "maragheh_ns" / "eco"
 SRAMS        = ["fakeram_256x64", "fakeram7_256x32", "fakeram7_256x34", "fakeregfile_128x64", "fakeregfile_64x64"]
 
 # The outline is sized for 54% from the synthesized cell area. Resizing, the
@@ -734,17 +733,17 @@ def main():
     parser.add_argument("--tile-lef", default=TILE_RESULTS / "ns_tile.lef")
     parser.add_argument("--tile-signoff", default=ROOT / "build" / "signoff" / "ns_tile",
                         help="sign-off folder or report.json of the tile")
-    parser.add_argument("--top-signoff", default=ROOT / "build" / "signoff" / "maragheh_ns_eco",
+    parser.add_argument("--top-signoff", default=ROOT / "build" / "signoff" / "maragheh_ns",
                         help="sign-off folder or report.json of the top")
-    parser.add_argument("--top-run", default="maragheh_ns_eco",
+    parser.add_argument("--top-run", default="maragheh_ns",
                         help="configuration whose sign-off run the top's IR figures come from")
-    parser.add_argument("--top-lef", default=TOP_ECO / "maragheh_ns.lef",
+    parser.add_argument("--top-lef", default=TOP_RESULTS / "maragheh_ns.lef",
                         help="the top's abstract, with --final")
     parser.add_argument("--tile-only", action="store_true")
     options = parser.parse_args()
     stage = "6_final.def" if options.final else "3_place.def"
     tile_def = Path(options.tile_def or TILE_RESULTS / stage)
-    top_def = Path(options.top_def or (TOP_ECO if options.final else TOP_RESULTS) / stage)
+    top_def = Path(options.top_def or TOP_RESULTS / stage)
 
     report = Report()
     tile = top = None

@@ -90,6 +90,67 @@ drc-wall:
 	    $(foreach seed,$(DRC_WALL_SEEDS),seed$(seed)=build/signoff/maragheh_ns.seed$(seed)/drc)
 
 # ---------------------------------------------------------------------------
+# Cells, power and clock arrival
+# ---------------------------------------------------------------------------
+# After make signoff: cells and area by class, power by group from the
+# sign-off runs, and clock arrival by register group, flat, at SS and TT.
+# Release 1.1's baseline (R016) was taken with MEASURE_ROOT on its build and
+# MEASURE_TOP and MEASURE_TOP_RUN on its ECO.
+# MEASURE_ROOT is a checkout with its build/, this one or a release's kept
+# elsewhere. The reports go to MEASURE_OUT.
+MEASURE_ROOT    ?= $(CURDIR)
+MEASURE_OUT     ?= $(CURDIR)/build/measure
+MEASURE_SCRIPTS := $(CURDIR)/scripts
+MEASURE_FLOW    := $(MEASURE_ROOT)/build/flow
+MEASURE_SIGNOFF := $(MEASURE_ROOT)/build/signoff
+MEASURE_TILE    := $(MEASURE_FLOW)/ns_tile/results/asap7/ns_tile/base
+MEASURE_TOP     ?= $(MEASURE_FLOW)/maragheh_ns/results/asap7/maragheh_ns/base
+MEASURE_TOP_RUN ?= $(MEASURE_SIGNOFF)/maragheh_ns
+MEASURE_CORNERS ?= SS TT
+MEASURE_THREADS ?= 1
+
+MEASURE_BLOCK := --lef $(MEASURE_TILE)/ns_tile.lef --lib $(MEASURE_TILE)/ns_tile_TC.lib
+MEASURE_CLOCKS := $(foreach level,tile top,$(foreach corner,$(MEASURE_CORNERS),$(MEASURE_OUT)/clock_$(level)_$(corner).txt))
+
+.PHONY: measure
+measure: $(MEASURE_OUT)/cells.txt $(MEASURE_OUT)/power_tile.txt $(MEASURE_OUT)/power_top.txt $(MEASURE_CLOCKS)
+
+$(MEASURE_OUT)/cells.txt: $(MEASURE_FLOW)/ns_tile/synth/ns_tile.v $(MEASURE_TILE)/6_final.def \
+                          $(MEASURE_FLOW)/maragheh_ns/synth/maragheh_ns.v $(MEASURE_TOP)/6_final.def
+	@mkdir -p $(dir $@)
+	python3 $(MEASURE_SCRIPTS)/measure_cells.py $(MEASURE_BLOCK) --output $@ \
+	    --level ns_tile=$(MEASURE_FLOW)/ns_tile/synth/ns_tile.v,$(MEASURE_TILE)/6_final.def \
+	    --level maragheh_ns=$(MEASURE_FLOW)/maragheh_ns/synth/maragheh_ns.v,$(MEASURE_TOP)/6_final.def
+
+$(MEASURE_OUT)/power_tile.txt: $(MEASURE_SIGNOFF)/ns_tile/power/instances.tsv
+	@mkdir -p $(dir $@)
+	python3 $(MEASURE_SCRIPTS)/measure_power.py $(MEASURE_SIGNOFF)/ns_tile --output $@ \
+	    --limits $(MEASURE_ROOT)/signoff/ns_tile.limits.toml
+
+$(MEASURE_OUT)/power_top.txt: $(MEASURE_TOP_RUN)/power/instances.tsv $(MEASURE_SIGNOFF)/ns_tile/report.json
+	@mkdir -p $(dir $@)
+	python3 $(MEASURE_SCRIPTS)/measure_power.py $(MEASURE_TOP_RUN) $(MEASURE_BLOCK) --output $@ \
+	    --block-run $(MEASURE_SIGNOFF)/ns_tile
+
+# One timer session a level and corner, func mode. The session's facts end in
+# an end line only when every group was filled.
+MEASURE_LEVEL_tile = STA_TOP=ns_tile STA_TOP_DIR=$(MEASURE_SIGNOFF)/ns_tile STA_TILE_DIR=
+MEASURE_LEVEL_top  = STA_TOP=maragheh_ns STA_TOP_DIR=$(MEASURE_TOP_RUN) STA_TILE_DIR=$(MEASURE_SIGNOFF)/ns_tile
+MEASURE_INPUTS_tile = $(MEASURE_SIGNOFF)/ns_tile/report.json
+MEASURE_INPUTS_top  = $(MEASURE_TOP_RUN)/report.json $(MEASURE_SIGNOFF)/ns_tile/report.json
+
+define measure_clock
+$(MEASURE_OUT)/clock_$(1)_$(2).txt: $(MEASURE_INPUTS_$(1))
+	@rm -rf $(MEASURE_OUT)/clock_$(1)_$(2) && mkdir -p $(MEASURE_OUT)/clock_$(1)_$(2)
+	$(MEASURE_LEVEL_$(1)) STA_MODE=func STA_CORNER=$(2) STA_ROOT=$(MEASURE_ROOT) STA_OUT=$(MEASURE_OUT)/clock_$(1)_$(2) \
+	    sta -no_splash -threads $(MEASURE_THREADS) -exit $(MEASURE_SCRIPTS)/clock_arrival.tcl \
+	    > $(MEASURE_OUT)/clock_$(1)_$(2)/session.log 2>&1
+	tail -n 1 $(MEASURE_OUT)/clock_$(1)_$(2)/facts.tsv | grep -qx end
+	cp $(MEASURE_OUT)/clock_$(1)_$(2)/clock_arrival.txt $$@
+endef
+$(foreach level,tile top,$(foreach corner,$(MEASURE_CORNERS),$(eval $(call measure_clock,$(level),$(corner)))))
+
+# ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
 # Each level's GDS, abstract, timing views per corner, final netlist,

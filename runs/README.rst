@@ -43,11 +43,12 @@ stage does not give.
    R012   2645f66   ns_tile      sign-off    3      +26.1     0.0       +6.9 ps   --      0      69,875  r012_signoff.rst
    R012   2645f66   maragheh_ns  sign-off    --     +8.9      0.0       +10.4 ps  --      0      33,736  r012_signoff.rst
    R013   0967cef   ns_tile      sign-off    3      +31.5     0.0       +8.5 ps   27      0      69,977  r013_closure.rst
-   R013   0967cef   maragheh_ns  sign-off    --     +16.2     0.0       +9.4 ps   478     0      35,284  r013_closure.rst
+   R013   0967cef   maragheh_ns  sign-off    --     +16.2     0.0       +9.4 ps   178     0      35,284  r013_closure.rst
    R014   8bc80e9   ns_tile      release     3      +31.5     0.0       +8.5 ps   27      0      69,977  r014_release.rst
-   R014   8bc80e9   maragheh_ns  release     --     +16.2     0.0       +9.4 ps   478     0      35,284  r014_release.rst
+   R014   8bc80e9   maragheh_ns  release     --     +16.2     0.0       +9.4 ps   178     0      35,284  r014_release.rst
    R015   9ee2ea9   ns_tile      release     3      +31.5     0.0       +8.5 ps   27      0      69,977  r015_release.rst
    R015   9ee2ea9   top ECO      release     --     +16.2     0.0       +9.4 ps   --      0      35,284  r015_release.rst
+   R016   9ee2ea9   both         baseline    3      --        --        --        27/178  --     --      r016_baseline.rst
    =====  ========  ===========  ==========  =====  ========  ========  ========  ======  =====  ======  =====================================
 
 Cells of R002 are those at LANES = 3; the record gives the other values. The
@@ -66,4 +67,9 @@ release 1.0: ``make signoff``, ``make handoff`` and ``--release`` at each
 level on one clean checkout, with R013's netlists and figures. R015 is the
 release 1.1: the same steps, with the top signed off as its ECO, which
 moves the sample pins onto the notch wall. Its top row gives the ECO's
-figures, and its DRC column the router's markers after the ECO.
+figures, and its DRC column the router's markers after the ECO. R016
+measures release 1.1's layouts as the baseline of release 1.2 (cells and area
+by class, power by group, clock arrival, global-route overflow). It found
+that the 478 tracks once quoted for the top were the count of one round of
+the router, and that its first route overflows by 178 tracks; R013 and R014
+give that figure here.

@@ -114,6 +114,10 @@ export MAX_FANOUT             = 64
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 
+# Global routing stopped at its default 30 rounds with overflow left that
+# further rounds remove (R016).
+export GLOBAL_ROUTE_ARGS   = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+
 # ---------------------------------------------------------------------------
 # Final report
 # ---------------------------------------------------------------------------

@@ -35,18 +35,26 @@ lint:
 	    $(RTL_FILES) rtl/macros/*.sv -v $(KIT_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
 	    -v $(KIT_MODELS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
-bench:
-	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml --only lock,design,bench || exit 1; \
-	done
+# Each of these runs writes a folder of its own, so that they can run side
+# by side, and each is given its cores, which would otherwise be all of the
+# machine's.
+BENCH_CORES  ?= 2
+MUTANT_CORES ?= 8
 
-coverage:
-	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml --only coverage --out build/signoff/$$level.coverage || exit 1; \
-	done
+BENCH_RUNS    := $(addprefix bench-,$(LEVELS))
+COVERAGE_RUNS := $(addprefix coverage-,$(LEVELS))
+.PHONY: $(BENCH_RUNS) $(COVERAGE_RUNS)
+bench: $(BENCH_RUNS)
+coverage: $(COVERAGE_RUNS)
+
+$(BENCH_RUNS): bench-%:
+	signoff run -j $(BENCH_CORES) signoff/$*.toml --only lock,design,bench --out build/signoff/$*.bench
+
+$(COVERAGE_RUNS): coverage-%:
+	signoff run -j $(BENCH_CORES) signoff/$*.toml --only coverage --out build/signoff/$*.coverage
 
 mutants:
-	signoff run signoff/maragheh_ns.toml --only mutants
+	signoff run -j $(MUTANT_CORES) signoff/maragheh_ns.toml --only mutants --out build/signoff/maragheh_ns.mutants
 
 # ---------------------------------------------------------------------------
 # Implementation
@@ -263,10 +271,13 @@ handoff-verify:
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
-.PHONY: early signoff
-early: $(TILE_RESULTS)/3_place.def $(TOP_RESULTS)/3_place.def
-	signoff run -j $(FLOW_CORES) signoff/ns_tile.toml --early $(TILE_RESULTS)/3_place.def
-	signoff run -j $(FLOW_CORES) signoff/maragheh_ns.toml --early $(TOP_RESULTS)/3_place.def
+.PHONY: early early-ns_tile early-maragheh_ns signoff
+EARLY_CORES ?= 4
+early: early-ns_tile early-maragheh_ns
+early-ns_tile: $(TILE_RESULTS)/3_place.def
+	signoff run -j $(EARLY_CORES) signoff/ns_tile.toml --early $< --out build/signoff/ns_tile.early
+early-maragheh_ns: $(TOP_RESULTS)/3_place.def
+	signoff run -j $(EARLY_CORES) signoff/maragheh_ns.toml --early $< --out build/signoff/maragheh_ns.early
 
 # The whole sign-off: both levels rebuilt to GDS where their inputs changed,
 # the top's abstract written, the tile's run to its verdict, then the top's,
@@ -298,6 +309,41 @@ signoff:
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
-.PHONY: ci
-ci: lint bench coverage mutants place
-	$(MAKE) -k equivalence check-floorplan early
+# Every part runs in a make of its own, CI_JOBS at a time, as soon as the
+# parts it needs have passed. Each keeps its log in build/ci. A failed part
+# fails CI, and the parts that do not need it still run.
+CI_LOGS := build/ci
+CI_JOBS ?= 3
+
+CI_PARTS := ci-mutants ci-tile ci-early-ns_tile ci-top ci-early-maragheh_ns ci-equivalence \
+            ci-check-floorplan $(addprefix ci-,$(BENCH_RUNS) $(COVERAGE_RUNS)) ci-lint
+
+# A part runs the target of its name, but for the two layout parts
+CI_GOALS = $(@:ci-%=%)
+ci-tile: CI_GOALS = tile-place tile-views $(TILE_RESULTS)/3_place.def
+ci-top:  CI_GOALS = top-place $(TOP_RESULTS)/3_place.def
+
+# The top's synthesis reads the tile's timing view, and every part that reads
+# a placed level waits until it has been written as DEF.
+ci-top ci-equivalence ci-early-ns_tile: ci-tile
+ci-early-maragheh_ns: ci-top
+ci-check-floorplan: ci-tile ci-top
+
+.PHONY: ci ci-parts $(CI_PARTS)
+$(CI_PARTS):
+	@mkdir -p $(CI_LOGS); start=$$(date +%s); \
+	$(MAKE) --no-print-directory --no-keep-going -j1 $(CI_GOALS) > $(CI_LOGS)/$@.log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	cat $(CI_LOGS)/$@.log; echo "=== $@: exit $$status after $$seconds s"; \
+	if [ $$status -eq 0 ]; then verdict=pass; else verdict=FAIL; fi; \
+	printf '%-9s%-26s%6s s\n' $$verdict $@ $$seconds >> $(CI_LOGS)/summary.txt; exit $$status
+
+ci-parts: $(CI_PARTS)
+
+ci:
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS)
+	@$(MAKE) --no-print-directory -k -j$(CI_JOBS) --output-sync=target ci-parts; status=$$?; \
+	for part in $(CI_PARTS); do \
+	    grep -q " $$part " $(CI_LOGS)/summary.txt 2>/dev/null || printf '%-9s%-26s\n' "not run" $$part >> $(CI_LOGS)/summary.txt; \
+	done; \
+	echo "=== summary"; cat $(CI_LOGS)/summary.txt; exit $$status

@@ -242,9 +242,13 @@ The test command, which CI runs through `.ci/run` on a clean checkout, is
 
 It runs Verilator's lint of the RTL, the bench at both levels (`signoff run ... --only
 lock,design,bench`), the coverage check at both levels, the mutation check of the top (`--only
-mutants`, about ten minutes), the flow of both levels through placement with its constraint and
-supply checks, the equivalence of the placed tile with the RTL, `signoff run --early` at both levels
-and the check of the placed design against the floorplan and scan targets. Other targets:
+mutants`, about twenty minutes and the longest part), the flow of both levels through placement with
+its constraint and supply checks, the equivalence of the placed tile with the RTL, `signoff run
+--early` at both levels and the check of the placed design against the floorplan and scan targets.
+These parts run side by side, three at a time (`CI_JOBS`), each as soon as the layout it reads has
+been built. Every part keeps its log in `build/ci`, and `build/ci/summary.txt` gives each part's
+result and time. A failed part fails CI, and the parts that do not need its results still run. Other
+targets:
 
 | target | what it does |
 |---|---|

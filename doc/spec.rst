@@ -1026,6 +1026,27 @@ tree matches to the tile's insertion delay (section 11), and for ``seed_tready``
 memory port outputs keep about 320 ps for clock-to-QN, the gate and the wire to the pin. Ports take a
 BUFx4 driver and a 5 fF load.
 
+9.5 Registers and their polarity
+--------------------------------
+
+The kit's flip-flops, and their scan twins, have only an inverted output (QN). The equivalence
+checks compare each register's stored value with the RTL's, register by register, so synthesis
+keeps every register at the RTL's polarity, and an inverter behind QN restores the true value where a
+reader needs it. Release 1.1's tile holds 5,126 such inverters, one for almost every third register
+(run R016). Synthesis may not store a complement on its own, because the checks could not pair that
+register with the RTL's.
+
+From release 1.2 the RTL itself stores the complement where its readers take it, so that QN drives
+them directly:
+
+* a bitmap or flag array that is set and tested stores "not yet set", which resets to all ones,
+* a buffer that is read through a multiplexer stores the complement and inverts once after the
+  multiplexer, a cost of one inverter per output bit in place of one per entry,
+* a register whose only readers combine it in inverted form stores that form.
+
+A register that stores a complement is named for what it stores. Tile ports keep their true
+polarity. Both equivalence checks then pair every register as before, since the RTL is the reference.
+
 10 Floorplan
 ============
 
@@ -1089,57 +1110,136 @@ feature-gather engine, drawn as a polygon. Table 20 places the main regions.
 
 The 1,244 memory port pins (4 x 311) spread along the whole south edge on the vertical layers, an
 average pitch of about 0.38 um. The 515 sample stream pins lie on the notch's west wall, alternating
-on M4 and M6 every 0.192 um. The notch floor lies only 6.48 um above tile 3, and the top has no
+on M4 and M6 every 0.192 um. The notch floor lies only a tile gap above tile 3, and the top has no
 horizontal layer over a tile (M7 runs north-south), so pins on the floor could reach the packer only
 through that gap (run R011). For the same reason the seed stream, APB, test pins, ``pclk`` and both
 resets lie on the west edge above the north tiles, and ``clk`` enters on the south edge at the
 spine. The top routes signals up to M7, and M8 and M9 carry its supply.
 
+The floorplan draws the notch as an obstruction on every layer, which the router treats as wide
+metal of another net, 72 nm away from any wire. The sample pins end on the wall, so in their band
+(the pins' extent and 72 nm beyond it) the obstruction on M4 and M6 starts 72 nm east of the wall.
+The notch there holds only the feature-gather engine's wires that land on these pins. Everywhere
+else, and on every other layer, the block keeps its metal 72 nm from the wall. Release 1.1 reached
+the same shapes by an ECO of the routed top (run R015); from release 1.2 the floorplan places them.
+
 10.4 Die outline
 ----------------
 
-The outline is derived from the measured tile and the routing of the top, as follows (run R011,
-routed tile of R010 at LANES = 3):
+The outlines are derived by the floorplan scripts from the synthesized tile, in this order:
 
-::
+1. The tile's cell area is summed from the synthesized netlist, each flop at the size of its scan
+   twin.
+2. The five SRAM columns and their channels fix the width of the macro region and the least core
+   height.
+3. The core area is the cell area at 54% utilization plus the area that the columns and their
+   halos block. Of the heights on the 2.16 um row step that hold the columns, the one that gives
+   the smallest die (next step) is taken, and the width follows from the area.
+4. The die height H is the larger of two bounds: the east column (south strip, two tiles and the
+   gap between them) must fit under the notch, in four fifths of H less the edge clearance, and the
+   width W = 1.4 H must hold two tiles and a spine of at least 30 um. H is rounded up to the
+   10.8 um step and W to 8.64 um, so the notch corner stays on the 2.16 um grid.
+5. The notch is W/4 by H/5. Tiles stand on multiples of 8.64 um with at least 1.08 um between
+   them in a column, so the channel is at most 9.72 um, under the 10 um of the floorplan rules.
+6. The south strip is sized from the memory port registers at half utilization, at least 12.96 um.
 
-   tile cells after scan swap    10,748 um2 (16,569 registers)
-   tile rows at 54%              the five SRAM columns, 128.30 um wide, and a logic strip
-                                 of 82.08 um over the core's height
-   tile outline                  214.704 x 123.12 um (core 210.38 x 118.8 um)
-   south strip                   12.96 um of rows; the memory buses of two ports (about 600
-                                 nets) run sideways under each column of tiles, and 6.48 um
-                                 of rows overflowed global routing by 40%
-   tile rows                     y = 17.28 and 146.88 um (multiples of 8.64 um, where rows
-                                 and M6 tracks meet), 6.48 um apart
-   east column under the notch   146.88 + 123.12 = 270.0 <= 0.8 H - 2.16, so H >= 340.2,
-                                 345.6 um on the 10.8 um step
-   die                           W = 1.4 H = 483.84 um, H = 345.6 um
-   notch                         W / 4 x H / 5 = 120.96 x 69.12 um
-   spine                         483.84 - 2 x 2.16 - 2 x 214.704 = 50.11 um
+Pins, SRAM places and the supply grid are placed from the outline by query, so a new tile area
+moves all of them without any edited coordinate.
 
-The die is 167,215 um2 less the notch's 8,361 um2, 158,854 um2 in all. The north strip above the
-tiles, 73 um high west of the notch, holds the APB block, the seed dealer and the record packer.
-Tiles in a column are 6.48 um apart, within the 10 um that the floorplan allows.
+Table 20a gives the outline of each release. Release 1.1 used the tile of run R010 (LANES = 3).
+
+.. table:: Table 20a. Outlines
+
+   ========================  ========================  ========================
+   Quantity                  Release 1.1 (R015)        Release 1.2
+   ========================  ========================  ========================
+   tile cells (synthesized)  57,857                    at most 52,000
+   tile cell area            10,748 um2 (scan twins)   from synthesis
+   tile outline              214.704 x 123.12 um       from step 3
+   die                       483.84 x 345.6 um         from step 4
+   notch                     120.96 x 69.12 um         W/4 x H/5
+   ========================  ========================  ========================
 
 11 Clocking
 ===========
 
-Each tile builds its own ``clk`` tree from its clock pin. The SRAM clock pins (``clk``, ``wclk`` and
-``rclk``) are sinks of the same tree as the registers, with no branch or skew budget of their own,
-so the SRAM budgets of section 9.2 hold without a skew term. Clock gating uses the ICG wrapper
-``ns_clock_gate``.
+11.1 Register paths between the levels
+--------------------------------------
 
-The top ``clk`` tree starts at the pin at the foot of the spine and runs up the spine, with branches
-to the south strip, the four tiles' clock pins, the APB and seed corner and the packer. The tile's
-measured insertion delay is taken as the latency of its clock pin, and the top tree is balanced
-against it, so the spine's registers and the tiles' port registers see ``clk`` at the same time. This
-keeps the tile port budgets of section 9.3 free of skew.
+Registers at the two levels meet only at the tile ports and at the top's pins. Table 22 lists the
+register paths that cross a tile edge or a top pin. Every other path starts and ends inside one
+level: a tile's lanes, dedup, fetch and SRAMs, and the spine's dealer state, packer staging, counters
+and APB file.
+
+.. table:: Table 22. Register paths that cross a level
+
+   ========================  ==================================  ==================================
+   Path                      Launch                              Capture
+   ========================  ==================================  ==================================
+   seed deal                 dealer output register (spine)      tile seed input registers
+   seed ready                tile slot state                     dealer
+   records                   tile record output registers        packer slot registers (spine)
+   record ready              packer                              tile record output
+   memory read address       tile AR register                    spine skid buffer, south strip
+   memory read data          spine R register, south strip       tile R input registers
+   configuration             spine configuration registers       tile configuration registers
+   BIST start and results    spine BIST control                  tile BIST controller, and back
+   top pins                  outside, or spine edge registers    spine edge registers, or outside
+   ========================  ==================================  ==================================
+
+11.2 Arrival plan
+-----------------
+
+The sign-off command counts every port budget from the mean clock arrival at a level's registers and
+holds each register on a port path within 30 ps of that mean. At the top four fifths of the ``clk``
+registers lie in the tiles, so the mean is the tiles' register arrival, here called T, and the
+spine's edge registers and every spine register of Table 22 must be clocked at T.
+
+Release 1.1 met that rule late. At SS the tile clock pin saw ``clk`` about 215 ps after the top's
+pin, two BUFx4 delay cells added 70 ps, and the tile's own tree took 352 ps, so T was 632 ps. The
+spine's tree was built 14 levels deep to match it. Each of the 5% early and late derates acts on
+the part of two clock paths that they do not share, so this depth also cost hold margin on every
+path between the levels and between distant registers inside them.
+
+Release 1.2 keeps the rule and shortens both terms of T:
+
+* **Tile pins.** The tile clock pins take ``clk`` from the top of the spine's tree, with no delay
+  cells. The spine's own registers are balanced to the tiles by the tree builder, which reads the
+  tiles' insertion delay from their timing views.
+* **Tile tree.** The tile's tree is built from fewer and stronger levels: clock buffers of the
+  fast Vt class, clusters sized by the slew limit rather than by the default fanout, and clock gates
+  placed as sinks of the same tree. Its depth is chosen from the measured tree of release 1.1 (run
+  R016).
+* **Spine registers.** Registers of the spine that take part in no path of Table 22 talk to those
+  that do, so they are balanced to T as well. Skewing them would save little wire and cost hold
+  buffers.
+
+T must come at least 25% below 632 ps at SS (at most 474 ps), and the spread of the port registers'
+arrival at each level must be no wider than in release 1.1. Both are goals of the sign-off
+configurations, measured on the final layout with extracted parasitics.
+
+11.3 Hold at the ports and at the SRAMs
+---------------------------------------
+
+The tile's input budgets start at the mean arrival with a minimum delay of 0 ps, so an input
+register that is clocked after the mean needs a delay of its own equal to the difference. Input port
+registers are therefore clocked at or up to 15 ps before the tile's mean, inside the 30 ps window,
+and output port registers at the mean. The spine's registers of Table 22 follow the same rule at the
+top.
+
+The SRAMs' clock pins come off the tree before it is built and are hung on it after, each on a
+driver of its own beside the nearest leaf (section 10.2). The read data of an SRAM reach their
+capturing registers after the SRAM's clock-to-output, so the SRAM clock joins the tree at the depth
+that gives those registers hold without buffers while the SRAM's input pins keep the 55 ps of setup
+of section 9.2 and its own hold.
+
+11.4 Other trees
+----------------
 
 ``pclk`` drives a small tree at the west edge for the APB block and the ``pclk`` halves of the
 crossings. In ``shift`` both trees carry their 100 MHz shift clocks. ``scan_en`` gets its own buffer
-tree. If the constraints limit clock slew, the slew is measured on the final layout at every pin of
-both trees, in every corner and mode, and the tree is built to meet the limit at SS.
+tree with at most 64 loads a driver. Clock slew is measured on the final layout at every pin of both
+trees, in every corner and mode, and the trees are built to meet the limit at SS.
 
 12 Power
 ========
@@ -1169,3 +1269,37 @@ models' own Liberty power, so a tile draws 82.2 mW on the workload, 61.1 mW of i
 
 The tile reads 0.700% on VDD and 0.916% on VSS, and the top's grid 1.32% and 1.44% (runs R011 and
 R012, estimates on abstract SRAM power).
+
+12.1 Power and area of release 1.2
+----------------------------------
+
+Release 1.2 recovers power and area at their causes, against release 1.1's layouts as run R016
+measured them. Of a tile's 21.17 mW outside the SRAMs at TT, 9.35 mW go to the clock network (3,001
+tree buffers and 2,259 clock gates), 8.05 mW to the registers and 3.78 mW to the logic. The spine
+spends 4.19 mW in 12,977 repair and port buffers. Table 21a gives the targets, each against its
+baseline and with the check that measures it on the final layouts. None replaces a limit of the
+specification.
+
+.. table:: Table 21a. Targets of release 1.2
+
+   ====================================  ====================  ====================  ==========================
+   Target                                Release 1.1 (R016)    Release 1.2 bar       Measured by
+   ====================================  ====================  ====================  ==========================
+   tile cells, synthesized               57,857                at most 52,000        sign-off goal
+   tile placed cell area                 11,792 um2            at most 10,849 um2    sign-off goal
+   hold buffers, tile and top            3,711 and 4,980       at most 1,855, 2,490  target check
+   mean register arrival at SS, top      622 ps                at most 466 ps        sign-off goal
+   tile registers' arrival at SS, flat   633 ps                at most 474 ps        clock measurement
+   port register distance from the mean  22.9 and 18.4 ps      no larger             sign-off goal
+   power outside the SRAMs, TT, tile     21.17 mW              at most 19.05 mW      target check
+   power outside the SRAMs, TT, die      98.50 mW              at most 88.65 mW      target check
+   tile outline                          214.704 x 123.12 um   smaller               sign-off goal
+   die                                   483.84 x 345.6 um     smaller               sign-off goal
+   global-route overflow, each level     27 and 178 tracks     0                     target check
+   sample pins from the notch wall       0 nm (by ECO)         0 nm, no ECO          target check
+   ====================================  ====================  ====================  ==========================
+
+The power of the die outside the SRAMs is the top's run total less the 40 SRAMs' Liberty power and
+their added estimates. The overflow is read at the end of the global-route step, before detailed
+routing. Every limit of the specification still holds at both levels and flat, and a worst slack
+that falls by more than 10 ps against release 1.1 is explained in the release record.

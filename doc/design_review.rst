@@ -194,3 +194,96 @@ specification. Table 2 lists them.
        expanded (Specification, section 5.4).
      - dedup run with a back-to-back duplicate at hop 1, degrees run, workload run under the record
        rules
+
+3 Review of the release 1.2 plan
+================================
+
+The release 1.2 plan (Specification, sections 9.2, 9.3, 9.5, 10, 11 and 12.1) was reviewed before the
+layout work by a reviewer who had no part in it and read only the requirements and the plan. The
+reviewer worked cases through it with numbers and reported only faults that a failing case shows.
+Each fix below is now part of the specification. Table 3 lists the findings, and the release
+record gives the figures of the runs that cover them.
+
+.. list-table:: Table 3. Findings on the release 1.2 plan
+   :header-rows: 1
+   :widths: 7 33 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R3-1
+     - The die height was rounded to 10.8 um and the width separately to 8.64 um, so W = 1.4 H held
+       only when H was a multiple of 43.2 um. A tile 10% smaller gives H = 324 um and W = 457.92 um,
+       a ratio of 1.413.
+     - high
+     - W is exactly 1.4 H. With H on the 10.8 um step the notch floor stays on 2.16 um and the notch
+       wall on the 0.054 um site grid (section 10.4).
+     - the target check of every placed and routed top: ratio 1.4 and notch W/4 x H/5, to 1 nm
+   * - R3-2
+     - The tile and spine port shares add up to the period less the uncertainty and leave nothing
+       for the clock paths' derated difference. At T = 474 ps a spine-to-tile path that fills both
+       shares misses flat setup by about 62 ps.
+     - high
+     - The spine's 778 ps hold the derated clock difference, about a tenth of T, beside its wires,
+       and flat timing checks the sum. A shorter T is the plan's own remedy (sections 9.3 and 11.2).
+     - flat timing of the top with its tiles in every mode at SS and FF
+   * - R3-3
+     - The SRAM budgets of 748 and 878 ps take the SRAM and its registers as clocked together. A
+       register under another branch of a 260 to 352 ps tree loses 26 to 35 ps to the derates, and
+       the late derate adds 4.5 ps to the clock-to-QN, so a path built to the budget ends near 29 ps
+       of slack against 55 ps.
+     - high
+     - The budget text now counts the derated difference. SRAMs hang beside their nearest leaf, so
+       most of their registers part from them one stage apart (sections 9.2 and 11.3).
+     - SRAM pin slack check (flat, func SS) and the sign-off timing check
+   * - R3-4
+     - An input port register clocked at the mean, as the plan allowed, needs the 8 ps of hold
+       uncertainty and the late derate of its own clock path, 21 ps or more, from a wire of a few ps,
+       so most of about 400 input bits per tile would need a hold buffer.
+     - medium
+     - Input port registers are clocked 15 to 25 ps before the mean, inside the 30 ps window; the
+       minimum input delay stays 0 ps, as the port budgets of the specification set it (section 11.3).
+     - the tile's sign-off hold and clocks checks, and the hold buffer target check
+   * - R3-5
+     - SRAM input hold was worked at SS only. The views are typical, so 55 ps of hold and 8 ps of
+       uncertainty stand at FF, where the launching flops' clock-to-QN is about half, and about 680
+       input pins a tile would need buffers.
+     - medium
+     - The SRAM clock's depth is chosen for hold at FF with the fewest buffers, and the advance is
+       charged to the 878 ps input budget (section 11.3).
+     - fast-corner hold of the sign-off timing check, SRAM pin slack check, hold buffer target check
+   * - R3-6
+     - The plan's two arrival bars, 466 ps for the top's mean and 474 ps for the tiles, let a tile at
+       470 ps meet one and miss the other, and meeting both would put the spine 32 ps from the mean.
+     - medium
+     - The binding bar is the top's mean at SS, at most 466 ps. The tiles' flat figure is measured
+       beside it against its own baseline (section 11.2).
+     - sign-off goal on the top's mean arrival; clock measurement of the release
+   * - R3-7
+     - "Alternating on M4 and M6 every 0.192 um" read as one pitch puts 515 pins over 98.7 um of a
+       wall that is 69.12 um high.
+     - medium
+     - The pitch is per layer, 258 x 0.192 = 49.5 um, and the pin script stops if the wall cannot
+       hold the pins and 72 nm beyond them (section 10.3).
+     - the floorplan's own stop, and the target check of the pins on the wall
+   * - R3-8
+     - The 54% utilization had no definition, and measured on the placed design release 1.1 read
+       59.2%, which a check of the placed design against 54% would fail.
+     - medium
+     - Utilization is the synthesized area, flops at their scan twins' size, over the core less the
+       blocked area, at the floorplan; the placed figure is reported beside it (section 10.4).
+     - the floorplan's outline log and the target check, which allows the placed figure 5 points
+   * - R3-9
+     - The register paths between the levels left out the scan chains, whose end flops sit on port
+       paths in ``shift`` and must keep to the port window there.
+     - medium
+     - Table 22 lists the scan chains, and their end flops keep to the same window (section 11.3).
+     - the sign-off clocks check in ``shift`` and the scan shift simulation of both final netlists
+   * - R3-10
+     - The plan gave 632 ps for 215 + 70 + 352 ps, called 61.1 mW four times 21 mW, a pin pitch of
+       0.38 um for 0.389 um, and left the edge clearance of the outline steps without a value.
+     - low
+     - The text now gives the measured figures of run R016 and the 2.16 um core margin.
+     - none; text

@@ -977,6 +977,12 @@ wire at late derate, about 710 ps before derate. A path into an SRAM pin has
 functional logic. The dedup probe compares the read entry with the probe's node and selects any
 insertion in flight within the 748 ps that follow the read.
 
+These budgets take the SRAM and its registers as clocked together. Their clock paths part at a leaf
+driver at most one stage apart (section 11.3), so the derates cost a few ps there. A path whose
+registers sit under other branches loses about a tenth of the tile's tree depth beyond the common
+point, 26 to 35 ps, and the late derate adds 4.5 ps to the clock-to-QN. The SRAM pin slack check
+measures the full sum flat.
+
 Since the SRAM views are typical only, every figure that depends on them is an estimate until a
 characterized view exists.
 
@@ -994,7 +1000,8 @@ path between the port and its register:
 
 An input's wire, buffers and register setup, and an output's clock-to-QN, buffers and wire, must each
 fit in 300 ps inside the tile. The spine's 778 ps hold the launching register's clock-to-QN, the wires
-along the spine and the capturing register's setup. The minimum input and output delay is 0 ps, so
+along the spine, the capturing register's setup and the derated difference of the two clock paths
+beyond their common point (about a tenth of T, 45 ps at T = 450 ps). Flat timing checks the sum. The minimum input and output delay is 0 ps, so
 hold at the tile ports is checked against the spine's shortest path in flat timing.
 
 9.4 Top port budgets
@@ -1109,8 +1116,9 @@ feature-gather engine, drawn as a polygon. Table 20 places the main regions.
    =====================  ==========================================================================
 
 The 1,244 memory port pins (4 x 311) spread along the whole south edge on the vertical layers, an
-average pitch of about 0.38 um. The 515 sample stream pins lie on the notch's west wall, alternating
-on M4 and M6 every 0.192 um. The notch floor lies only a tile gap above tile 3, and the top has no
+average pitch of about 0.39 um. The 515 sample stream pins lie on the notch's west wall, alternating
+between M4 and M6, each layer's pins 0.192 um apart, so they take 258 x 0.192 = 49.5 um of the wall,
+which must hold them and 72 nm beyond them within H/5. The notch floor lies only a tile gap above tile 3, and the top has no
 horizontal layer over a tile (M7 runs north-south), so pins on the floor could reach the packer only
 through that gap (run R011). For the same reason the seed stream, APB, test pins, ``pclk`` and both
 resets lie on the west edge above the north tiles, and ``clk`` enters on the south edge at the
@@ -1133,12 +1141,16 @@ The outlines are derived by the floorplan scripts from the synthesized tile, in 
 2. The five SRAM columns and their channels fix the width of the macro region and the least core
    height.
 3. The core area is the cell area at 54% utilization plus the area that the columns and their
-   halos block. Of the heights on the 2.16 um row step that hold the columns, the one that gives
+   halos block. Utilization here is the synthesized cell area, flops at their scan twins' size,
+   over the core less the blocked area, taken at the floorplan. The placed figure, after the tree
+   and repair, is reported beside it and may stand a few points higher. Of the heights on the 2.16 um row step that hold the columns, the one that gives
    the smallest die (next step) is taken, and the width follows from the area.
 4. The die height H is the larger of two bounds: the east column (south strip, two tiles and the
-   gap between them) must fit under the notch, in four fifths of H less the edge clearance, and the
-   width W = 1.4 H must hold two tiles and a spine of at least 30 um. H is rounded up to the
-   10.8 um step and W to 8.64 um, so the notch corner stays on the 2.16 um grid.
+   gap between them) must fit under the notch, in four fifths of H less the 2.16 um core margin
+   that stays clear under the notch floor, and the width W = 1.4 H must hold two tiles and a spine of at
+   least 30 um. H is rounded up to the 10.8 um step, and W is exactly 1.4 H, so the ratio holds
+   exactly. The notch floor (4H/5) then stays on the 2.16 um grid and the notch wall (3W/4) on the
+   0.054 um site grid.
 5. The notch is W/4 by H/5. Tiles stand on multiples of 8.64 um with at least 1.08 um between
    them in a column, so the channel is at most 9.72 um, under the 10 um of the floorplan rules.
 6. The south strip is sized from the memory port registers at half utilization, at least 12.96 um.
@@ -1185,6 +1197,7 @@ and APB file.
    configuration             spine configuration registers       tile configuration registers
    BIST start and results    spine BIST control                  tile BIST controller, and back
    top pins                  outside, or spine edge registers    spine edge registers, or outside
+   scan chains (``shift``)   spine chain ends, tile chain ends   tile chain starts, spine chain ends
    ========================  ==================================  ==================================
 
 11.2 Arrival plan
@@ -1195,9 +1208,10 @@ holds each register on a port path within 30 ps of that mean. At the top four fi
 registers lie in the tiles, so the mean is the tiles' register arrival, here called T, and the
 spine's edge registers and every spine register of Table 22 must be clocked at T.
 
-Release 1.1 met that rule late. At SS the tile clock pin saw ``clk`` about 215 ps after the top's
-pin, two BUFx4 delay cells added 70 ps, and the tile's own tree took 352 ps, so T was 632 ps. The
-spine's tree was built 14 levels deep to match it. Each of the 5% early and late derates acts on
+Release 1.1 met that rule late (run R016, flat, at SS). The tile clock pin saw ``clk`` about 200 ps
+after the top's pin, two BUFx4 delay cells added 72 ps, and the tile's own tree about 360 ps, so the
+tiles' registers sat at 633 ps on average. The spine's tree was built 13 and 14 cells deep to match
+them, and its registers' mean, which the sign-off command reports for the top, was 622 ps. Each of the 5% early and late derates acts on
 the part of two clock paths that they do not share, so this depth also cost hold margin on every
 path between the levels and between distant registers inside them.
 
@@ -1214,24 +1228,31 @@ Release 1.2 keeps the rule and shortens both terms of T:
   that do, so they are balanced to T as well. Skewing them would save little wire and cost hold
   buffers.
 
-T must come at least 25% below 632 ps at SS (at most 474 ps), and the spread of the port registers'
-arrival at each level must be no wider than in release 1.1. Both are goals of the sign-off
+The spine's mean arrival at SS, as the top's sign-off run reports it, must come at least 25% below
+622 ps, at most 466 ps. Since the spine's registers are balanced to T, T itself must stay within
+that bar and the 30 ps window, and the tiles' registers, measured flat, must come at least 25% below
+633 ps. The largest distance of a port register from the mean must be no larger than in release 1.1
+at either level. Both are goals of the sign-off
 configurations, measured on the final layout with extracted parasitics.
 
 11.3 Hold at the ports and at the SRAMs
 ---------------------------------------
 
 The tile's input budgets start at the mean arrival with a minimum delay of 0 ps, so an input
-register that is clocked after the mean needs a delay of its own equal to the difference. Input port
-registers are therefore clocked at or up to 15 ps before the tile's mean, inside the 30 ps window,
-and output port registers at the mean. The spine's registers of Table 22 follow the same rule at the
-top.
+register needs, beside its library hold time, the 8 ps of hold uncertainty and the late derate on its
+own clock path (5% of its arrival beyond the common point, about 8 ps at FF) from its own input
+wire. An input register beside its pin has a few ps of wire, so it is clocked 15 to 25 ps before the
+tile's mean, inside the 30 ps window, and output port registers at the mean. The spine's registers of
+Table 22 follow the same rule at the top. Scan chains enter and leave the tile at ports too, in
+``shift`` only, where the period is 10 ns; their end flops keep to the same window.
 
 The SRAMs' clock pins come off the tree before it is built and are hung on it after, each on a
-driver of its own beside the nearest leaf (section 10.2). The read data of an SRAM reach their
-capturing registers after the SRAM's clock-to-output, so the SRAM clock joins the tree at the depth
-that gives those registers hold without buffers while the SRAM's input pins keep the 55 ps of setup
-of section 9.2 and its own hold.
+driver of its own beside the nearest leaf (section 10.2). Their views are typical only, so their
+55 ps of hold, with 8 ps of uncertainty, holds at every corner, while the launching registers'
+clock-to-QN at FF is about half of SS's. The SRAM clock joins the tree at the depth that gives its
+input pins hold at FF with the fewest buffers, and the advance is charged to the 878 ps input budget
+of section 9.2. The read data need no buffer: the SRAM's access time alone, early-derated, covers
+the capturing registers' hold.
 
 11.4 Other trees
 ----------------
@@ -1252,7 +1273,7 @@ activity for the power analysis comes from the testbench's workload run.
 
 Table 21 gives the supply grids. The sign-off command adds the locked SRAM estimates to the SRAM
 models' own Liberty power, so a tile draws 82.2 mW on the workload, 61.1 mW of it in the SRAMs
-(run R012), four times the plan's 21 mW. The grids are sized for that figure.
+(run R012), about three times the plan's 21 mW. The grids are sized for that figure.
 
 .. table:: Table 21. Supply grids
 

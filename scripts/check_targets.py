@@ -585,6 +585,24 @@ def check_tile(report, def_path, settings):
             "die": layout.die_box(), "pins": set(layout.pins)}
 
 
+# The die is 1.4:1 exactly, with its north-east corner cut out, a quarter of
+# the width by a fifth of the height.
+def check_outline(report, layout):
+    xs = sorted({point[0] for point in layout.outline})
+    ys = sorted({point[1] for point in layout.outline})
+    width, height = xs[-1] - xs[0], ys[-1] - ys[0]
+    report.check(len(layout.outline) == 6 and len(xs) == 3 and len(ys) == 3,
+                 f"maragheh_ns: outline of {len(layout.outline)} corners (a rectangle less one corner has 6)")
+    if len(xs) != 3 or len(ys) != 3:
+        return
+    report.check(abs(width - 1.4 * height) < 0.001,
+                 f"maragheh_ns: die {width:.3f} x {height:.3f} um, ratio {width / height:.5f} (1.4)")
+    corner = (xs[-1] - xs[1], ys[-1] - ys[1])
+    inside = any(abs(point[0] - xs[1]) < 1e-6 and abs(point[1] - ys[1]) < 1e-6 for point in layout.outline)
+    report.check(inside and abs(corner[0] - width / 4) < 0.001 and abs(corner[1] - height / 5) < 0.001,
+                 f"maragheh_ns: notch {corner[0]:.3f} x {corner[1]:.3f} um (W/4 x H/5 = {width / 4:.3f} x {height / 5:.3f})")
+
+
 def check_top(report, def_path, settings, tile_lef, tile):
     lef = Lef([PLATFORM / "lef" / "asap7_tech_1x_201209.lef"]
               + sorted((PLATFORM / "lef").glob("asap7sc7p5t_28_*_1x_220121a.lef"))
@@ -597,6 +615,7 @@ def check_top(report, def_path, settings, tile_lef, tile):
 
     die = layout.die_box()
     middle = (die[0] + die[2]) / 2
+    check_outline(report, layout)
     tiles = check_macros(report, layout, lef, settings, "maragheh_ns")
     masters = {layout.components[name][0] for name, _, _ in tiles}
     report.check(masters == {tile["design"]} and len(tiles) == 4,

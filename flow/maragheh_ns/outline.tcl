@@ -21,17 +21,17 @@ set tile_height [expr {[$tile getHeight] / $micron}]
 # Die
 # ---------------------------------------------------------------------------
 # The east column (strip and two tiles) must fit under the notch, which takes
-# the top fifth, and the width must hold both columns and the spine. Height and
-# width are multiples of 10.8 and 8.64 um, so the notch edges stay on 2.16 um.
+# the top fifth, and the width must hold both columns and the spine. The height
+# is a multiple of 10.8 um and the width exactly 1.4 times it, so the notch
+# floor stays on 2.16 um and the notch wall on the 0.054 um site grid.
 set step_y [expr {5 * 2.16}]
-set step_x [expr {4 * 2.16}]
 set strip_height 4.32
 for {set round 0} {$round < 3} {incr round} {
     lassign [tile_rows $margin $strip_height $tile_height] south north
     set height [expr {max(($north + $tile_height + $margin) / 0.8, \
                           (2 * $tile_width + $spine_min + 2 * $margin) / $aspect)}]
     set height [snap_up $height $step_y]
-    set width  [snap_up [expr {$aspect * $height}] $step_x]
+    set width  [expr {round($aspect * $height * 1000) / 1000.0}]
     set strip_height [strip_height [expr {$width - 2 * $margin}]]
 }
 set notch_x [expr {0.75 * $width}]

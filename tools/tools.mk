@@ -124,8 +124,11 @@ TILE_GRT_HOOKS   := $(wildcard $(TOOLS_ROOT)/flow/grt_*.tcl)
 TILE_ROUTE_HOOKS := $(wildcard $(TOOLS_ROOT)/flow/route_*.tcl)
 
 # The tree aims at the slew limit set by the hooks, with its skew bounded so
-# that the registers at the ports stay near the mean arrival (ps).
-TILE_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 30
+# that the registers at the ports stay near the mean arrival (ps). Its buffers
+# are LVT: left to itself, the tree builder takes the flops' Vt, the first of
+# ASAP7_USE_VT, and its insertion delay was a quarter longer.
+TILE_CLOCK_BUFFERS := $(foreach size,2 3 4f 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
+TILE_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 30 -buf_list {$(TILE_CLOCK_BUFFERS)}
 
 define restart_stage
 	sum="$$(cat /dev/null $(3) | sha256sum | cut -c1-64) $(4)"; \
@@ -156,7 +159,7 @@ top-place: $(TOP_RESULTS)/1_2_yosys.v
 
 TOP_CTS_HOOKS   = $(TOOLS_ROOT)/flow/maragheh_ns/cts_prepare.tcl $(TOOLS_ROOT)/flow/maragheh_ns/cts_finish.tcl $(TOOLS_ROOT)/flow/cts_finish.tcl \
                   $(wildcard $(TILE_VIEWS)/ns_tile_WC.clock)
-TOP_CTS_ARGS    ?= -sink_clustering_enable -repair_clock_nets -max_skew 30
+TOP_CTS_ARGS    ?= -sink_clustering_enable -repair_clock_nets -max_skew 30 -buf_list {$(TILE_CLOCK_BUFFERS)}
 
 # The top's routed layout is repaired on its extracted wires as a stage of
 # its own, after detailed routing (route_repair.tcl).

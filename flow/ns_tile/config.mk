@@ -97,6 +97,18 @@ export CLOCK_WIRE_LAYER       = M5
 export MACRO_CLOCK_BUFFER     = BUFx24_ASAP7_75t_R
 export MODE_REGISTERS         = u_mbist.active_q*
 
+# Synthesis gives every clock gate ICGx1, too weak for its 3 to 6 registers;
+# the gates are sized before the tree, so that no buffer hangs below them.
+export CLOCK_GATE_CELL        = ICGx3_ASAP7_75t_L
+
+# An SRAM whose inputs miss hold is clocked from higher up the tree, while its
+# inputs keep this much setup slack (ps), the specification's SRAM pin slack.
+export MACRO_PIN_SLACK        = 55
+
+# Scan chains are walked again in the order of the built tree, so that a shift
+# path joins flops under one branch and needs no hold buffer.
+export SCAN_TREE_ORDER        = 1
+
 # Sign-off holds clock pins to 60 ps at the typical corner; the tree aims
 # lower at the slow one. Hold is repaired with 10 ps in hand, since flat
 # timing reads hold inside a block a few ps worse than the block alone.

@@ -3,13 +3,17 @@
 # ---------------------------------------------------------------------------
 # All pins sit on the east edge, which faces the spine in R0 (MY tiles mirror
 # it). Interfaces follow each other from the south, memory port first, each
-# given a stretch of the edge in proportion to its pins.
+# given a stretch of the edge in proportion to its pins. clk enters near the
+# middle of the edge, between the memory port and the record stream, so that
+# the tile's tree starts near its centre and the top's trunk to the north
+# tiles stays short.
 set interfaces {
     {mem_*}
+    {clk}
     {rec_*}
     {seed_* batch_ready}
     {cfg_*}
-    {clk rst_n scan_* idle resp_error bist_*}
+    {rst_n scan_* idle resp_error bist_*}
 }
 
 set block  [ord::get_db_block]

@@ -84,18 +84,24 @@ export SCAN_START_EDGE               = west
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
-# The tiles stay on the tree, which allows for the insertion delay that their
-# views give. The tree's own timing repair is skipped, so that the port
-# budgets are read again from the built tree before setup and hold are
-# repaired.
+# The tree's own timing repair is skipped, so that the port budgets are read
+# again from the built tree before setup and hold are repaired.
 export PRE_CTS_TCL            = $(TOP_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Each tile clock pin is delayed until the tile's registers meet the spine's
-# mean arrival (cts_finish.tcl), by the tile's mean written with its views.
+# The tiles are fed from the clk pin by trunks of their own, and the spine's
+# tree or the trunks are delayed until the tiles' registers, by the tile's
+# mean written with its views, meet the spine's mean arrival (cts_finish.tcl).
 export TILE_CLOCK_FILE        = $(TILE_VIEWS)/ns_tile_WC.clock
+export TILE_TRUNK_BUFFER      = BUFx16f_ASAP7_75t_R
+export TILE_TRUNK_STEP_UM     = 80
 export TILE_CLOCK_BUFFER      = BUFx4_ASAP7_75t_R
+
+# Clock gates are sized before the tree, and scan chains walked again in the
+# order of the built tree, as in the tile.
+export CLOCK_GATE_CELL        = ICGx3_ASAP7_75t_L
+export SCAN_TREE_ORDER        = 1
 export CLOCK_WIRE_LAYER       = M5
 export MACRO_CLOCK_BUFFER     = BUFx24_ASAP7_75t_R
 

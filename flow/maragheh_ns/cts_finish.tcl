@@ -2,20 +2,21 @@
 # cts_finish.tcl: tiles aligned, the common tree finish, port cells
 # ---------------------------------------------------------------------------
 # ---------------------------------------------------------------------------
-# Tile clock alignment
+# Tile trunk
 # ---------------------------------------------------------------------------
-# The tree builder balances a tile's clock pin against its view's longest
-# clock path, so the tiles' registers came out about 40 ps ahead of the
-# spine's on average. Port budgets count from the spine's mean arrival here
-# and from the mean over the whole die in flat timing, which then found the
-# memory inputs 6 ps short of hold (R012), and the tiles' outputs needed
-# hold buffers into the spine. Each tile clock pin is delayed by buffers
-# until its registers' mean arrival (pin arrival plus the tile's own mean,
-# written with its slow view) meets the spine's at the slow corner.
+# Each tile clock pin is fed from the clk pin by a chain of buffers of its
+# own, no link longer than TILE_TRUNK_STEP_UM, up the spine to the tile's
+# pin. The tiles' registers then sit at the chain's arrival plus the tile's
+# own mean (written with its slow view), and the spine's registers must meet
+# them there: their tree is delayed at its root, or the chains at their ends,
+# whichever comes first, until both means agree at the slow corner.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+set block  [ord::get_db_block]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
 
 set tile_mean ""
 set channel [open $::env(TILE_CLOCK_FILE)]
@@ -28,7 +29,6 @@ close $channel
 if {$tile_mean eq ""} {
     error "cts_finish: no clk arrival in $::env(TILE_CLOCK_FILE)"
 }
-set spine_mean [mean_clock_arrival clk slow]
 
 # Rising clk at a pin, midway between early and late at the slow corner
 proc slow_arrival {pin} {
@@ -39,11 +39,108 @@ proc slow_arrival {pin} {
     return [expr {($early + $late) / 2}]
 }
 
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
+proc trunk_buffer {name master input x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $master $name]
+    set net  [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        if {[$iterm getIoType] eq "INPUT"} {
+            $iterm connect $input
+        } elseif {[$iterm getIoType] eq "OUTPUT"} {
+            $iterm connect $net
+        }
     }
-    set pin   [get_pins [$inst getName]/clk]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    return $net
+}
+
+set trunk_master [[ord::get_db] findMaster $::env(TILE_TRUNK_BUFFER)]
+if {$trunk_master eq "NULL"} {
+    error "cts_finish: no cell $::env(TILE_TRUNK_BUFFER)"
+}
+set clock_port [$block findBTerm clk]
+set port_net   [$clock_port getNet]
+set port_box   [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]
+set port_x     [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y     [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set step       [expr {$::env(TILE_TRUNK_STEP_UM) * $micron}]
+
+# The spine tree's own loads on the port net, before the trunk joins it
+set spine_roots {}
+foreach iterm [$port_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+        lappend spine_roots "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+}
+
+set chains 0
+foreach entry $::tile_clock_pins {
+    lassign $entry tile_name net_name
+    set pin_box [[[$block findInst $tile_name] findITerm clk] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set length [expr {abs($pin_x - $port_x) + abs($pin_y - $port_y)}]
+    set links  [expr {max(1, int(ceil($length / $step)))}]
+    set rise   [expr {abs($pin_y - $port_y)}]
+    set input  $port_net
+    # Each buffer drives one link: up the spine from the clk pin, then across
+    # to the tile's pin.
+    for {set link 0} {$link < $links} {incr link} {
+        set along [expr {$length * $link / $links}]
+        if {$along <= $rise} {
+            set x $port_x
+            set y [expr {$port_y + ($pin_y > $port_y ? $along : -$along)}]
+        } else {
+            set x [expr {$port_x + ($pin_x > $port_x ? 1 : -1) * ($along - $rise)}]
+            set y $pin_y
+        }
+        set input [trunk_buffer tile_trunk_${chains}_$link $trunk_master $input $x $y]
+    }
+    [[$block findInst $tile_name] findITerm clk] connect $input
+    puts [format "cts_finish: %s clk fed by %d trunk buffers over %.1f um" $tile_name $links [expr {$length / $micron}]]
+    incr chains
+}
+estimate_parasitics -placement
+
+# Spine tree against the tiles
+proc tile_pins {} {
+    set pins {}
+    foreach entry $::tile_clock_pins {
+        lappend pins [get_pins [lindex $entry 0]/clk]
+    }
+    return $pins
+}
+set latest 0.0
+foreach pin [tile_pins] {
+    set latest [expr {max($latest, [slow_arrival $pin] + $tile_mean)}]
+}
+set spine_mean [mean_clock_arrival clk slow]
+set delay_step 30.0
+set added 0
+while {$added < 6 && $latest - $spine_mean > $delay_step / 2} {
+    insert_buffer -load_pins [get_pins $spine_roots] -buffer_cell $::env(TILE_TRUNK_BUFFER)
+    estimate_parasitics -placement
+    set before $spine_mean
+    set spine_mean [mean_clock_arrival clk slow]
+    set delay_step [expr {max(10.0, $spine_mean - $before)}]
+    set spine_roots {}
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && ![string match tile_trunk_* [[$iterm getInst] getName]]} {
+            lappend spine_roots "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    incr added
+}
+puts [format "cts_finish: spine tree delayed by %d buffers, mean %.1f ps against the latest tile's %.1f ps" \
+    $added $spine_mean $latest]
+
+# Tiles against the spine
+foreach pin [tile_pins] {
     set start [slow_arrival $pin]
     set step  40.0
     set added 0
@@ -60,7 +157,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     set early [expr {$spine_mean - $tile_mean - [slow_arrival $pin]}]
     puts [format "cts_finish: %s clk %.1f -> %.1f ps by %d buffers, registers %.1f ps ahead of the spine's %.1f ps" \
-        [$inst getName] $start [slow_arrival $pin] $added $early $spine_mean]
+        [get_full_name $pin] $start [slow_arrival $pin] $added $early $spine_mean]
 }
 
 source [file join [file dirname [info script]] .. cts_finish.tcl]

@@ -742,6 +742,71 @@ def check_notch_pins(report, layout, lef_path):
                      + (f", {len(missing)} without a shape" if missing else ""))
 
 
+# ---------------------------------------------------------------------------
+# Release 1.2 targets against release 1.1 (run R016)
+# ---------------------------------------------------------------------------
+# Hold buffers at most half of release 1.1's, power outside the SRAMs at TT
+# at least 10% below, and no global-route overflow at the end of the step.
+HOLD_BUFFERS_MAX = {"ns_tile": 1855, "maragheh_ns": 2490}
+POWER_OUTSIDE_SRAMS_MAX_MW = {"ns_tile": 0.9 * 21.172, "die": 0.9 * 98.501}
+HOLD_NAME = re.compile(r"hold\d+")
+OVERFLOW_ENTRY = re.compile(r"^\s+comment: capacity:(-?\d+) usage:(\d+) congestion:(\d+)$")
+
+
+def check_hold_buffers(report, level, layout):
+    count = sum(1 for name in layout.components if HOLD_NAME.fullmatch(name))
+    report.check(count <= HOLD_BUFFERS_MAX[level],
+                 f"{level}: {count} hold buffers (at most {HOLD_BUFFERS_MAX[level]}, half of release 1.1's)")
+
+
+def check_overflow(report, level, report_path):
+    path = Path(report_path)
+    if not report.check(path.is_file(), f"{level}: global-route congestion report {path}"):
+        return
+    entries = 0
+    tracks = 0
+    for line in path.read_text().splitlines():
+        match = OVERFLOW_ENTRY.match(line)
+        if match:
+            entries += 1
+            tracks += int(match.group(2)) - int(match.group(1))
+        elif line.startswith("  comment:"):
+            report.check(False, f"{level}: unparsed line in {path}: {line.strip()}")
+    report.check(entries == 0, f"{level}: {tracks} tracks of overflow on {entries} gcell edges at the end of global routing (none allowed)")
+
+
+def signoff_figures(report, run):
+    path = Path(run)
+    path = path / "report.json" if path.is_dir() else path
+    if not report.check(path.is_file(), f"sign-off report {path}"):
+        return None
+    return json.loads(path.read_text()).get("figures", {})
+
+
+def check_power(report, tile_run, top_run):
+    tile = signoff_figures(report, tile_run)
+    top = signoff_figures(report, top_run)
+    if tile is None or top is None:
+        return
+    needed = ["power_mw", "macro_power_mw"]
+    if not report.check(all(key in tile and key in top for key in needed),
+                        "power figures power_mw and macro_power_mw in both sign-off reports"):
+        return
+    # The tile's SRAMs are its macros; the top's macros are the four tiles,
+    # whose own SRAMs are counted from the tile's run.
+    tile_outside = tile["power_mw"] - tile["macro_power_mw"]
+    tiles = top["macro_power_mw"] / tile["power_mw"]
+    die_outside = top["power_mw"] - tiles * tile["macro_power_mw"]
+    report.check(abs(tiles - round(tiles)) < 1e-6 and round(tiles) == 4,
+                 f"maragheh_ns: macro power {top['macro_power_mw']:.3f} mW is {tiles:.4f} tiles' runs (4)")
+    report.check(tile_outside <= POWER_OUTSIDE_SRAMS_MAX_MW["ns_tile"],
+                 f"ns_tile: {tile_outside:.3f} mW outside the SRAMs at TT "
+                 f"(at most {POWER_OUTSIDE_SRAMS_MAX_MW['ns_tile']:.3f}, release 1.1 21.172)")
+    report.check(die_outside <= POWER_OUTSIDE_SRAMS_MAX_MW["die"],
+                 f"design: {die_outside:.3f} mW outside the 40 SRAMs at TT "
+                 f"(at most {POWER_OUTSIDE_SRAMS_MAX_MW['die']:.3f}, release 1.1 98.501)")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--final", action="store_true", help="routed layouts and their sign-off reports")
@@ -789,6 +854,13 @@ def main():
         check_slvt(report, f"design (top and {copies} tiles)", whole)
 
     if options.final:
+        for level, def_path in (("ns_tile", tile_def), ("maragheh_ns", top_def)):
+            if def_path.is_file() and not (options.tile_only and level == "maragheh_ns"):
+                check_hold_buffers(report, level, Def(def_path))
+                check_overflow(report, level, def_path.parent.parent.parent.parent.parent / "reports" / "asap7"
+                               / level / def_path.parent.name / "congestion_post_recover_power.rpt")
+        if not options.tile_only:
+            check_power(report, options.tile_signoff, options.top_signoff)
         drops = {"ns_tile": check_ir(report, "ns_tile", options.tile_signoff, ROOT / "signoff" / "ns_tile.limits.toml")}
         if not options.tile_only:
             drops["maragheh_ns"] = check_ir(report, "maragheh_ns", options.top_signoff,

@@ -47,6 +47,7 @@ module ns_dedup
   // Pairing window
   // -------------------------------------------------------------------------
   logic [WINDOW-1:0]        win_valid_q;
+  probe_t [WINDOW-1:0]      win_item_n;
   probe_t [WINDOW-1:0]      win_item_q;
   logic [WINDOW-1:0]        win_end_q;
   logic [WINDOW-1:0][8:0]   win_hash_q;
@@ -56,6 +57,8 @@ module ns_dedup
   logic [WINDOW-1:0]        win_seed;
   logic [WINDOW-1:0]        win_hop1;
   logic [WINDOW-1:0]        win_bank;
+
+  assign win_item_q = ~win_item_n;
 
   always_comb begin
     for (int i = 0; i < WINDOW; i++) begin
@@ -141,14 +144,14 @@ module ns_dedup
     end
 
     win_valid_d = '0;
-    win_item_d  = win_item_q;
+    win_item_d  = win_item_n;
     win_end_d   = win_end_q;
     win_hash_d  = win_hash_q;
     n = 0;
     for (int j = 0; j < WINDOW; j++) begin
       if (win_keep[j]) begin
         win_valid_d[n] = 1'b1;
-        win_item_d[n]  = win_item_q[j];
+        win_item_d[n]  = win_item_n[j];
         win_end_d[n]   = win_end_q[j];
         win_hash_d[n]  = win_hash_q[j];
         n = n + 1;
@@ -157,7 +160,7 @@ module ns_dedup
     for (int l = 0; l < 2; l++) begin
       if (arrive[l] && n < WINDOW) begin
         win_valid_d[n] = 1'b1;
-        win_item_d[n]  = probe_item[l];
+        win_item_d[n]  = ~probe_item[l];
         win_end_d[n]   = probe_end[l];
         win_hash_d[n]  = node_hash(probe_item[l].node);
         n = n + 1;
@@ -169,18 +172,19 @@ module ns_dedup
   // The window entries keep their reset although the valid bits qualify them.
   // The library flops have an inverted output only, and the reset gate takes
   // up the inverter, so this window is smaller with the reset than without.
+  // Items are held inverted for the same reason.
   // A pair may arrive in the next cycle if two entries are free, or if one is
   // free and out_room will let the oldest item issue.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       win_valid_q <= '0;
-      win_item_q  <= '0;
+      win_item_n  <= '1;
       win_end_q   <= '0;
       win_hash_q  <= '0;
       probe_ready <= 1'b0;
     end else begin
       win_valid_q <= win_valid_d;
-      win_item_q  <= win_item_d;
+      win_item_n  <= win_item_d;
       win_end_q   <= win_end_d;
       win_hash_q  <= win_hash_d;
       probe_ready <= win_count_d <= 3'(WINDOW - 2)
@@ -276,7 +280,7 @@ module ns_dedup
   // -------------------------------------------------------------------------
   // An entry set in any other context's bitmap is a collision and needs no
   // read. The RAM word of an entry is trusted only while its bit is set.
-  logic [CONTEXTS-1:0][1:0][ENTRIES-1:0] bitmap_q;
+  logic [CONTEXTS-1:0][1:0][ENTRIES-1:0] vacant_q;
   logic [1:0]               s1_probe;
   logic [1:0][CONTEXTS-1:0] s1_bit;
   logic [1:0][CONTEXTS-1:0] s1_mine;
@@ -293,7 +297,7 @@ module ns_dedup
       s1_probe[b]  = s1_q[b].valid && !s1_q[b].eob && s1_q[b].item.kind != PROBE_MARKER;
       for (int e = 0; e < ENTRIES; e++) begin
         for (int c = 0; c < CONTEXTS; c++) begin
-          s1_set[b][e][c] = bitmap_q[c][b][e];
+          s1_set[b][e][c] = !vacant_q[c][b][e];
         end
       end
       for (int c = 0; c < CONTEXTS; c++) begin
@@ -307,41 +311,54 @@ module ns_dedup
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      bitmap_q <= '0;
-    end else begin
-      for (int c = 0; c < CONTEXTS; c++) begin
-        for (int b = 0; b < 2; b++) begin
-          if (clear_ctx_valid && clear_ctx == 2'(c)) begin
-            bitmap_q[c][b] <= '0;
-          end else if (s1_store[b] && s1_mine[b][c]) begin
-            bitmap_q[c][b][s1_q[b].index] <= 1'b1;
-          end
+  // The bitmaps are held as vacant bits, the complement, and written as one
+  // next-state term a bit, because synthesis maps that to fewer cells than
+  // the set and clear form.
+  logic [CONTEXTS-1:0]      bitmap_keep;
+  logic [CONTEXTS-1:0][1:0] bitmap_fill;
+  logic [CONTEXTS-1:0][1:0][ENTRIES-1:0] vacant_d;
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      bitmap_keep[c] = rst_n && !clear && !(clear_ctx_valid && clear_ctx == 2'(c));
+      for (int b = 0; b < 2; b++) begin
+        bitmap_fill[c][b] = bitmap_keep[c] && s1_store[b] && s1_mine[b][c];
+        for (int e = 0; e < ENTRIES; e++) begin
+          vacant_d[c][b][e] = !((bitmap_keep[c] && !vacant_q[c][b][e])
+                             || (bitmap_fill[c][b] && s1_q[b].index == 8'(e)));
         end
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    vacant_q <= vacant_d;
+  end
+
   // -------------------------------------------------------------------------
   // Stage 2: hash RAM access
   // -------------------------------------------------------------------------
+  // The stage is held inverted, so the inverting flop outputs drive the RAM
+  // pins and stage 3 without inverters.
+  lane_t [1:0]              s2_n;
   lane_t [1:0]              s2_q;
   logic                     s2_older_q;
   logic [1:0]               s2_store_q;
   logic [1:0]               s2_read_q;
   logic [1:0]               s2_other_q;
 
+  assign s2_q = ~s2_n;
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      s2_q[b].item     <= s1_q[b].item;
-      s2_q[b].node_end <= s1_q[b].node_end;
-      s2_q[b].index    <= s1_q[b].index;
+      s2_n[b].item     <= ~s1_q[b].item;
+      s2_n[b].node_end <= !s1_q[b].node_end;
+      s2_n[b].index    <= ~s1_q[b].index;
     end
     if (!rst_n) begin
       for (int b = 0; b < 2; b++) begin
-        s2_q[b].valid <= 1'b0;
-        s2_q[b].eob   <= 1'b0;
+        s2_n[b].valid <= 1'b1;
+        s2_n[b].eob   <= 1'b1;
       end
       s2_older_q <= 1'b0;
       s2_store_q <= '0;
@@ -349,8 +366,8 @@ module ns_dedup
       s2_other_q <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        s2_q[b].valid <= s1_q[b].valid;
-        s2_q[b].eob   <= s1_q[b].eob;
+        s2_n[b].valid <= !s1_q[b].valid;
+        s2_n[b].eob   <= !s1_q[b].eob;
       end
       s2_older_q <= s1_older_q;
       s2_store_q <= s1_store;
@@ -409,7 +426,7 @@ module ns_dedup
   // A batch of a valid configuration holds at most 256 records, so nine bits
   // count records and collisions and the 16-bit and 12-bit fields never
   // saturate.
-  logic [1:0][ENTRIES-1:0]  flag_q;
+  logic [1:0][ENTRIES-1:0]  flag_n;
   logic [CONTEXTS-1:0][INDEX_W-1:0] frontier_q;
   logic [CONTEXTS-1:0][8:0] record_count_q;
   logic [CONTEXTS-1:0][8:0] collision_count_q;
@@ -446,7 +463,7 @@ module ns_dedup
       s3_marker[b]  = s3_q[b].valid && !s3_q[b].eob && kind == PROBE_MARKER;
       s3_seed[b]    = s3_probe[b] && kind == PROBE_SEED;
       s3_hop1[b]    = s3_probe[b] && kind == PROBE_HOP1;
-      s3_flag[b]    = flag_q[b][s3_q[b].index];
+      s3_flag[b]    = !flag_n[b][s3_q[b].index];
       s3_match[b]   = ram_rdata[b] == {ctx, node};
       s3_dup[b]     = s3_read_q[b] && s3_match[b];
       s3_collide[b] = s3_other_q[b] || (s3_read_q[b] && !s3_match[b]);
@@ -473,13 +490,14 @@ module ns_dedup
 
   // Flags are read and written only in this stage, so a probe sees the flag
   // of any earlier probe of the same entry however close behind it follows.
+  // They are held inverted to save the inverters behind the flop outputs.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      flag_q <= '0;
+      flag_n <= '1;
     end else begin
       for (int b = 0; b < 2; b++) begin
         if (s3_flag_write[b]) begin
-          flag_q[b][s3_q[b].index] <= s3_hop1[b];
+          flag_n[b][s3_q[b].index] <= !s3_hop1[b];
         end
       end
     end

@@ -35,7 +35,7 @@ module ns_frontier_q #(
   logic [ADDR_W:0]          mem_count_q;
   logic [ADDR_W:0]          count_q;
   logic                     read_q;
-  logic [HEAD-1:0][WIDTH-1:0] head_q;
+  logic [HEAD-1:0][WIDTH-1:0] head_n;
   logic [1:0]               head_count_q;
 
   logic                     write;
@@ -95,23 +95,24 @@ module ns_frontier_q #(
     end
   end
 
-  // Entries beyond the count are never read, so the buffer has no reset
+  // Entries beyond the count are never read, so the buffer has no reset.
+  // Words are held inverted, so the inverting flop outputs give true data.
   logic [HEAD-1:0][WIDTH-1:0] head_next;
 
-  assign head_next = {head_q[HEAD-1], head_q[HEAD-1:1]};
+  assign head_next = {head_n[HEAD-1], head_n[HEAD-1:1]};
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < HEAD; i++) begin
       if (read_q && fill == 2'(i)) begin
-        head_q[i] <= mem_rdata;
+        head_n[i] <= ~mem_rdata;
       end else if (pop) begin
-        head_q[i] <= head_next[i];
+        head_n[i] <= head_next[i];
       end
     end
   end
 
   assign rd_valid = head_count_q != '0;
-  assign rd_data  = head_q[0];
+  assign rd_data  = ~head_n[0];
   assign count    = count_q;
 
 `ifndef SYNTHESIS

@@ -163,7 +163,8 @@ module ns_gather
   logic [1:0]           c_valid_q;
   lane_t [1:0]          c_q;
   logic [NODE_W-1:0]    b_node_q;
-  logic [NODE_W-1:0]    c_node_q;
+  logic [NODE_W-1:0]    c_node_n;
+  probe_t [1:0]         probe_item_n;
   logic [3:0]           read_d;
   logic [3:0][ROW_W-1:0] raddr_d;
   logic [3:0]           read_q;
@@ -275,28 +276,32 @@ module ns_gather
     end
   end
 
+  // The seed node and the output items are held inverted, so that each
+  // inverting flop output feeds the next stage in the polarity it needs.
   always_ff @(posedge clk) begin
     if (!stall) begin
       c_q      <= b_q;
-      c_node_q <= b_node_q;
+      c_node_n <= ~b_node_q;
       for (int l = 0; l < 2; l++) begin
         logic [63:0] word;
         word = pf_rdata[c_q[l].bank];
-        probe_item[l].kind   <= c_q[l].kind;
-        probe_item[l].ctx    <= c_q[l].ctx;
-        probe_item[l].parent <= c_q[l].parent;
-        probe_item[l].error  <= c_q[l].error;
-        probe_end[l]         <= c_q[l].node_end;
+        probe_item_n[l].kind   <= ~c_q[l].kind;
+        probe_item_n[l].ctx    <= ~c_q[l].ctx;
+        probe_item_n[l].parent <= ~c_q[l].parent;
+        probe_item_n[l].error  <= !c_q[l].error;
+        probe_end[l]           <= c_q[l].node_end;
         if (c_q[l].kind == PROBE_SEED) begin
-          probe_item[l].node <= c_node_q;
+          probe_item_n[l].node <= c_node_n;
         end else if (c_q[l].kind == PROBE_MARKER) begin
-          probe_item[l].node <= '0;
+          probe_item_n[l].node <= '1;
         end else begin
-          probe_item[l].node <= c_q[l].half ? word[63:32] : word[31:0];
+          probe_item_n[l].node <= ~(c_q[l].half ? word[63:32] : word[31:0]);
         end
       end
     end
   end
+
+  assign probe_item = ~probe_item_n;
 
   assign idle = !(act_head_valid[0] || ra_head_valid[0] || b_valid_q[0] || c_valid_q[0]
              || probe_valid[0] || free_q != '0);

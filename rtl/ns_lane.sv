@@ -83,12 +83,12 @@ module ns_lane
   // Node under selection
   // -------------------------------------------------------------------------
   logic                  node_valid;
-  logic [1:0]            node_slot;
-  logic [1:0]            node_hop;
-  logic [INDEX_W-1:0]    node_parent;
-  logic                  node_error;
-  logic                  node_runahead;
-  logic [34:0]           node_base;
+  logic [1:0]            node_slot_n;
+  logic [1:0]            node_hop_n;
+  logic [INDEX_W-1:0]    node_parent_n;
+  logic                  node_error_n;
+  logic                  node_runahead_n;
+  logic [34:0]           node_base_n;
   logic [2:0]            node_edge_low;
   logic [4:0]            node_count;
   logic                  node_direct;
@@ -190,7 +190,9 @@ module ns_lane
   // Node register and random stream
   // -------------------------------------------------------------------------
   // The key is shifted three times at the accept, so the first pick can be
-  // issued in the next cycle with w_0 in the register.
+  // issued in the next cycle with w_0 in the register. The fields that are
+  // only passed on to the output register are held inverted, so the
+  // inverting flop outputs feed it without inverters.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       node_valid <= 1'b0;
@@ -208,17 +210,17 @@ module ns_lane
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      node_slot     <= in_slot;
-      node_hop      <= in_hop;
-      node_parent   <= in_parent;
-      node_error    <= in_error;
-      node_runahead <= in_runahead;
-      node_base     <= in_base;
-      node_edge_low <= in_edge_low;
-      node_count    <= count;
-      node_direct   <= direct;
-      random        <= xorshift(xorshift(xorshift(key)));
-      j_plus_one    <= first_j_plus_one;
+      node_slot_n     <= ~in_slot;
+      node_hop_n      <= ~in_hop;
+      node_parent_n   <= ~in_parent;
+      node_error_n    <= !in_error;
+      node_runahead_n <= !in_runahead;
+      node_base_n     <= ~in_base;
+      node_edge_low   <= in_edge_low;
+      node_count      <= count;
+      node_direct     <= direct;
+      random          <= xorshift(xorshift(xorshift(key)));
+      j_plus_one      <= first_j_plus_one;
     end else if (issue) begin
       random     <= xorshift(random);
       j_plus_one <= j_plus_one + DEGREE_W'(1);
@@ -431,12 +433,12 @@ module ns_lane
 
   always_ff @(posedge clk) begin
     if (finish) begin
-      out_slot     <= node_slot;
-      out_hop      <= node_hop;
-      out_parent   <= node_parent;
-      out_error    <= node_error;
-      out_runahead <= node_runahead;
-      out_base     <= node_base;
+      out_slot     <= ~node_slot_n;
+      out_hop      <= ~node_hop_n;
+      out_parent   <= ~node_parent_n;
+      out_error    <= !node_error_n;
+      out_runahead <= !node_runahead_n;
+      out_base     <= ~node_base_n;
       out_count    <= node_count;
     end
   end

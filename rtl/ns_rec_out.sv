@@ -147,9 +147,10 @@ module ns_rec_out
   // Queue write register
   // -------------------------------------------------------------------------
   // The head of the spill buffer is registered before the regfile pins. A
-  // word moves on only while the queue is sure to have room for it.
+  // word moves on only while the queue is sure to have room for it. It is
+  // held inverted, so the inverting flop outputs drive the pins directly.
   logic                           h2_write_q;
-  logic [HELD_W-1:0]              h2_held_q;
+  logic [HELD_W-1:0]              h2_held_n;
 
   assign spill_pop = spill_count_q != '0 && 8'(h2_count) + 8'(h2_write_q) < 8'(QUEUE);
 
@@ -163,12 +164,12 @@ module ns_rec_out
 
   always_ff @(posedge clk) begin
     if (spill_pop) begin
-      h2_held_q <= spill_q[spill_read_q];
+      h2_held_n <= ~spill_q[spill_read_q];
     end
   end
 
   assign h2_wr_valid = h2_write_q;
-  assign h2_wr_data  = queue_form(h2_held_q);
+  assign h2_wr_data  = queue_form(~h2_held_n);
 
   // -------------------------------------------------------------------------
   // Per-context queue counts and room

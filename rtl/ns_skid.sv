@@ -23,8 +23,8 @@ module ns_skid #(
   logic             ready_q;
   logic             main_valid_q;
   logic             skid_valid_q;
-  logic [WIDTH-1:0] main_data_q;
-  logic [WIDTH-1:0] skid_data_q;
+  logic [WIDTH-1:0] main_data_n;
+  logic [WIDTH-1:0] skid_data_n;
   logic             in_take;
   logic             main_free;
   logic             skid_valid_next;
@@ -62,19 +62,20 @@ module ns_skid #(
 
   // Data
   // The data flops carry no reset because every consumer qualifies them
-  // with the valid flags above.
+  // with the valid flags above. They hold the complement, which the kit's
+  // inverting flop outputs turn back into the true value without inverters.
   always_ff @(posedge clk) begin
     if (main_free) begin
-      main_data_q <= skid_valid_q ? skid_data_q : in_data;
+      main_data_n <= skid_valid_q ? skid_data_n : ~in_data;
     end
     if (!skid_valid_q) begin
-      skid_data_q <= in_data;
+      skid_data_n <= ~in_data;
     end
   end
 
   assign in_ready  = ready_q;
   assign out_valid = main_valid_q;
-  assign out_data  = main_data_q;
+  assign out_data  = ~main_data_n;
   assign empty     = !main_valid_q && !skid_valid_q;
 
 endmodule

@@ -195,9 +195,10 @@ module ns_tile
   assign mem_araddr = ar_out_data[ADDR_W-1:0];
 
   // R beats pass through one plain register. The read unit never lowers
-  // RREADY after reset, so no skid entry is needed.
+  // RREADY after reset, so no skid entry is needed. The beat is held
+  // inverted, so the flops' inverting outputs give the true data.
   logic              r_valid_q;
-  logic [BEAT_W-1:0] r_data_q;
+  logic [BEAT_W-1:0] r_data_n;
   logic [1:0]        r_resp_q;
   logic              r_last_q;
   logic              axi_rready;
@@ -205,12 +206,12 @@ module ns_tile
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       r_valid_q <= 1'b0;
-      r_data_q  <= '0;
+      r_data_n  <= '1;
       r_resp_q  <= 2'd0;
       r_last_q  <= 1'b0;
     end else begin
       r_valid_q <= mem_rvalid && axi_rready;
-      r_data_q  <= mem_rdata;
+      r_data_n  <= ~mem_rdata;
       r_resp_q  <= mem_rresp;
       r_last_q  <= mem_rlast;
     end
@@ -534,7 +535,7 @@ module ns_tile
     .mem_arlen      (axi_arlen),
     .mem_rvalid     (r_valid_q),
     .mem_rready     (axi_rready),
-    .mem_rdata      (r_data_q),
+    .mem_rdata      (~r_data_n),
     .mem_rresp      (r_resp_q),
     .mem_rlast      (r_last_q),
     .fill_valid     (fill_valid),

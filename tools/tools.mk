@@ -13,7 +13,7 @@ EQCHECK      ?= eqcheck
 
 LANES          ?= 3
 SYNTH_THREADS  ?= 8
-SYNTH_EFFORT   ?= medium
+SYNTH_EFFORT   ?= high
 SYNTH_VT       ?= L R
 FLOW_CORES     ?= 8
 

@@ -53,9 +53,11 @@ export TILE_CHANNEL_UM      = 18.0
 # lowest pin of a west-facing register file was reached from below through
 # its supply bar, and the router left a short there.
 export TILE_FLOOR_UM        = 2.16
-export TILE_FIT_STRIP_UM    = 8.64
-export TILE_FIT_GAP_UM      = 4.32
-export TILE_FIT_SPINE_UM    = 30.0
+# The top's outline as the tile's height is chosen for it: its south strip,
+# least gap between tiles and least spine (flow/maragheh_ns/config.mk).
+export TILE_FIT_STRIP_UM    = 12.96
+export TILE_FIT_GAP_UM      = 1.08
+export TILE_FIT_SPINE_UM    = 28.0
 export MACRO_PLACE_HALO     = 2 2
 export MACRO_ROWS_HALO_X    = 2
 export MACRO_ROWS_HALO_Y    = 2

@@ -56,26 +56,36 @@ set region_width [snap_up [expr {$region_width + $halo_x}] $macro_step_x]
 # Outline
 # ---------------------------------------------------------------------------
 # Cells fill the channels, the rows above short columns and the strip east of
-# the columns, to the target share. The height is chosen for the top level:
-# two tiles and the south strip stand under the notch (four fifths of the die
-# height), two tiles and the spine across the width, and the die keeps 1.4:1.
-# Both limits then meet, which gives the smallest top; the columns set the
-# least height.
+# the columns, to the target share. The height is chosen for the top level,
+# whose outline is worked out here as the top's own scripts will: the south
+# strip and two tile rows on the 8.64 um step under the notch (four fifths of
+# the die height), two tiles and the spine across the width, the height on
+# the 10.8 um step and the width 1.4 times it. Of the heights that give the
+# smallest die, the one that leaves the widest spine is taken; the columns
+# set the least height.
 set core_area [expr {$cell_area / $utilization + $blocked}]
 set strip $::env(TILE_FIT_STRIP_UM)
 set gap   $::env(TILE_FIT_GAP_UM)
 set spine $::env(TILE_FIT_SPINE_UM)
 set best_height $core_height
 set best_top    1e9
-for {set height $core_height} {$height < 4 * $core_height} {set height [expr {$height + $macro_step_y}]} {
-    set width [expr {$core_area / $height + 2 * $core_margin}]
-    set tall  [expr {($strip + 2 * ($height + 2 * $core_margin) + $gap) / 0.8}]
-    set wide  [expr {(2 * $width + $spine) / 1.4}]
-    if {max($tall, $wide) < $best_top} {
-        set best_top    [expr {max($tall, $wide)}]
+set best_spine  0.0
+# Heights go in steps of four rows (1.08 um).
+for {set height $core_height} {$height < 4 * $core_height} {set height [expr {$height + 1.08}]} {
+    set width [expr {[snap_up [expr {max($core_area / $height, $region_width)}] $macro_step_x] + 2 * $core_margin}]
+    set tile_height [expr {$height + 2 * $core_margin}]
+    set south [snap_up [expr {$core_margin + $strip}] 8.64]
+    set north [snap_up [expr {$south + $tile_height + $gap}] 8.64]
+    set top [snap_up [expr {max(($north + $tile_height + $core_margin) / 0.8, \
+                                (2 * $width + $spine + 2 * $core_margin) / 1.4)}] 10.8]
+    set room [expr {1.4 * $top - 2 * $width - 2 * $core_margin}]
+    if {$top < $best_top - 1e-6 || (abs($top - $best_top) < 1e-6 && $room > $best_spine)} {
+        set best_top    $top
+        set best_spine  $room
         set best_height $height
     }
 }
+puts [format "Tile outline: the top comes to %.2f um high with a spine of %.2f um" $best_top $best_spine]
 set core_height $best_height
 set core_width  [snap_up [expr {max($core_area / $core_height, $region_width)}] $macro_step_x]
 set logic_width [expr {$core_width - $region_width}]

@@ -1044,15 +1044,34 @@ reader needs it. Release 1.1's tile holds 5,126 such inverters, one for almost e
 register with the RTL's.
 
 From release 1.2 the RTL itself stores the complement where its readers take it, so that QN drives
-them directly:
+them directly. Each group was kept only if the synthesized tile came out smaller with it, and each
+was checked again by leaving it out alone. Table 16a lists the groups. A register that stores a
+complement is named for what it stores, with an ``_n`` suffix or, for the dedup bitmap, as vacant
+bits that reset to all ones. Tile ports keep their true polarity. Both equivalence checks pair every
+register as before, since the RTL is the reference.
 
-* a bitmap or flag array that is set and tested stores "not yet set", which resets to all ones,
-* a buffer that is read through a multiplexer stores the complement and inverts once after the
-  multiplexer, a cost of one inverter per output bit in place of one per entry,
-* a register whose only readers combine it in inverted form stores that form.
+.. table:: Table 16a. Registers that store a complement
 
-A register that stores a complement is named for what it stores. Tile ports keep their true
-polarity. Both equivalence checks then pair every register as before, since the RTL is the reference.
+   ================================  ======  ==============================================
+   Group                             Flops   Synthesized cells saved (left out alone)
+   ================================  ======  ==============================================
+   skid buffers (seed, AR, records)  442     1,027
+   dedup hop-1 flags                 512     781
+   dedup bitmap (vacant bits)        1,536   445
+   frontier queue heads              318     418
+   memory R beat register            256     309
+   dedup stage 2                     106     301
+   dedup window items                252     145
+   record output holding register    61      117
+   gather node and probe item        118     60
+   lane node base and parent         123     40
+   ================================  ======  ==============================================
+
+Synthesis runs at high effort, which builds the tile at medium effort as well and keeps the better
+netlist. With both changes the tile synthesizes to 53,704 cells, against 57,857 in release 1.1, and
+2,860 inverters remain behind QN. The rest of the 52,000-cell target is not met: the tile's 16,569
+registers and 2,259 clock gates are fixed by the RTL's storage, and the largest remaining group, the
+bitmap's 1,536 bits, maps to an AO32 and an inverter each in every coding that was tried.
 
 10 Floorplan
 ============

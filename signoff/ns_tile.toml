@@ -99,3 +99,25 @@ reason = "both bases are 32-byte aligned, so the tile reads only bits 39 to 5; t
 what   = "unread_input"
 names  = ["scan_mode"]
 reason = "the tile has no reset synchronizer or other test bypass, so scan_mode has no load; the port keeps the tile's test interface equal to the top's"
+
+# ---------------------------------------------------------------------------
+# Release 1.2 targets
+# ---------------------------------------------------------------------------
+# Against release 1.1 (run R016): the planned 52,000 cells without the size
+# check's margin, 8% less placed cell area, port registers no further from the
+# mean arrival, and a smaller outline.
+[[goal]]
+figure = "synth_cells"
+max    = 52000
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 10848.9
+
+[[goal]]
+figure = "port_skew_ns"
+max    = 0.0229
+
+[[goal]]
+figure = "die_area_um2"
+max    = 26434.3

@@ -20,6 +20,28 @@ cell, rerouted only the 515 sample nets and left the layers that they do not use
 
 ![Routed top level](doc/images/maragheh_ns_final.png)
 
+## Main after release 1.1
+
+Main holds the work toward release 1.2, which recovers power and area at both levels (runs R016 and
+on). Until that release, the figures in the tables below are release 1.1's (commit 9ee2ea9, run
+R015). Releases 1.0 and 1.1 build from their own commits, 8bc80e9 and 9ee2ea9, with the current lock
+copied beside them: its bench is release 1.1's, which release 1.0's RTL passes with release 1.1's
+workload figure (5,390 samples per 1,000 cycles at both levels), and main no longer builds either
+release. Since release 1.1, main has:
+
+- the baseline of release 1.1 by class and group (`make measure`, `runs/r016_baseline.rst`),
+  and the plan of release 1.2 in the specification, with its design review;
+- the sample pins on the notch wall from the floorplan, with no ECO;
+- clock trees built from the register paths between the levels: LVT tree buffers, clock gates sized
+  before the tree, SRAM clocks led up the tree, scan chains walked in the tree's order, and the tiles
+  fed from the clock pin by trunks of their own;
+- ten register groups that store a complement in the RTL, and synthesis at high effort;
+- a tile height chosen by the top's own outline arithmetic, and a die of exactly 1.4:1;
+- CI with its parts side by side.
+
+The bench is locked from this point: `tb/` is compared with the lock, and its faults and weaknesses
+are listed in `tb/pending`, which is also the pending list of the sign-off runs.
+
 ## Targets and measured figures
 
 The table gives each target of the requirements against the figure measured on this design, with
@@ -100,15 +122,15 @@ were committed after it. Two things changed since release 1.0:
   and moves each pin 72 nm east onto the wall with its layer, size and order kept. Everywhere else
   the notch keeps every wire 72 nm from the wall as before. The router then extends each sample
   net's wire to its pin and reports no marker. The picture below shows the pins at the wall in
-  both releases (`make wall-image`).
+  both releases (`make wall-image` at commit 9ee2ea9, `scripts/wall_image.py`).
 - **The bench's random streams.** Every process of the bench that draws has its own stream, seeded
   from `+seed` and its name, so the workload figure no longer depends on a simulator's process
   order. A directed dedup case was added for a mutant that the new draws let survive.
 
 ![Sample pins at the notch wall, release 1.0 and 1.1](doc/images/maragheh_ns_wall.png)
 
-The ECO is a scripted stage on release 1.0's routed top. The RTL, scripts and settings of release
-1.0 are unchanged, so `make top-final` still rebuilds release 1.0's top (`base`). `make top-eco` runs
+At commit 9ee2ea9 the ECO is a scripted stage on release 1.0's routed top. The RTL, scripts and settings of release
+1.0 are unchanged there, so `make top-final` rebuilds release 1.0's top (`base`). `make top-eco` runs
 `eco/maragheh_ns/pins_on_wall.tcl` on its `6_final` database and writes the flow variant `eco`, whose
 final report and GDS the stock flow makes (`tools/README.rst`). The ECO's sign-off configuration,
 `signoff/maragheh_ns_eco.toml`, includes the top's locked limits unchanged and the same modes,
@@ -163,8 +185,7 @@ Pending rows at release (`tb/pending`):
 
 Release 1.0 is commit 8bc80e9, released by run R014 (`runs/r014_release.rst`). Its tile is the tile
 of release 1.1. Its top had the sample pins 72 nm short of the notch wall and was not signed off on
-the same two DRC rules. `make top-final`, `make top-views TOP_VIEW_VARIANT=base` and
-`signoff run signoff/maragheh_ns.toml` still build and sign off that top.
+the same two DRC rules. It builds from its own commit.
 
 ## RTL freeze
 
@@ -194,12 +215,11 @@ or a failing test. The bench, the SRAM models in `rtl/macros/` and the scripts s
   of a tree about 630 ps deep at SS, and the 5% derates on both clock paths ask some 70 ps of data
   delay there. Aligning the tiles with the spine cut those on the AR path from the tiles by 17%, and
   freeing the kit's delay cells lowered nothing and was taken back (R013).
-- The top's global route ends with 478 tracks of overflow on 470 gcell edges, the tightest gcell at
-  107% of capacity (R013, R012: 42); detailed routing finishes with no marker.
-- The sample pins sit on the notch wall only in release 1.1's ECO. The floorplan scripts of release
-  1.0, which `make top-final` runs, still place them 72 nm short of it, and the ECO moves them, so a
-  new layout of the top needs the ECO again (or the pins placed on the wall with the ECO's notch
-  model in the floorplan).
+- Release 1.1's top ends its global-route step with 110 tracks of overflow on 109 gcell edges, after
+  178 at its first route, the tightest gcell at 107% of capacity (R016; R013 had quoted 478, the
+  count of one of the router's rounds); detailed routing finishes with no marker.
+- In release 1.1 the sample pins sit on the notch wall only by its ECO. Main's floorplan places them
+  there itself, with the ECO's notch model.
 - Two mutants survive at the top: bit 2 of the leader index held for entry 0 of a lane stuck at 0,
   which changes nothing because entry 0 is written only when nothing is held and its leader is
   always 0, and `scan_mode` stuck at 0 at a port synchronizer's bypass inverter, which changes no output
@@ -258,18 +278,17 @@ targets:
 | `make mutants` | the sign-off command's mutation check of the top |
 | `make synth` | synthesis of the tile and of the spine |
 | `make place` | floorplan and placement of the tile, its views, then the top |
-| `make tile-final`, `make top-final` | each level to its routed database, GDS and views (tile first); the top as in release 1.0 |
-| `make top-eco` | release 1.1's ECO on the top's routed database: sample pins onto the notch wall (flow variant `eco`) |
-| `make top-views` | the top ECO's abstract and timing views (`TOP_VIEW_VARIANT=base` for release 1.0's) |
+| `make tile-final`, `make top-final` | each level to its routed database, GDS and views (tile first) |
+| `make top-views` | the top's abstract and timing views |
 | `make early` | `signoff run --early` on both placed levels |
-| `make signoff` | both levels to GDS, the top's ECO and views, the tile's whole sign-off, then the top ECO's (`--record`), then every own check; summary in `build/signoff/summary.txt` |
-| `make drc-wall` | after `make signoff`: the top ECO's drc on `--seed 2` and the DRC windows along the notch wall of every draw; fails unless every window holding a sample pin was checked |
-| `make wall-image` | `doc/images/maragheh_ns_wall.png`, the sample pins at the notch wall in release 1.0 and 1.1 |
+| `make signoff` | both levels to GDS, the top's views, the tile's whole sign-off, then the top's (`--record`), then every own check; summary in `build/signoff/summary.txt` |
+| `make drc-wall` | after `make signoff`: the top's drc on `--seed 2` and the DRC windows along the notch wall of every draw; fails unless every window holding a sample pin was checked |
+| `make measure` | after `make signoff`: cells and area by class, power by group and clock arrival by register group at SS and TT, in `build/measure` |
 | `make check-sram-drc` | the top's M4.W.3 and M4.S.2 markers, each on an SRAM |
 | `make gates` | scan shift through every chain and the four-state reset simulation, both final netlists |
 | `make gates-bist` | the bench's BIST, one BIST run for each of the 40 SRAMs made faulty and the workload (seeds 1 to 3, beside the RTL's) on both final netlists; summary in `build/gates/bist/summary.txt` |
 | `make sta-tile`, `make sta-top` | flat timing, SRAM pin slack and clock slew on the sign-off runs' views |
-| `make check-targets` | the final layouts against the targets that the sign-off command does not measure, the sample pins' distance from the notch wall included |
+| `make check-targets` | the final layouts against the targets that the sign-off command does not measure: the sample pins' distance from the notch wall, the die's 1.4:1 ratio and notch, hold buffers, power outside the SRAMs and global-route overflow among them |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, stand-alone SDC per mode and corner, scan chains, tile budgets and BIST map in `build/handoff`; fails on a missing or empty view |
 
 `build/` holds every result and is never committed.
@@ -284,7 +303,6 @@ targets:
 | `tests/cases/` | directed cases made by `model/make_cases.py` |
 | `constraints/` | one SDC per level and mode |
 | `flow/` | floorplan, pins, power grid, scan, clock tree and placement scripts, and each level's flow settings |
-| `eco/` | the release 1.1 ECO of the routed top |
 | `scripts/` | the project's own checks (targets, scan chains, BIST map, flat timing, SRAM pins, clock slew, SRAM DRC markers, DRC windows along the notch wall, hold buffers), the wall picture and the hand-off writers (stand-alone SDC, tile budgets) |
 | `tools/` | the tool-specific make includes, synthesis script, hooks and notes |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |

@@ -298,13 +298,13 @@ targets:
 | folder | content |
 |---|---|
 | `rtl/` | the RTL, one module per file; `rtl/macros/` holds the behavioural models of the five SRAM macros |
-| `tb/` | the self-checking top-level testbench; `tb/gates/` the gate-level scan and reset benches |
+| `tb/` | the self-checking top-level testbench (locked); `tb/gates/` the gate-level scan and reset benches; `tb/pending`, the pending list |
 | `model/` | the reference model, the bench graph and the throughput model |
 | `tests/cases/` | directed cases made by `model/make_cases.py` |
 | `constraints/` | one SDC per level and mode |
 | `flow/` | floorplan, pins, power grid, scan, clock tree and placement scripts, and each level's flow settings |
-| `scripts/` | the project's own checks (targets, scan chains, BIST map, flat timing, SRAM pins, clock slew, SRAM DRC markers, DRC windows along the notch wall, hold buffers), the wall picture and the hand-off writers (stand-alone SDC, tile budgets) |
+| `scripts/` | the project's own checks (targets, scan chains, BIST map, flat timing, SRAM pins, clock slew, SRAM DRC markers, DRC windows along the notch wall, hold buffers), the measurements (cells, power, clock arrival, global-route overflow map), the wall picture and the hand-off writers (stand-alone SDC, tile budgets) |
 | `tools/` | the tool-specific make includes, synthesis script, hooks and notes |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `signoff/` | sign-off configurations and the locked limits |
 | `doc/` | specification, interface, integration notes, design review, pictures |
 | `runs/` | table of runs, a record of each run that decided something, and `signoff.csv` |

@@ -750,7 +750,6 @@ def check_notch_pins(report, layout, lef_path):
 HOLD_BUFFERS_MAX = {"ns_tile": 1855, "maragheh_ns": 2490}
 POWER_OUTSIDE_SRAMS_MAX_MW = {"ns_tile": 0.9 * 21.172, "die": 0.9 * 98.501}
 HOLD_NAME = re.compile(r"hold\d+")
-OVERFLOW_ENTRY = re.compile(r"^\s+comment: capacity:(-?\d+) usage:(\d+) congestion:(\d+)$")
 
 
 def check_hold_buffers(report, level, layout):
@@ -759,20 +758,28 @@ def check_hold_buffers(report, level, layout):
                  f"{level}: {count} hold buffers (at most {HOLD_BUFFERS_MAX[level]}, half of release 1.1's)")
 
 
-def check_overflow(report, level, report_path):
-    path = Path(report_path)
-    if not report.check(path.is_file(), f"{level}: global-route congestion report {path}"):
+# The end of the global-route step is its last incremental route. The router
+# reports what overflow is left there (GRT-9010) and says nothing when none is,
+# so the log must show that route and the step's database written after it.
+GRT_END = re.compile(r"^global_route -end_incremental\b")
+GRT_LEFT = re.compile(r"^\[INFO GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks")
+GRT_SAVED = re.compile(r"^write_db \S*5_1_grt\.odb$")
+
+
+def check_overflow(report, level, log_path):
+    path = Path(log_path)
+    if not report.check(path.is_file(), f"{level}: global-route log {path}"):
         return
-    entries = 0
-    tracks = 0
-    for line in path.read_text().splitlines():
-        match = OVERFLOW_ENTRY.match(line)
-        if match:
-            entries += 1
-            tracks += int(match.group(2)) - int(match.group(1))
-        elif line.startswith("  comment:"):
-            report.check(False, f"{level}: unparsed line in {path}: {line.strip()}")
-    report.check(entries == 0, f"{level}: {tracks} tracks of overflow on {entries} gcell edges at the end of global routing (none allowed)")
+    lines = path.read_text().splitlines()
+    ends = [index for index, line in enumerate(lines) if GRT_END.match(line)]
+    saved = [index for index, line in enumerate(lines) if GRT_SAVED.match(line)]
+    if not report.check(ends and saved and saved[-1] > ends[-1],
+                        f"{level}: the global-route step ends with an incremental route and its database in {path}"):
+        return
+    left = [GRT_LEFT.match(line) for line in lines[ends[-1]:saved[-1]]]
+    left = [match for match in left if match]
+    edges, tracks = (int(left[-1].group(1)), int(left[-1].group(2))) if left else (0, 0)
+    report.check(tracks == 0, f"{level}: {tracks} tracks of overflow on {edges} gcell edges at the end of global routing (none allowed)")
 
 
 def signoff_figures(report, run):
@@ -857,8 +864,8 @@ def main():
         for level, def_path in (("ns_tile", tile_def), ("maragheh_ns", top_def)):
             if def_path.is_file() and not (options.tile_only and level == "maragheh_ns"):
                 check_hold_buffers(report, level, Def(def_path))
-                check_overflow(report, level, def_path.parent.parent.parent.parent.parent / "reports" / "asap7"
-                               / level / def_path.parent.name / "congestion_post_recover_power.rpt")
+                check_overflow(report, level, def_path.parent.parent.parent.parent.parent / "logs" / "asap7"
+                               / level / def_path.parent.name / "5_1_grt.log")
         if not options.tile_only:
             check_power(report, options.tile_signoff, options.top_signoff)
         drops = {"ns_tile": check_ir(report, "ns_tile", options.tile_signoff, ROOT / "signoff" / "ns_tile.limits.toml")}

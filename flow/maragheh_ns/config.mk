@@ -120,6 +120,10 @@ export MAX_FANOUT             = 64
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 
+# Global routing keeps 10% of the tracks in reserve (flow/grt_layers.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/grt_layers.tcl
+export GRT_LAYER_RESERVE    = 0.10
+
 # Global routing stopped at its default 30 rounds with overflow left that
 # further rounds remove (R016).
 export GLOBAL_ROUTE_ARGS   = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose

@@ -126,3 +126,7 @@ export MAX_FANOUT             = 64
 # M7 and above belong to the top level.
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M6
+
+# Global routing keeps 10% of the tracks in reserve (flow/grt_layers.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/grt_layers.tcl
+export GRT_LAYER_RESERVE    = 0.10

@@ -139,8 +139,14 @@ dict for {key pin_names} $pins_by_macro {
         [$macro findITerm $pin_name] connect $output
     }
 
-    # Placed beside the pins; legalization moves it off the macro's halo.
-    $driver setLocation $pin_x $pin_y
+    # Placed MACRO_CLOCK_OFFSET_UM out from the pins, away from the macro.
+    # Legalized right at the halo, the driver sat at the very end of a row,
+    # whose rail then fed it from one side only, and it was the worst point of
+    # the tile's static drop (R017).
+    set macro_box [$macro getBBox]
+    set away [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
+    set offset [expr {round($::env(MACRO_CLOCK_OFFSET_UM) * $micron)}]
+    $driver setLocation [expr {$pin_x + $away * $offset}] $pin_y
     $driver setPlacementStatus PLACED
     puts [format "cts_finish: %s %s beside %s (%s), %.1f um away" \
         $inst_name [join $pin_names ,] [$nearest getName] [[$nearest getMaster] getName] [expr {$best / $micron}]]

@@ -96,7 +96,11 @@ export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/cts_prepare.tcl
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_WIRE_LAYER       = M5
-export MACRO_CLOCK_BUFFER     = BUFx24_ASAP7_75t_R
+
+# Each SRAM's clock driver: a BUFx12f drives its two clock pins sharply
+# enough, and the BUFx24 of release 1.1 drew the tile's worst static drop.
+export MACRO_CLOCK_BUFFER     = BUFx12f_ASAP7_75t_R
+export MACRO_CLOCK_OFFSET_UM  = 4.0
 export MODE_REGISTERS         = u_mbist.active_q*
 
 # Synthesis gives every clock gate ICGx1, too weak for its 3 to 6 registers;

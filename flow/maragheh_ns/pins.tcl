@@ -78,18 +78,18 @@ foreach names $west_groups {
 # ---------------------------------------------------------------------------
 # The record packer sits between the spine and the notch, so the stream's pins
 # line the notch's west wall, alternating on M4 and M6 at 0.192 um each. The
-# notch floor lies 6.48 um above tile 3, and the top has no horizontal layer
+# notch floor lies a few um above tile 3, and the top has no horizontal layer
 # over a tile, so pins there could only reach the packer through that gap:
 # global routing overflowed it 3.5 times over (R011). Region constraints name
 # only the outer edges, so these are placed here.
 # The floorplan models the notch as an obstruction on every layer, and the
 # router takes it for metal of another net as wide as the notch: a pin that
 # ends on the wall shorts to it and breaks the end-of-line rule (R011, 1,030
-# markers). In the pin band the notch holds only the neighbour's wires that
-# land on these same pins, so there the obstruction on M4 and M6 steps back
-# from the wall by the spacing that the router keeps from it (72 nm, wide
-# metal), and the pins end on the wall. Elsewhere, and on every other layer,
-# the notch keeps the block's wires 72 nm from the wall.
+# markers). At the pins the notch holds only the neighbour's wires that land
+# on them, so there the obstruction on M4 and M6 steps back from the wall by
+# the spacing that the router keeps from it (72 nm, wide metal), and the pins
+# end on the wall. Elsewhere, and on every other layer, the notch keeps the
+# block's wires 72 nm from the wall.
 set sample [ports sample_*]
 set pitch  0.192
 set length 0.192
@@ -102,8 +102,7 @@ if {[llength $sample] > $room} {
     error "pins: [llength $sample] sample pins, room for $room on the notch wall"
 }
 set index 0
-set band_bottom $height
-set band_top    0.0
+set windows {M4 {} M6 {}}
 foreach name $sample {
     if {$index % 2} {
         lassign {M6 0.032} layer width
@@ -114,38 +113,48 @@ foreach name $sample {
     }
     place_pin -pin_name $name -layer $layer -pin_size [list $length $width] \
         -location [list [expr {$notch_x - $length / 2}] $y]
-    set band_bottom [expr {min($band_bottom, $y - $width / 2)}]
-    set band_top    [expr {max($band_top, $y + $width / 2)}]
+    dict lappend windows $layer [list [expr {round(($y - $width / 2 - $clear) * $micron)}] \
+                                      [expr {round(($y + $width / 2 + $clear) * $micron)}]]
     incr index
 }
 
-# Notch model in the pin band
-set wall   [expr {round($notch_x * $micron)}]
-set step   [expr {round($clear * $micron)}]
-set bottom [expr {round(($band_bottom - $clear) * $micron)}]
-set top    [expr {round(($band_top + $clear) * $micron)}]
+# Notch model at the pins
+# The notch steps back only in a window about each pin, its own track and the
+# spacing above and below. Stepped back over the whole band, it let the router
+# run other wires up to the wall between the pins, where sign-off's routing
+# check found them too close to the notch (R017).
+set wall [expr {round($notch_x * $micron)}]
+set step [expr {round($clear * $micron)}]
 set pieces 0
 foreach obstruction [$block getObstructions] {
     set box   [$obstruction getBBox]
     set layer [$box getTechLayer]
-    if {[$layer getName] ni {M4 M6} || [$box xMin] != $wall} {
+    set name  [$layer getName]
+    if {$name ni {M4 M6} || [$box xMin] != $wall} {
         continue
     }
     set x0 [$box xMin]
     set y0 [$box yMin]
     set x1 [$box xMax]
     set y1 [$box yMax]
-    if {$y0 > $bottom || $y1 < $top} {
-        error "pins: the notch obstruction on [$layer getName] does not span the pin band"
+    set cuts [lsort -integer -index 0 [dict get $windows $name]]
+    if {$y0 > [lindex $cuts 0 0] || $y1 < [lindex $cuts end 1]} {
+        error "pins: the notch obstruction on $name does not span the pin band"
     }
     odb::dbObstruction_destroy $obstruction
-    odb::dbObstruction_create $block $layer $x0 $y0 $x1 $bottom
-    odb::dbObstruction_create $block $layer $x0 $top $x1 $y1
-    odb::dbObstruction_create $block $layer [expr {$x0 + $step}] $bottom $x1 $top
-    incr pieces 3
+    set from $y0
+    foreach cut $cuts {
+        lassign $cut low high
+        odb::dbObstruction_create $block $layer $x0 $from $x1 $low
+        odb::dbObstruction_create $block $layer [expr {$x0 + $step}] $low $x1 $high
+        set from $high
+        incr pieces 2
+    }
+    odb::dbObstruction_create $block $layer $x0 $from $x1 $y1
+    incr pieces
 }
-if {$pieces != 6} {
-    error "pins: $pieces notch pieces on M4 and M6, six expected"
+if {$pieces != 2 * [llength $sample] + 2} {
+    error "pins: $pieces notch pieces on M4 and M6, [expr {2 * [llength $sample] + 2}] expected"
 }
-puts [format "pins: %d sample pins on the notch wall at x = %.3f um from y = %.3f to %.3f um; notch on M4 and M6 clear of the wall by %.3f um there" \
-    [llength $sample] $notch_x $band_bottom $band_top $clear]
+puts [format "pins: %d sample pins on the notch wall at x = %.3f um; the notch on M4 and M6 clear of the wall by %.3f um about each pin" \
+    [llength $sample] $notch_x $clear]

@@ -49,6 +49,8 @@ stage does not give.
    R015   9ee2ea9   ns_tile      release     3      +31.5     0.0       +8.5 ps   27      0      69,977  r015_release.rst
    R015   9ee2ea9   top ECO      release     --     +16.2     0.0       +9.4 ps   --      0      35,284  r015_release.rst
    R016   9ee2ea9   both         baseline    3      --        --        --        27/178  --     --      r016_baseline.rst
+   R017   8505cd0   ns_tile      sign-off    3      +46.6     0.0       +10.8 ps  --      0      60,829  r017_trial.rst
+   R017   8505cd0   maragheh_ns  sign-off    --     +50.1     0.0       -3.5 ps   --      0      29,789  r017_trial.rst
    =====  ========  ===========  ==========  =====  ========  ========  ========  ======  =====  ======  =====================================
 
 Cells of R002 are those at LANES = 3; the record gives the other values. The
@@ -72,4 +74,5 @@ measures release 1.1's layouts as the baseline of release 1.2 (cells and area
 by class, power by group, clock arrival, global-route overflow). It found
 that the 478 tracks once quoted for the top were the count of one round of
 the router, and that its first route overflows by 178 tracks; R013 and R014
-give that figure here.
+give that figure here. R017 is the first whole sign-off of the release 1.2
+design, on a clean clone of commit 8505cd0; the faults it found were fixed on main after it.

@@ -39,6 +39,16 @@ release. Since release 1.1, main has:
 - a tile height chosen by the top's own outline arithmetic, and a die of exactly 1.4:1;
 - CI with its parts side by side.
 
+The first whole sign-off of that design (R017, commit 8505cd0, `runs/r017_trial.rst`) passed every
+check but three, since fixed on main (the tile's drop at one SRAM clock driver, one wire stub at the
+notch wall, a 3.5 ps hold miss at the top), and the targets that it does not reach: the tile's
+synthesized cells (53,694 against 52,000), its placed cell area (-4.6% against -8%), power outside
+the SRAMs (-6.3% in the tile and -6.0% over the die, against -10%) and, on main's layouts, 2 tracks
+of global-route overflow left at the top. It met the others: hold buffers 1,056 and 1,525 (at most
+1,855 and 2,490), the top's mean clock arrival at SS 388 ps against 622 ps, port registers closer
+to the mean, a smaller die (468.72 x 334.8 um), the sample pins on the wall with no ECO, and the
+workload and BIST figures of release 1.1 on the RTL and the final netlists.
+
 The bench is locked from this point: `tb/` is compared with the lock, and its faults and weaknesses
 are listed in `tb/pending`, which is also the pending list of the sign-off runs.
 

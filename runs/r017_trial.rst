@@ -81,8 +81,9 @@ Targets of release 1.2 that the trial does not reach:
 * **Power outside the SRAMs**, tile 19.84 mW (-6.3%) and die 92.55 mW (-6.0%) against -10%. The
   clock network fell from 9.35 to 8.11 mW; the registers' own 8.10 mW did not move.
 * **Global-route overflow**, checked on main's layouts after the trial: with 10% of the tracks in
-  reserve the tile ends global route with none and the top with 2 tracks, at tile 3's north-west
-  corner in the 28.9 um spine.
+  reserve the tile ends global route with none and the top with 1 track, just above tile 3's
+  north-west corner in the 28.9 um spine, once timing-critical nets get no extra room there
+  (top setup +71.5 ps, hold +6.1 ps and the routing check passed on that layout).
 
 Not run on main's final layouts of this stop: the whole sign-off, the own checks, the flat clock
 measurement and the hand-off. The release run repeats all of them.

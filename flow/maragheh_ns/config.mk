@@ -125,8 +125,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/grt_layers.tcl
 export GRT_LAYER_RESERVE    = 0.10
 
 # Global routing stopped at its default 30 rounds with overflow left that
-# further rounds remove (R016).
-export GLOBAL_ROUTE_ARGS   = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+# further rounds remove (R016). Timing-critical nets get no extra room at
+# global routing: the top keeps its slack without it, and the spine's mouth
+# then overflows by one track in place of two.
+export GLOBAL_ROUTE_ARGS   = -congestion_iterations 100 -congestion_report_iter_step 5 -critical_nets_percentage 0 -verbose
 
 # ---------------------------------------------------------------------------
 # Final report

@@ -43,7 +43,7 @@ The first whole sign-off of that design (R017, commit 8505cd0, `runs/r017_trial.
 check but three, since fixed on main (the tile's drop at one SRAM clock driver, one wire stub at the
 notch wall, a 3.5 ps hold miss at the top), and the targets that it does not reach: the tile's
 synthesized cells (53,694 against 52,000), its placed cell area (-4.6% against -8%), power outside
-the SRAMs (-6.3% in the tile and -6.0% over the die, against -10%) and, on main's layouts, 2 tracks
+the SRAMs (-6.3% in the tile and -6.0% over the die, against -10%) and, on main's layouts, 1 track
 of global-route overflow left at the top. It met the others: hold buffers 1,056 and 1,525 (at most
 1,855 and 2,490), the top's mean clock arrival at SS 388 ps against 622 ps, port registers closer
 to the mean, a smaller die (468.72 x 334.8 um), the sample pins on the wall with no ECO, and the

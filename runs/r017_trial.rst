@@ -85,5 +85,13 @@ Targets of release 1.2 that the trial does not reach:
   north-west corner in the 28.9 um spine, once timing-critical nets get no extra room there
   (top setup +71.5 ps, hold +6.1 ps and the routing check passed on that layout).
 
-Not run on main's final layouts of this stop: the whole sign-off, the own checks, the flat clock
-measurement and the hand-off. The release run repeats all of them.
+The own checks of the same run passed but two. Scan shift through every chain, the four-state reset
+simulations, BIST with each of the 40 SRAMs made faulty in turn, the workload at seeds 1 to 3 on the
+final netlists (5,390, 5,356 and 5,404, as on the RTL), flat timing of the tile, SRAM pin slack
+(154.6 ps worst), clock slew at both levels and the SRAM DRC marker check all passed. Flat timing of
+the top failed on the same hold miss as the top's sign-off (-3.6 ps at ``r_data_q[645]`` at FF).
+check-targets failed on the tile's drop, on power outside the SRAMs (19.844 mW in the tile, 92.544 mW
+over the die) and on overflow, which it still read from the congestion reports in that commit.
+
+Not run on main's final layouts of this stop: the whole sign-off, the own checks (flat timing of the
+top among them), the flat clock measurement and the hand-off. The release run repeats all of them.

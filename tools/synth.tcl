@@ -40,7 +40,11 @@ set_reset_inputs $::env(SYNTH_RESETS)
 
 # Enables of registers become clock gates, the same ICG as the wrapper's. Their SE
 # pin is tied low here and joined to scan_en with the scan flops after the floorplan.
-set_clock_gating -cells ICGx1_ASAP7_75t_R
+# One gate takes up to SYNTH_GATE_BITS registers (tools.mk: 32). Left to cost and
+# drive, gatesyn gave each ICGx1 at most 6, and the clock network of the tile,
+# its 2,257 gates and the tree to them, took 8.1 mW of 19.8 outside the SRAMs (R017);
+# the flow's tree builds a subtree behind each larger gate.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -max_bits $::env(SYNTH_GATE_BITS)
 
 # ---------------------------------------------------------------------------
 # Sources

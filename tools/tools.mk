@@ -14,6 +14,7 @@ EQCHECK      ?= eqcheck
 LANES          ?= 3
 SYNTH_THREADS  ?= 8
 SYNTH_EFFORT   ?= high
+SYNTH_GATE_BITS ?= 32
 SYNTH_VT       ?= L R
 FLOW_CORES     ?= 8
 
@@ -29,7 +30,7 @@ RTL_PATHS := $(addprefix $(TOOLS_ROOT)/,$(RTL_FILES))
 # reads a copy of the RTL taken when it starts, which the equivalence reference
 # reads again, so edits made meanwhile reach neither.
 SYNTH_COMMON = SYNTH_LIB_DIR=$(ASAP7_LIBS) SYNTH_VT="$(SYNTH_VT)" SYNTH_THREADS=$(SYNTH_THREADS) \
-               SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_MACRO_LIBS="$(SRAM_LIBS)"
+               SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_GATE_BITS=$(SYNTH_GATE_BITS) SYNTH_MACRO_LIBS="$(SRAM_LIBS)"
 
 # Stages are redone when the content of their inputs changes, not their dates:
 # each stamp holds a hash of its inputs and is rewritten only when that changes.
@@ -47,9 +48,9 @@ TILE_VIEWS := $(FLOW_BUILD)/ns_tile/results/asap7/ns_tile/base
 TOP_SYNTH  := $(FLOW_BUILD)/maragheh_ns/synth
 
 $(TILE_SYNTH)/inputs.sha: FORCE
-	$(call stamp,$(addprefix $(TOOLS_ROOT)/,$(TILE_FILES)) $(TOOLS_ROOT)/constraints/ns_tile_func.sdc $(TOOLS_ROOT)/tools/synth.tcl,LANES=$(LANES) VT=$(SYNTH_VT) EFFORT=$(SYNTH_EFFORT))
+	$(call stamp,$(addprefix $(TOOLS_ROOT)/,$(TILE_FILES)) $(TOOLS_ROOT)/constraints/ns_tile_func.sdc $(TOOLS_ROOT)/tools/synth.tcl,LANES=$(LANES) VT=$(SYNTH_VT) EFFORT=$(SYNTH_EFFORT) GATE_BITS=$(SYNTH_GATE_BITS))
 $(TOP_SYNTH)/inputs.sha: FORCE
-	$(call stamp,$(RTL_PATHS) $(TOOLS_ROOT)/constraints/maragheh_ns_func.sdc $(TOOLS_ROOT)/tools/synth.tcl $(wildcard $(TILE_VIEWS)/ns_tile_WC.lib),VT=$(SYNTH_VT) EFFORT=$(SYNTH_EFFORT))
+	$(call stamp,$(RTL_PATHS) $(TOOLS_ROOT)/constraints/maragheh_ns_func.sdc $(TOOLS_ROOT)/tools/synth.tcl $(wildcard $(TILE_VIEWS)/ns_tile_WC.lib),VT=$(SYNTH_VT) EFFORT=$(SYNTH_EFFORT) GATE_BITS=$(SYNTH_GATE_BITS))
 
 $(TILE_SYNTH)/ns_tile.v: $(TILE_SYNTH)/inputs.sha
 	rm -rf $(TILE_SYNTH)/rtl && mkdir -p $(TILE_SYNTH)

@@ -12,8 +12,10 @@ set_max_transition $::env(CLOCK_MAX_SLEW) -clock_path [all_clocks]
 # Clock gates
 # Synthesis maps every enable to ICGx1, which takes 46 ps to drive 2.9 fF at
 # the slow corner, so the tree builder hung a buffer under each of the 2,259
-# gates. Each gate is given CLOCK_GATE_CELL here, which drives its 3 to 6
-# registers within the slew aim by itself.
+# gates of 3 to 6 registers. Each gate is given CLOCK_GATE_CELL here, which
+# drives a small gate's registers within the slew aim by itself; since gates
+# take up to 32 registers (tools/synth.tcl), the tree builder puts a subtree
+# below the larger ones.
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
 if {$gate_master eq "NULL"} {

@@ -106,9 +106,12 @@ export CLOCK_WIRE_LAYER       = M5
 export MACRO_CLOCK_BUFFER     = BUFx24_ASAP7_75t_R
 
 # Sign-off holds clock pins to 60 ps at the typical corner; the tree aims
-# lower at the slow one. Hold is repaired with 10 ps in hand.
+# lower at the slow one. Hold is repaired with 20 ps in hand: the routed
+# layout is not repaired for hold (tools/route_repair.tcl), and with 10 ps the
+# memory read-data inputs came out of routing 3.5 ps short (R017), and with
+# clock gates of up to 32 registers 1.2 ps over at FF (sign-off slack check).
 export CLOCK_MAX_SLEW         = 55
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 20
 
 # Every driver keeps to the scan-enable tree's fanout target.
 export MAX_FANOUT             = 64
@@ -120,9 +123,14 @@ export MAX_FANOUT             = 64
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 
-# Global routing keeps 10% of the tracks in reserve (flow/grt_layers.tcl).
+# Global routing keeps 10% of the tracks in reserve (flow/grt_layers.tcl), and
+# 5% on M5 to M7, which at the top carry the spine's long vertical routes and
+# few pins. With 10% there the spine ended global routing one track over on M5
+# at two edges; with 5%, at one (same netlist, setup +58.5 ps, hold +7.9 ps).
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/grt_layers.tcl
 export GRT_LAYER_RESERVE    = 0.10
+export GRT_UPPER_LAYERS     = M5-M7
+export GRT_UPPER_RESERVE    = 0.05
 
 # Global routing stopped at its default 30 rounds with overflow left that
 # further rounds remove (R016). Timing-critical nets get no extra room at

@@ -49,10 +49,14 @@ export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/check_macros.tcl
 export MACRO_PLACEMENT_TCL  = $(TILE_FLOW)/macros.tcl
 export TILE_UTILIZATION     = 0.54
 export TILE_CHANNEL_UM      = 18.0
-# The columns stand 2.16 um above the core's south edge. Flush with it, the
+# The columns stand 4.32 um above the core's south edge. Flush with it, the
 # lowest pin of a west-facing register file was reached from below through
-# its supply bar, and the router left a short there.
-export TILE_FLOOR_UM        = 2.16
+# its supply bar, and the router left a short there. At 2.16 um, the corridor
+# under the columns carries the wires from the western channels to the logic
+# strip, and once clock gates of up to 32 registers narrowed that strip,
+# global routing overflowed there on M2 (12 edges between two prefetch banks;
+# 1 edge at 4.32 um, and 1 at 6.48 um with 15 ps less setup slack).
+export TILE_FLOOR_UM        = 4.32
 # The top's outline as the tile's height is chosen for it: its south strip,
 # least gap between tiles and least spine (flow/maragheh_ns/config.mk).
 export TILE_FIT_STRIP_UM    = 12.96
@@ -103,8 +107,9 @@ export MACRO_CLOCK_BUFFER     = BUFx12f_ASAP7_75t_R
 export MACRO_CLOCK_OFFSET_UM  = 4.0
 export MODE_REGISTERS         = u_mbist.active_q*
 
-# Synthesis gives every clock gate ICGx1, too weak for its 3 to 6 registers;
-# the gates are sized before the tree, so that no buffer hangs below them.
+# Synthesis gives every clock gate ICGx1, too weak for even 3 to 6 registers;
+# the gates are sized before the tree, so that no buffer hangs below a small
+# one. Gates of up to 32 registers get a subtree from the tree builder.
 export CLOCK_GATE_CELL        = ICGx3_ASAP7_75t_L
 
 # An SRAM whose inputs miss hold is clocked from higher up the tree, while its

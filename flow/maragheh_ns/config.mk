@@ -66,6 +66,10 @@ export TNS_END_PERCENT       = 100
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/check_endpoints.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/check_placed.tcl
 
+# Wires that the router left within 72 nm of the notch wall beside a sample
+# pin are routed again before the fill cells go in (wall_clear.tcl).
+export PRE_FILLCELL_TCL      = $(TOP_FLOW)/wall_clear.tcl
+
 # Repairs aim 20% under the slew and load limits. At the limit itself, the
 # scan_en branches to the memory ports' read registers came out 5 ps over
 # the SDC's 320 ps once sign-off extracted the routed wires (R011).

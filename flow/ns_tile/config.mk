@@ -49,14 +49,15 @@ export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/check_macros.tcl
 export MACRO_PLACEMENT_TCL  = $(TILE_FLOW)/macros.tcl
 export TILE_UTILIZATION     = 0.54
 export TILE_CHANNEL_UM      = 18.0
-# The columns stand 4.32 um above the core's south edge. Flush with it, the
+# The columns stand 6.48 um above the core's south edge. Flush with it, the
 # lowest pin of a west-facing register file was reached from below through
-# its supply bar, and the router left a short there. At 2.16 um, the corridor
-# under the columns carries the wires from the western channels to the logic
-# strip, and once clock gates of up to 32 registers narrowed that strip,
-# global routing overflowed there on M2 (12 edges between two prefetch banks;
-# 1 edge at 4.32 um, and 1 at 6.48 um with 15 ps less setup slack).
-export TILE_FLOOR_UM        = 4.32
+# its supply bar, and the router left a short there. The corridor under the
+# columns carries the wires from the western channels to the logic strip, and
+# once clock gates of up to 32 registers narrowed that strip, global routing
+# overflowed there on M2 with the columns at 2.16 um (12 edges between two
+# prefetch banks). At 4.32 um 10 edges were left, at 6.48 um none (with the
+# slew and load margins below).
+export TILE_FLOOR_UM        = 6.48
 # The top's outline as the tile's height is chosen for it: its south strip,
 # least gap between tiles and least spine (flow/maragheh_ns/config.mk).
 export TILE_FIT_STRIP_UM    = 12.96
@@ -80,6 +81,13 @@ export PLACE_DENSITY         = 0.58
 export TNS_END_PERCENT       = 100
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/check_endpoints.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/check_placed.tcl
+
+# Repairs aim 20% under the slew and load limits, as at the top. The tile's
+# routed wires get no repair of their own, and at the limit itself one INVx1
+# that repair put in front of ten inverters came out at 342 ps of slew at SS
+# against the SDC's 320 ps once sign-off extracted them.
+export SLEW_MARGIN           = 20
+export CAP_MARGIN            = 20
 
 # ---------------------------------------------------------------------------
 # Scan

@@ -1073,6 +1073,21 @@ netlist. With both changes the tile synthesizes to 53,704 cells, against 57,857 
 registers and 2,259 clock gates are fixed by the RTL's storage, and the largest remaining group, the
 bitmap's 1,536 bits, maps to an AO32 and an inverter each in every coding that was tried.
 
+9.6 Clock gates
+---------------
+
+Synthesis turns the enable of a register group into a clock gate. Left to cost and drive, it gave
+each gate at most 6 registers, so the tile held 2,259 gates (R017). Each gate's clock pin toggles on
+every cycle, and the tree has to reach all of them: in R017 the clock network, gates and tree, took
+8.1 mW of the tile's 19.8 mW outside the SRAMs. A gate now takes up to 32 registers of one enable.
+The tree builder puts a subtree below a gate that drives more than its own drive allows, as it does
+below the root. With gates of up to 32 registers the tile synthesizes to 631 gates and 52,662 cells,
+and in a trial layout (its power measured by the sign-off power check alone) the clock network took
+5.1 mW. The registers' stored values, names and polarity do not change; only the number of gates
+behind one enable does, and the equivalence checks prove the gated netlist against the RTL as
+before. Gates of up to 16 gave more cells (54,442), and of up to 64 more as well (53,367), so 32 is
+kept.
+
 10 Floorplan
 ============
 

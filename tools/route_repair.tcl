@@ -11,6 +11,18 @@
 # Slew and load are repaired with the flow's margins, as in the earlier
 # stages: at the limit itself, a buffer driving 89 um into a tile stayed at
 # 465 ps by sign-off's extraction.
+#
+# The flow's constraints hold scan_en and scan_mode at 0 by case analysis, so
+# no repair saw the slew on their nets, which sign-off checks in every mode: in
+# the tile an INVx2 drove 208 um to 16 SE pins at 426 ps at SS against 320 ps.
+# They are freed for this repair and held again after it.
+set held_ports [get_ports -quiet {scan_en scan_mode}]
+if {[llength $held_ports]} {
+    unset_case_analysis $held_ports
+}
 repair_routed_timing -rounds 3 -more_rounds -skip_hold \
     -design_args [list -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)] \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+if {[llength $held_ports]} {
+    set_case_analysis 0 $held_ports
+}

@@ -107,7 +107,8 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH)/maragheh_ns.v $(TOP_RESULTS)/settings.s
 	rm -f $(TOP_RESULTS)/1_synth.odb
 
 TILE_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(TOOLS_ROOT)/flow/ns_tile/config.mk \
-            -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc CTS_ARGS="$(TILE_CTS_ARGS)"
+            -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc CTS_ARGS="$(TILE_CTS_ARGS)" \
+            POST_DETAIL_ROUTE_TCL=$(TOOLS_ROOT)/tools/route_repair.tcl
 TOP_FLOW  = $(FLOW_MAKE) DESIGN_CONFIG=$(TOOLS_ROOT)/flow/maragheh_ns/config.mk \
             -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc \
             POST_DETAIL_ROUTE_TCL=$(TOOLS_ROOT)/tools/route_repair.tcl
@@ -122,7 +123,10 @@ tile-place: $(TILE_RESULTS)/1_2_yosys.v
 # database was built is built again, and ORFS then rebuilds every stage after it.
 TILE_CTS_HOOKS   := $(TOOLS_ROOT)/flow/cts_prepare.tcl $(TOOLS_ROOT)/flow/cts_finish.tcl
 TILE_GRT_HOOKS   := $(wildcard $(TOOLS_ROOT)/flow/grt_*.tcl)
-TILE_ROUTE_HOOKS := $(wildcard $(TOOLS_ROOT)/flow/route_*.tcl)
+# Both levels are repaired on their extracted wires after detailed routing
+# (route_repair.tcl): at the tile, scan_en branches left by the earlier repairs
+# read up to 426 ps of slew at SS against the SDC's 320 ps once extracted.
+TILE_ROUTE_HOOKS := $(wildcard $(TOOLS_ROOT)/flow/route_*.tcl) $(TOOLS_ROOT)/tools/route_repair.tcl
 
 # The tree aims at the slew limit set by the hooks, with its skew bounded so
 # that the registers at the ports stay near the mean arrival (ps). Its buffers

@@ -1177,12 +1177,14 @@ The outlines are derived by the floorplan scripts from the synthesized tile, in 
 3. The core area is the cell area at 54% utilization plus the area that the columns and their
    halos block. Utilization here is the synthesized cell area, flops at their scan twins' size,
    over the core less the blocked area, taken at the floorplan. The placed figure, after the tree
-   and repair, is reported beside it and may stand a few points higher. Of the heights on the 2.16 um row step that hold the columns, the one that gives
-   the smallest die (next step) is taken, and the width follows from the area.
+   and repair, is reported beside it and may stand a few points higher. Of the heights on a
+   1.08 um step (four rows) that hold the columns, those that give the smallest die (next step)
+   are kept, and of them the one that leaves the widest spine is taken; the width follows from
+   the area.
 4. The die height H is the larger of two bounds: the east column (south strip, two tiles and the
    gap between them) must fit under the notch, in four fifths of H less the 2.16 um core margin
    that stays clear under the notch floor, and the width W = 1.4 H must hold two tiles and a spine of at
-   least 30 um. H is rounded up to the 10.8 um step, and W is exactly 1.4 H, so the ratio holds
+   least 28 um. H is rounded up to the 10.8 um step, and W is exactly 1.4 H, so the ratio holds
    exactly. The notch floor (4H/5) then stays on the 2.16 um grid and the notch wall (3W/4) on the
    0.054 um site grid.
 5. The notch is W/4 by H/5. Tiles stand on multiples of 8.64 um with at least 1.08 um between
@@ -1193,17 +1195,19 @@ Pins, SRAM places and the supply grid are placed from the outline by query, so a
 moves all of them without any edited coordinate.
 
 Table 20a gives the outline of each release. Release 1.1 used the tile of run R010 (LANES = 3).
+Release 1.2's figures are those of its release run R018; the die is set by the height bound, so the
+narrower tile widens the spine (43.63 um) rather than shrinking the die further.
 
 .. table:: Table 20a. Outlines
 
    ========================  ========================  ========================
    Quantity                  Release 1.1 (R015)        Release 1.2
    ========================  ========================  ========================
-   tile cells (synthesized)  57,857                    at most 52,000
-   tile cell area            10,748 um2 (scan twins)   from synthesis
-   tile outline              214.704 x 123.12 um       from step 3
-   die                       483.84 x 345.6 um         from step 4
-   notch                     120.96 x 69.12 um         W/4 x H/5
+   tile cells (synthesized)  57,857                    52,662 (bar 52,000)
+   tile cell area            10,748 um2 (scan twins)   10,126 um2 (scan twins)
+   tile outline              214.704 x 123.12 um       210.384 x 119.88 um
+   die                       483.84 x 345.6 um         468.72 x 334.8 um
+   notch                     120.96 x 69.12 um         117.18 x 66.96 um
    ========================  ========================  ========================
 
 11 Clocking

@@ -18,6 +18,9 @@ import klayout.db as db
 # Via layers of the stream, V1 to V6: small shapes that mark a window's area
 VIA_LAYERS = (21, 25, 35, 45, 55, 65)
 
+# Margin by which a window's shapes reach past its edges, about 0.5 um
+SLIVER_UM = 0.6
+
 
 def read_def(path):
     text = Path(path).read_text()
@@ -60,18 +63,49 @@ def window_cell(path, step_x, step_y):
     layout = db.Layout()
     layout.read(str(path))
     top = layout.top_cell()
+    # The box of the vias on every via layer together: at the notch wall the
+    # cells end 2.16 um short of the wall and only the upper vias reach it.
     best = None
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         if info.layer not in VIA_LAYERS or info.datatype != 0:
             continue
         region = db.Region(top.begin_shapes_rec(index))
-        if region.count() and (best is None or region.count() > best[0]):
-            best = (region.count(), region.bbox().to_dtype(layout.dbu))
+        if region.count():
+            box = region.bbox().to_dtype(layout.dbu)
+            best = (0, box if best is None else best[1] + box)
     if best is None:
         return None
+    # The window's shapes reach a little past its edges. A window at the notch
+    # wall holds shapes only west of the wall, so the centre of their box can
+    # fall in the window to the west: the window is the cell that the box
+    # overlaps most.
     box = best[1]
-    return (math.floor(box.center().x / step_x), math.floor(box.center().y / step_y))
+    overlaps = []
+    for column in range(math.floor(box.left / step_x), math.floor(box.right / step_x) + 1):
+        for row in range(math.floor(box.bottom / step_y), math.floor(box.top / step_y) + 1):
+            width = min(box.right, (column + 1) * step_x) - max(box.left, column * step_x)
+            height = min(box.top, (row + 1) * step_y) - max(box.bottom, row * step_y)
+            if width > 0 and height > 0:
+                overlaps.append((width * height, column, row))
+    if not overlaps:
+        return None
+    _, column, row = max(overlaps)
+    # A window cut to a sliver by the die's edge (under the notch floor, its
+    # cells end at the core's edge) holds only vias of its neighbour's margin:
+    # a box thinner than the margin on both sides, against a cell's edge,
+    # belongs to the window across that edge.
+    if box.height() < 2 * SLIVER_UM:
+        if (row + 1) * step_y - box.top < SLIVER_UM:
+            row += 1
+        elif box.bottom - row * step_y < SLIVER_UM:
+            row -= 1
+    if box.width() < 2 * SLIVER_UM:
+        if (column + 1) * step_x - box.right < SLIVER_UM:
+            column += 1
+        elif box.left - column * step_x < SLIVER_UM:
+            column -= 1
+    return (column, row)
 
 
 def main():

@@ -51,6 +51,8 @@ stage does not give.
    R016   9ee2ea9   both         baseline    3      --        --        --        27/178  --     --      r016_baseline.rst
    R017   8505cd0   ns_tile      sign-off    3      +46.6     0.0       +10.8 ps  --      0      60,829  r017_trial.rst
    R017   8505cd0   maragheh_ns  sign-off    --     +50.1     0.0       -3.5 ps   --      0      29,789  r017_trial.rst
+   R018   cbf6fc5   ns_tile      release     3      +39.1     0.0       +10.1 ps  0       0      60,728  r018_release.rst
+   R018   cbf6fc5   maragheh_ns  release     --     +72.4     0.0       +9.0 ps   1       0      30,781  r018_release.rst
    =====  ========  ===========  ==========  =====  ========  ========  ========  ======  =====  ======  =====================================
 
 Cells of R002 are those at LANES = 3; the record gives the other values. The
@@ -75,4 +77,6 @@ by class, power by group, clock arrival, global-route overflow). It found
 that the 478 tracks once quoted for the top were the count of one round of
 the router, and that its first route overflows by 178 tracks; R013 and R014
 give that figure here. R017 is the first whole sign-off of the release 1.2
-design, on a clean clone of commit 8505cd0; the faults it found were fixed on main after it.
+design, on a clean clone of commit 8505cd0; the faults it found were fixed on main after it. R018 is the release of 1.2 on a clean clone of commit cbf6fc5; its
+overflow column gives the tracks left at the end of the global-route step,
+where the earlier rows give the first route's.

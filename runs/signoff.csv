@@ -1,19 +1,19 @@
 name,figure,value
 maragheh_ns,bench_bist_cycles,5129
-maragheh_ns,bench_samples_per_kcycle,5493
-maragheh_ns,cell_area_um2,4481.57
-maragheh_ns,core_area_um2,163651
-maragheh_ns,die_area_um2,167215
+maragheh_ns,bench_samples_per_kcycle,5390
+maragheh_ns,cell_area_um2,4051.67
+maragheh_ns,core_area_um2,153475
+maragheh_ns,die_area_um2,156927
 maragheh_ns,excepted_endpoints,1374
 maragheh_ns,exceptions,27
-maragheh_ns,hold_slack_ns,0.009446
+maragheh_ns,hold_slack_ns,0.009029
 maragheh_ns,max_delays_ns,32.445
 maragheh_ns,period_ns,1.111
-maragheh_ns,power_mw,342.784
-maragheh_ns,setup_slack_ns,0.016193
-maragheh_ns,synth_cells,16519
-maragheh_ns,timed_endpoints,34570
-maragheh_ns,wire_length_um,700784
+maragheh_ns,power_mw,325.216
+maragheh_ns,setup_slack_ns,0.072426
+maragheh_ns,synth_cells,15294
+maragheh_ns,timed_endpoints,33481
+maragheh_ns,wire_length_um,667960
 maragheh_ns_eco,bench_bist_cycles,5129
 maragheh_ns_eco,bench_samples_per_kcycle,5390
 maragheh_ns_eco,cell_area_um2,4481.57
@@ -31,15 +31,15 @@ maragheh_ns_eco,timed_endpoints,34570
 maragheh_ns_eco,wire_length_um,700820
 ns_tile,bench_bist_cycles,5129
 ns_tile,bench_samples_per_kcycle,5390
-ns_tile,cell_area_um2,11792.2
-ns_tile,core_area_um2,24993.6
-ns_tile,die_area_um2,26434.4
+ns_tile,cell_area_um2,10867.6
+ns_tile,core_area_um2,23812.8
+ns_tile,die_area_um2,25220.8
 ns_tile,excepted_endpoints,0
 ns_tile,exceptions,8
-ns_tile,hold_slack_ns,0.008507
+ns_tile,hold_slack_ns,0.010132
 ns_tile,period_ns,1.111
-ns_tile,power_mw,82.2877
-ns_tile,setup_slack_ns,0.031536
-ns_tile,synth_cells,57857
-ns_tile,timed_endpoints,108776
-ns_tile,wire_length_um,514074
+ns_tile,power_mw,78.1753
+ns_tile,setup_slack_ns,0.039123
+ns_tile,synth_cells,52652
+ns_tile,timed_endpoints,103892
+ns_tile,wire_length_um,547851

@@ -23,32 +23,32 @@ fixed inside the hardened ``ns_tile``. Each top-level port is registered in the 
 1.2 Outline
 -----------
 
-The outline is a 483.84 x 345.6 um rectangle (1.4:1) whose north-east corner, 120.96 x 69.12 um, is
-cut out for the feature-gather engine (R011). In R0 the notch spans x = 362.88 to 483.84 um and
-y = 276.48 to 345.6 um, and the block covers 158,854 um2 (R011). The regions inside the outline are
-placed as Table 1 shows.
+The outline is a 468.72 x 334.8 um rectangle (1.4:1) whose north-east corner, 117.18 x 66.96 um, is
+cut out for the feature-gather engine (R018). In R0 the notch spans x = 351.54 to 468.72 um and
+y = 267.84 to 334.8 um, and the block covers 149,081 um2 (R018; release 1.1: 483.84 x 345.6 um and
+158,854 um2). The regions inside the outline are placed as Table 1 shows.
 
-.. table:: Table 1. Regions of the outline (R011)
+.. table:: Table 1. Regions of the outline (R018)
 
    ============  ===========  ==========================================================
    Region        Orientation  Placement
    ============  ===========  ==========================================================
    ``u_tile0``   R0           west column, south, at y = 17.28 um
-   ``u_tile1``   R0           west column, north, at y = 146.88 um
+   ``u_tile1``   R0           west column, north, at y = 138.24 um
    ``u_tile2``   MY           east column, south, below the notch
    ``u_tile3``   MY           east column, north, below the notch
-   south strip                12.96 um of rows along the south edge, memory port registers
-   spine                      50.11 um between the columns, ``clk`` tree trunk
-   north strip                73 um above the west tiles, APB, seed dealer, record packer
+   south strip                15.12 um of rows along the south edge, memory port registers
+   spine                      43.63 um between the columns, ``clk`` tree root and trunks
+   north strip                74.52 um above the west tiles, APB, seed dealer, record packer
    ============  ===========  ==========================================================
 
-Tiles in a column are 6.48 um apart (R011). The top routes signals on M2 to M7 and carries its supply
+Tiles in a column are 1.08 um apart (R018). The top routes signals on M2 to M7 and carries its supply
 on M8 and M9. The tiles route M1 to M6.
 
 1.3 Hard macros
 ---------------
 
-The block holds four instances of the hardened tile ``ns_tile``, each 214.704 x 123.12 um (R011).
+The block holds four instances of the hardened tile ``ns_tile``, each 210.384 x 119.88 um (R018; release 1.1: 214.704 x 123.12 um).
 Every tile holds the ten SRAMs of Table 2, 40 in the block. The index numbers the BIST pass bits
 (section 6).
 
@@ -88,20 +88,20 @@ and layers of each interface.
 
 The memory ports take one quarter of the south edge each, in the order ``mem0``, ``mem1``, ``mem3``
 and ``mem2`` from the west, so that ports 0 and 2 lie under their tiles. ``clk`` enters at the middle
-of the south edge, at the foot of the spine, within 1 um of x = 241.92 um, and the two middle ports
+of the south edge, at the foot of the spine, within 1 um of x = 233.68 um, and the two middle ports
 keep 4 um clear of it.
 
 The west pins lie above the north tiles only, because the top has no horizontal routing layer beside
 a tile. From the north down they are the APB group with ``pclk`` and ``presetn``, the seed stream with
 ``rst_n``, and the test pins.
 
-The 515 sample stream pins line the west wall of the notch (x = 362.88 um), from 4 um above its
+The 515 sample stream pins line the west wall of the notch (x = 351.54 um), from 4 um above its
 floor northward. Each pin ends on the wall, so the feature-gather engine's wires land on them from the
 notch without entering the outline. The pins alternate between M4 and M6 in the order of Table 4,
 each layer at a pitch of 0.192 um, and every pin is 0.192 um long. Their shapes in the layout and in
-the abstract are given in Table 4 (release 1.1, R015).
+the abstract are given in Table 4 (release 1.2, R018).
 
-.. list-table:: Table 4. Sample stream pin shapes (release 1.1)
+.. list-table:: Table 4. Sample stream pin shapes (release 1.2)
    :header-rows: 1
 
    * - Pins, in order
@@ -111,19 +111,22 @@ the abstract are given in Table 4 (release 1.1, R015).
      - Width
    * - ``sample_tdata[0]``, ``[2]`` to ``[510]``, ``sample_tlast``, ``sample_tvalid``
      - M4
-     - 362.688 to 362.880
-     - 280.512 to 280.536
+     - 351.348 to 351.540
+     - 271.872 to 271.896
      - 24 nm
    * - ``sample_tdata[1]``, ``[3]`` to ``[511]``, ``sample_tready``
      - M6
-     - 362.688 to 362.880
-     - 280.640 to 280.672
+     - 351.348 to 351.540
+     - 272.000 to 272.032
      - 32 nm
 
 Each following pin of a layer lies 0.192 um north of the one before, so ``sample_tvalid`` is the last
-M4 pin at y = 329.856 to 329.880 um and ``sample_tready`` the last M6 pin at y = 329.792 to
-329.824 um. Release 1.0 had the same pins 72 nm west of the wall. Along the rest of the wall, and
-on every other layer, the block's own metal keeps 72 nm from the wall.
+M4 pin at y = 321.216 to 321.240 um and ``sample_tready`` the last M6 pin at y = 321.152 to
+321.184 um. Release 1.0 had its pins 72 nm west of the wall, and release 1.1 moved them onto it by a
+metal-only change of the routed layout; release 1.2 places them on the wall from the floorplan. Along
+the rest of the wall, and on every other layer, the block's own metal keeps 72 nm from the wall, and
+before the fill cells go in the layout flow routes again any wire that the router left closer
+(``flow/maragheh_ns/wall_clear.tcl``).
 
 3 Clocks and resets
 ===================
@@ -144,9 +147,13 @@ in each mode.
    =========  ======================  =============  =================================================
 
 The constraints take 33 ps of setup and 8 ps of hold uncertainty on both clocks. The block builds its
-own ``clk`` tree from the pin up the spine. The registers of the spine see ``clk`` about 590 to 640 ps
-after the pin at the slow corner (R011), 622 ps on average (R013). The tree delays the clock pin of each tile so that the mean
-arrival at the tile's registers meets that of the spine.
+own ``clk`` tree from the pin: one tree up the spine for the spine's registers, and a trunk of its own
+from the pin to each tile's clock pin, with a BUFx16f at least every 80 um. The spine's tree or the
+trunks are delayed at their root until the mean arrival at the tiles' registers meets that of the
+spine's. The registers of the spine see ``clk`` 413.8 ps after the pin on average at the slow corner
+(R018; release 1.1: 622 ps), and a tile's registers 256.0 ps after its own clock pin. The trunks reach the south tiles' clock
+pins about 20 ps later than the north tiles', so the north tiles' registers run 13 to 19 ps ahead of
+the spine's mean (R018, flat at SS).
 
 3.2 Resets
 ----------
@@ -261,21 +268,22 @@ and the grid of the tile 1% (6.3 mV). The drops of the two levels add. Table 10 
 that measured them. Power is an estimate on the bench workload's activity, because the SRAM power is
 the models' abstract Liberty power plus the locked estimate of 3 mW or 1.5 mW per instance.
 
-.. table:: Table 10. Static IR drop and power (R015, release 1.1)
+.. table:: Table 10. Static IR drop and power (R018, release 1.2)
 
    ====================================  =================  ======
    Figure                                Value              Run
    ====================================  =================  ======
-   tile grid, VDD and VSS                0.700%, 0.917%     R015
-   top grid with the tiles, VDD and VSS  1.322%, 1.442%     R015
-   one tile                              82.29 mW           R015
-   SRAMs of one tile                     61.1 mW            R015
-   block, tiles included                 343.0 mW           R015
+   tile grid, VDD and VSS                0.697%, 0.665%     R018
+   top grid with the tiles, VDD and VSS  1.434%, 1.495%     R018
+   one tile                              78.18 mW           R018
+   SRAMs of one tile                     61.1 mW            R018
+   block, tiles included                 325.2 mW           R018
    ====================================  =================  ======
 
-The top level without the tiles draws about 13.8 mW of the 343.0 mW (R015; 342.8 mW in R013 and R014). A rail's
-drop over both grids is 2.021% for VDD and 2.358% for VSS, against 3%. A tile draws four times
-the 21 mW planned for its SRAMs, and the grids are sized for the measured figure.
+The top level without the tiles draws about 12.5 mW of the 325.2 mW (R018; release 1.1: 13.8 mW of
+343.0 mW). A rail's drop over both grids is 2.131% for VDD and 2.160% for VSS, against 3%. A tile
+draws more than three times the 21 mW planned for its SRAMs, and the grids are sized for the
+measured figure.
 
 6 Memory BIST
 =============
@@ -312,9 +320,9 @@ The procedure runs as follows:
 4. Poll STATUS until APPLY_PENDING reads 0 and BIST_DONE reads 1. BIST_PASS = 1 means every instance
    passed.
 5. Read BIST_CYCLES. The testbench's bist run reads 5,129 cycles on the RTL and on the final
-   netlists (R015), about 5.7 us at 1,111 ps.
+   netlists (R018, as in R015), about 5.7 us at 1,111 ps.
 
-On the final netlists of both levels (``make gates-bist``, R015), the BIST passed at three
+On the final netlists of both levels (``make gates-bist``, R018), the BIST passed at three
 seeds. In 40 more runs, one SRAM at a time had bit 0 of word 5 stuck at 1, and each run reported
 exactly that SRAM's pass bit as 0 and no other.
 
@@ -341,14 +349,14 @@ chip enables low. Table 12 gives the chains and their lengths in the final layou
    ===================  ==========  ===================  ==================  ======
    Domain               Chains      Port index           Length (flops)      Run
    ===================  ==========  ===================  ==================  ======
-   tile t, ``clk``      28 a tile   28 t + c, 0 to 111   591 or 592          R015
-   spine, ``clk``       8           112 to 119           502                 R015
-   spine, ``pclk``      1           120                  169                 R015
+   tile t, ``clk``      28 a tile   28 t + c, 0 to 111   591 or 592          R018
+   spine, ``clk``       8           112 to 119           502                 R018
+   spine, ``pclk``      1           120                  169                 R018
    ===================  ==========  ===================  ==================  ======
 
 The block has 121 ``scan_in`` and 121 ``scan_out`` pins, 244 test pins with ``scan_en`` and
 ``scan_mode``. The chains of the tile are stitched once in the partition and are the same in all
-four tiles. All 121 chains shifted through the gate-level scan bench (R013, R014, R015).
+four tiles. All 121 chains shifted through the gate-level scan bench (R013 to R015, and R018).
 
 Each SDFH flop drives the next stage from its inverting output QN, so the value held in a flop is
 inverted once for every inversion between it and ``scan_in``, buffer-tree inverters included. The
@@ -391,9 +399,9 @@ sign-off run at each corner (SS, TT, FF), in which every port delay counts from 
 sign-off session of that corner chose as nearest the mean clock arrival (``-reference_pin``), so each
 corner has its own file and names that register by its instance. Each file was read
 again on the final netlist and parasitics, and its worst setup and hold slack compared with the
-sign-off run's (``make handoff``). In the release run R015 all 18 files loaded in OpenSTA with no
-warning, and each gave the sign-off run's worst setup and hold slack within 0.001 ps. The top's
-views come from the release 1.1 ECO. The writer drops the comments of the project's constraints, so
+sign-off run's (``make handoff``). In the release run R018 all 18 files loaded in OpenSTA with no
+warning, and each gave the sign-off run's worst setup and hold slack within 0.001 ps. Both levels'
+views come from their final layouts; release 1.2 has no ECO. The writer drops the comments of the project's constraints, so
 the reasons for the exceptions are in ``constraints/``.
 
 The abstract of the top leaves the notch free on every layer. Its obstructions cover the rest of the
@@ -402,7 +410,7 @@ outline, the pins on the notch wall included, as those of every other edge do.
 9 Known limits
 ==============
 
-The items in Table 14 are open at the release run R015 (release 1.1, commit 9ee2ea9).
+The items in Table 14 are open at the release run R018 (release 1.2, commit cbf6fc5).
 
 .. list-table:: Table 14. Known limits and open items
    :header-rows: 1
@@ -412,24 +420,33 @@ The items in Table 14 are open at the release run R015 (release 1.1, commit 9ee2
      - State
      - Run
    * - DRC of the top, rules M4.W.3 and M4.S.2
-     - 1,348 and 18 markers, all on the V4 pads by which the tile's straps meet the SRAMs' M4 supply
+     - 612 and 16 markers, all on the V4 pads by which the tile's straps meet the SRAMs' M4 supply
        bars, and between those pads and the wires on the pins beside them. The sign-off command
        draws the SRAMs' LEF pins under them in the tile's run, which passes, and not at the top. A
        project check finds every marker on an SRAM. The top is not signed off on these two rules.
-     - R013, R014, R015
+     - R013 to R015, R018
    * - DRC sampling
-     - the deck runs on 58 of the tile's 286 windows and 343 of the top's 1,715 in each draw. Three
-       draws ran at each level on release 1.0 and two on the top of release 1.1, whose windows
-       along the notch wall cover every pin of the sample stream
-     - R013, R015
+     - the deck runs on a sample of windows in each draw. The tile ran the default draw and the top
+       the default draw and a second one, whose windows along the notch wall together cover every
+       pin of the sample stream; other windows were not checked
+     - R018
+   * - tile goals of release 1.2
+     - 52,652 synthesized cells against 52,000 and 10,868 um2 of placed cell area against 10,849 um2;
+       the tile's sign-off is open on them, and the top's on the tile's verdict
+     - R018
+   * - global-route overflow
+     - one track over the 10% reserve on one gcell edge of the top, above tile 3's north-west corner;
+       detailed routing ends with no marker
+     - R018
    * - SRAM views
      - typical-only timing and abstract power, so SRAM pin slack, power and IR drop are estimates
      - R013
-   * - hold buffers
-     - 4,980 at the top, about half on the memory read-data inputs, whose 0 ps minimum delay meets
-       a clock tree about 630 ps deep at the slow corner
-     - R013
+   * - hold at the memory read-data inputs
+     - the flat design's worst hold is +3.6 ps at FF, at ``mem0_rdata[22]`` into the spine's read
+       register; the block's own timing reads +9.0 ps. The inputs' 0 ps minimum delay counts from the
+       spine's mean clock arrival
+     - R018
    * - memory port load
-     - 5,356 to 5,404 samples per 1,000 cycles at seeds 1 to 3 against 5,000, in both simulators,
-       on the RTL and the final netlists alike; the AR channel was 84% busy in R007
-     - R007, R015
+     - 5,356 to 5,404 samples per 1,000 cycles at seeds 1 to 3 against 5,000, on the RTL and the
+       final netlists alike; the AR channel was 84% busy in R007
+     - R007, R018

@@ -122,7 +122,7 @@
   "flow": {
     "config": "flow/maragheh_ns/config.mk",
     "sdc": [
-      "constraints/maragheh_ns_func.sdc"
+      "constraints/maragheh_ns_1g_func.sdc"
     ]
   },
   "goal": null,

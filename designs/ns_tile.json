@@ -109,7 +109,7 @@
   "flow": {
     "config": "flow/ns_tile/config.mk",
     "sdc": [
-      "constraints/ns_tile_func.sdc"
+      "constraints/ns_tile_1g_func.sdc"
     ]
   },
   "goal": null,

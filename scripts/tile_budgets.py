@@ -153,6 +153,21 @@ def read_handoff(path, clock):
 # ---------------------------------------------------------------------------
 # Tables
 # ---------------------------------------------------------------------------
+def read_config(path):
+    """A sign-off configuration with its included files: their [[timing.clock]]
+    and [[timing.port]] lists added up, as the sign-off command adds them."""
+    config = tomllib.loads(path.read_text())
+    includes = config.get("include", [])
+    if isinstance(includes, str):
+        includes = [includes]
+    timing = {"clock": [], "port": []}
+    for part in [config] + [tomllib.loads(pathlib.Path(name).read_text()) for name in includes]:
+        for key in timing:
+            timing[key] += part.get("timing", {}).get(key, [])
+    config["timing"] = timing
+    return config
+
+
 def percent(value, period):
     return f"{100.0 * value / period:.1f}"
 
@@ -192,10 +207,9 @@ def main():
     references = read_references(run, arguments.mode, arguments.clock)
 
     # Period and specification
-    config = tomllib.loads(pathlib.Path(arguments.config).read_text())
-    limits = tomllib.loads(pathlib.Path(config["include"]).read_text())
+    config = read_config(pathlib.Path(arguments.config))
     period = variables.get("period")
-    for clock in limits["timing"]["clock"]:
+    for clock in config["timing"]["clock"]:
         if clock["name"] == arguments.clock and arguments.mode in clock.get("modes", [arguments.mode]):
             if period is not None and abs(1000.0 * clock["period_ns"] - period) > 1e-6:
                 raise ValueError(f"{sdc} period {period} ps, the specification {clock['period_ns']} ns")

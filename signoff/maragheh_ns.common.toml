@@ -1,6 +1,10 @@
 # ---------------------------------------------------------------------------
 # maragheh_ns.common.toml: top-level settings of every top configuration
 # ---------------------------------------------------------------------------
+# One layout serves the 900 MHz grade (maragheh_ns.toml) and the 1 GHz grade
+# (maragheh_ns_1g.toml); each grade's configuration adds its locked limits,
+# its modes' constraints, the tile's run that its levels check reads, and its
+# goals.
 
 # ---------------------------------------------------------------------------
 # Port budgets outside their locked modes
@@ -35,31 +39,6 @@ name      = "sample_*"
 modes     = ["shift"]
 input_ns  = [0.0, 0.390]
 output_ns = [0.0, 0.390]
-
-# ---------------------------------------------------------------------------
-# Modes
-# ---------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/maragheh_ns_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/maragheh_ns_shift.sdc"]
-
-[[mode]]
-name = "bist"
-sdc  = ["constraints/maragheh_ns_bist.sdc"]
-
-# ---------------------------------------------------------------------------
-# Hardened tile
-# ---------------------------------------------------------------------------
-# Each view is written in a session that holds its corner alone.
-[[macro]]
-name = "ns_tile"
-lef  = "build/flow/ns_tile/results/asap7/ns_tile/base/ns_tile.lef"
-gds  = "build/flow/ns_tile/results/asap7/ns_tile/base/6_final.gds"
-lib  = { slow = "build/flow/ns_tile/results/asap7/ns_tile/base/ns_tile_WC.lib", typical = "build/flow/ns_tile/results/asap7/ns_tile/base/ns_tile_TC.lib", fast = "build/flow/ns_tile/results/asap7/ns_tile/base/ns_tile_BC.lib" }
 
 # ---------------------------------------------------------------------------
 # SRAM macros inside the tile

@@ -1,6 +1,8 @@
 # ---------------------------------------------------------------------------
-# maragheh_ns.toml: sign-off configuration of the top level
+# maragheh_ns.toml: sign-off configuration of the top level, 900 MHz grade
 # ---------------------------------------------------------------------------
+# The top is laid out once, against the 1 GHz grade's constraints, and this
+# configuration signs the same layout off at 900 MHz.
 include = ["signoff/maragheh_ns.limits.toml", "signoff/maragheh_ns.common.toml"]
 design  = "design.json"
 
@@ -17,18 +19,33 @@ def   = "build/flow/maragheh_ns/results/asap7/maragheh_ns/base/6_final.def"
 gds   = "build/flow/maragheh_ns/results/asap7/maragheh_ns/base/6_final.gds"
 
 # ---------------------------------------------------------------------------
-# Release 1.2 targets
+# Modes
 # ---------------------------------------------------------------------------
-# Against release 1.1 (run R016): the mean register arrival at SS 25% below
-# 622.2 ps, port registers no further from the mean, and a smaller die.
-[[goal]]
-figure = "clock_latency_ns"
-max    = 0.4666
+[[mode]]
+name = "func"
+sdc  = ["constraints/maragheh_ns_func.sdc"]
 
-[[goal]]
-figure = "port_skew_ns"
-max    = 0.0184
+[[mode]]
+name = "shift"
+sdc  = ["constraints/maragheh_ns_shift.sdc"]
 
-[[goal]]
-figure = "die_area_um2"
-max    = 167215.0
+[[mode]]
+name = "bist"
+sdc  = ["constraints/maragheh_ns_bist.sdc"]
+
+# ---------------------------------------------------------------------------
+# Hardened tile
+# ---------------------------------------------------------------------------
+# Each view is written in a session that holds its corner alone. The levels
+# check reads the tile's 900 MHz run (build/signoff/ns_tile).
+[[macro]]
+name = "ns_tile"
+lef  = "build/flow/ns_tile/results/asap7/ns_tile/base/ns_tile.lef"
+gds  = "build/flow/ns_tile/results/asap7/ns_tile/base/6_final.gds"
+lib  = { slow = "build/flow/ns_tile/results/asap7/ns_tile/base/ns_tile_WC.lib", typical = "build/flow/ns_tile/results/asap7/ns_tile/base/ns_tile_TC.lib", fast = "build/flow/ns_tile/results/asap7/ns_tile/base/ns_tile_BC.lib" }
+
+# ---------------------------------------------------------------------------
+# Goals
+# ---------------------------------------------------------------------------
+# Release 1.3's targets stand in the 1 GHz grade's configuration, which reads
+# the same layout. Release 1.2's goals stay in that release's record.

@@ -1,32 +1,14 @@
 # ---------------------------------------------------------------------------
-# ns_tile.toml: sign-off configuration of the sampler tile
+# ns_tile.toml: sign-off configuration of the sampler tile, 900 MHz grade
 # ---------------------------------------------------------------------------
-include = "signoff/ns_tile.limits.toml"
+# The tile is laid out once, against the 1 GHz grade's constraints, and this
+# configuration signs the same layout off at 900 MHz.
+include = ["signoff/ns_tile.limits.toml", "signoff/ns_tile.common.toml"]
 design  = "designs/ns_tile.json"
 
 # A full run of the tile takes close to an hour on 7 cores; every tool gets
 # three times its own time-out.
 patience = 3
-
-# ---------------------------------------------------------------------------
-# Build results
-# ---------------------------------------------------------------------------
-[files]
-synth = "build/flow/ns_tile/synth/ns_tile.v"
-def   = "build/flow/ns_tile/results/asap7/ns_tile/base/6_final.def"
-gds   = "build/flow/ns_tile/results/asap7/ns_tile/base/6_final.gds"
-
-# ---------------------------------------------------------------------------
-# Port budgets
-# ---------------------------------------------------------------------------
-# Every port is registered inside the tile, which spends at most 30% of the
-# period on it; the spine's wires take the other 70%.
-[[timing.port]]
-name       = "*"
-input_pct  = [0, 70]
-output_pct = [0, 70]
-driver     = "BUFx4_ASAP7_75t_R"
-load_ff    = 5.0
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -44,80 +26,8 @@ name = "bist"
 sdc  = ["constraints/ns_tile_bist.sdc"]
 
 # ---------------------------------------------------------------------------
-# SRAM macros
+# Goals
 # ---------------------------------------------------------------------------
-# The platform ships typical views only, so each is derated by 10% in the SDC.
-[[macro]]
-name  = "fakeram_256x64"
-lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
-lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
-model = ["rtl/macros/fakeram_256x64.sv"]
-
-[[macro]]
-name  = "fakeram7_256x32"
-lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
-lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib" }
-model = ["rtl/macros/fakeram7_256x32.sv"]
-
-[[macro]]
-name  = "fakeram7_256x34"
-lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x34.lef"
-lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x34.lib" }
-model = ["rtl/macros/fakeram7_256x34.sv"]
-
-[[macro]]
-name  = "fakeregfile_128x64"
-lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
-lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
-model = ["rtl/macros/fakeregfile_128x64.sv"]
-
-[[macro]]
-name  = "fakeregfile_64x64"
-lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
-lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
-model = ["rtl/macros/fakeregfile_64x64.sv"]
-
-# ---------------------------------------------------------------------------
-# Scan
-# ---------------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_in", "scan_out"]
-stage  = "layout"
-reason = "flops become SDFH scan flops after the floorplan and are stitched by location after global placement"
-
-# ---------------------------------------------------------------------------
-# Unread inputs
-# ---------------------------------------------------------------------------
-[[allow]]
-what   = "unread_input"
-names  = ["cfg_rowptr_base[0]", "cfg_rowptr_base[1]", "cfg_rowptr_base[2]", "cfg_rowptr_base[3]", "cfg_rowptr_base[4]",
-          "cfg_col_base[0]", "cfg_col_base[1]", "cfg_col_base[2]", "cfg_col_base[3]", "cfg_col_base[4]"]
-reason = "both bases are 32-byte aligned, so the tile reads only bits 39 to 5; the top drives the low bits with zeros"
-
-[[allow]]
-what   = "unread_input"
-names  = ["scan_mode"]
-reason = "the tile has no reset synchronizer or other test bypass, so scan_mode has no load; the port keeps the tile's test interface equal to the top's"
-
-# ---------------------------------------------------------------------------
-# Release 1.2 targets
-# ---------------------------------------------------------------------------
-# Against release 1.1 (run R016): the planned 52,000 cells without the size
-# check's margin, 8% less placed cell area, port registers no further from the
-# mean arrival, and a smaller outline.
-[[goal]]
-figure = "synth_cells"
-max    = 52000
-
-[[goal]]
-figure = "cell_area_um2"
-max    = 10848.9
-
-[[goal]]
-figure = "port_skew_ns"
-max    = 0.0229
-
-[[goal]]
-figure = "die_area_um2"
-max    = 26434.3
+# Release 1.3's targets stand in the 1 GHz grade's configuration, which reads
+# the same layout. Release 1.2's goals (52,000 synthesized cells, 10,849 um2
+# of placed cells, port skew and outline) stay in that release's record.

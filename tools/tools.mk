@@ -48,15 +48,15 @@ TILE_VIEWS := $(FLOW_BUILD)/ns_tile/results/asap7/ns_tile/base
 TOP_SYNTH  := $(FLOW_BUILD)/maragheh_ns/synth
 
 $(TILE_SYNTH)/inputs.sha: FORCE
-	$(call stamp,$(addprefix $(TOOLS_ROOT)/,$(TILE_FILES)) $(TOOLS_ROOT)/constraints/ns_tile_func.sdc $(TOOLS_ROOT)/tools/synth.tcl,LANES=$(LANES) VT=$(SYNTH_VT) EFFORT=$(SYNTH_EFFORT) GATE_BITS=$(SYNTH_GATE_BITS))
+	$(call stamp,$(addprefix $(TOOLS_ROOT)/,$(TILE_FILES)) $(TOOLS_ROOT)/constraints/ns_tile_1g_func.sdc $(TOOLS_ROOT)/tools/synth.tcl,LANES=$(LANES) VT=$(SYNTH_VT) EFFORT=$(SYNTH_EFFORT) GATE_BITS=$(SYNTH_GATE_BITS))
 $(TOP_SYNTH)/inputs.sha: FORCE
-	$(call stamp,$(RTL_PATHS) $(TOOLS_ROOT)/constraints/maragheh_ns_func.sdc $(TOOLS_ROOT)/tools/synth.tcl $(wildcard $(TILE_VIEWS)/ns_tile_WC.lib),VT=$(SYNTH_VT) EFFORT=$(SYNTH_EFFORT) GATE_BITS=$(SYNTH_GATE_BITS))
+	$(call stamp,$(RTL_PATHS) $(TOOLS_ROOT)/constraints/maragheh_ns_1g_func.sdc $(TOOLS_ROOT)/tools/synth.tcl $(wildcard $(TILE_VIEWS)/ns_tile_WC.lib),VT=$(SYNTH_VT) EFFORT=$(SYNTH_EFFORT) GATE_BITS=$(SYNTH_GATE_BITS))
 
 $(TILE_SYNTH)/ns_tile.v: $(TILE_SYNTH)/inputs.sha
 	rm -rf $(TILE_SYNTH)/rtl && mkdir -p $(TILE_SYNTH)
 	cd $(TOOLS_ROOT) && cp --parents $(RTL_FILES) $(TILE_SYNTH)
 	$(SYNTH_COMMON) SYNTH_FILES="$(addprefix $(TILE_SYNTH)/,$(RTL_FILES))" SYNTH_TOP=ns_tile SYNTH_OUT_DIR=$(TILE_SYNTH) SYNTH_PARAMS="LANES=$(LANES)" \
-	SYNTH_BLACKBOXES="" SYNTH_RESETS=rst_n SYNTH_SDC=$(TOOLS_ROOT)/constraints/ns_tile_func.sdc \
+	SYNTH_BLACKBOXES="" SYNTH_RESETS=rst_n SYNTH_SDC=$(TOOLS_ROOT)/constraints/ns_tile_1g_func.sdc \
 	$(GATESYN) $(TOOLS_ROOT)/tools/synth.tcl > $(TILE_SYNTH)/synth.log 2>&1
 
 $(TOP_SYNTH)/maragheh_ns.v: $(TOP_SYNTH)/inputs.sha
@@ -64,7 +64,7 @@ $(TOP_SYNTH)/maragheh_ns.v: $(TOP_SYNTH)/inputs.sha
 	cd $(TOOLS_ROOT) && cp --parents $(RTL_FILES) $(TOP_SYNTH)
 	$(SYNTH_COMMON) SYNTH_FILES="$(addprefix $(TOP_SYNTH)/,$(RTL_FILES))" SYNTH_TOP=maragheh_ns SYNTH_OUT_DIR=$(TOP_SYNTH) SYNTH_PARAMS="" \
 	SYNTH_MACRO_LIBS="$(SRAM_LIBS) $(wildcard $(TILE_VIEWS)/ns_tile_WC.lib)" \
-	SYNTH_BLACKBOXES=ns_tile SYNTH_RESETS="rst_n presetn" SYNTH_SDC=$(TOOLS_ROOT)/constraints/maragheh_ns_func.sdc \
+	SYNTH_BLACKBOXES=ns_tile SYNTH_RESETS="rst_n presetn" SYNTH_SDC=$(TOOLS_ROOT)/constraints/maragheh_ns_1g_func.sdc \
 	$(GATESYN) $(TOOLS_ROOT)/tools/synth.tcl > $(TOP_SYNTH)/synth.log 2>&1
 
 .PHONY: synth-tile synth-top
@@ -90,19 +90,19 @@ TILE_SETTINGS := $(wildcard $(TOOLS_ROOT)/flow/scan_*.tcl $(TOOLS_ROOT)/flow/che
 TOP_SETTINGS  := $(filter-out %/cts_prepare.tcl %/cts_finish.tcl,$(wildcard $(TOOLS_ROOT)/flow/scan_*.tcl $(TOOLS_ROOT)/flow/check_*.tcl $(TOOLS_ROOT)/flow/maragheh_ns/*))
 
 $(TILE_RESULTS)/settings.sha: FORCE
-	$(call stamp,$(TOOLS_ROOT)/constraints/ns_tile_func.sdc $(TILE_SETTINGS),)
+	$(call stamp,$(TOOLS_ROOT)/constraints/ns_tile_1g_func.sdc $(TILE_SETTINGS),)
 $(TOP_RESULTS)/settings.sha: FORCE
-	$(call stamp,$(TOOLS_ROOT)/constraints/maragheh_ns_func.sdc $(TOP_SETTINGS),)
+	$(call stamp,$(TOOLS_ROOT)/constraints/maragheh_ns_1g_func.sdc $(TOP_SETTINGS),)
 
 $(TILE_RESULTS)/1_2_yosys.v: $(TILE_SYNTH)/ns_tile.v $(TILE_RESULTS)/settings.sha
 	mkdir -p $(TILE_RESULTS)
-	cp $(TOOLS_ROOT)/constraints/ns_tile_func.sdc $(TILE_RESULTS)/1_2_yosys.sdc
+	cp $(TOOLS_ROOT)/constraints/ns_tile_1g_func.sdc $(TILE_RESULTS)/1_2_yosys.sdc
 	cp $(TILE_SYNTH)/ns_tile.v $@
 	rm -f $(TILE_RESULTS)/1_synth.odb
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH)/maragheh_ns.v $(TOP_RESULTS)/settings.sha
 	mkdir -p $(TOP_RESULTS)
-	cp $(TOOLS_ROOT)/constraints/maragheh_ns_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	cp $(TOOLS_ROOT)/constraints/maragheh_ns_1g_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 	cp $(TOP_SYNTH)/maragheh_ns.v $@
 	rm -f $(TOP_RESULTS)/1_synth.odb
 
@@ -199,7 +199,7 @@ tile-views:
 	lef=1; \
 	for corner in $(TILE_CORNERS); do \
 	    $(TILE_FLOW) RUN_SCRIPT=$(TOOLS_ROOT)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	        VIEW_CORNER=$$corner VIEW_STAGE=$$stage VIEW_SDC=$(TOOLS_ROOT)/constraints/ns_tile_func.sdc VIEW_LEF=$$lef run || exit 1; \
+	        VIEW_CORNER=$$corner VIEW_STAGE=$$stage VIEW_SDC=$(TOOLS_ROOT)/constraints/ns_tile_1g_func.sdc VIEW_LEF=$$lef run || exit 1; \
 	    lef=0; \
 	done
 
@@ -216,7 +216,7 @@ top-views:
 	lef=1; \
 	for corner in $(TOP_CORNERS); do \
 	    $(TOP_FLOW) FLOW_VARIANT=$(TOP_VIEW_VARIANT) RUN_SCRIPT=$(TOOLS_ROOT)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	        VIEW_CORNER=$$corner VIEW_STAGE=6_final VIEW_SDC=$(TOOLS_ROOT)/constraints/maragheh_ns_func.sdc VIEW_LEF=$$lef run || exit 1; \
+	        VIEW_CORNER=$$corner VIEW_STAGE=6_final VIEW_SDC=$(TOOLS_ROOT)/constraints/maragheh_ns_1g_func.sdc VIEW_LEF=$$lef run || exit 1; \
 	    lef=0; \
 	done
 

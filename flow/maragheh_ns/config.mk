@@ -14,7 +14,7 @@ export DESIGN_NICKNAME     = maragheh_ns
 export WORK_HOME           = $(PROJECT_ROOT)/build/flow/maragheh_ns
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/maragheh_ns.v
 export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
-export SDC_FILE            = $(PROJECT_ROOT)/constraints/maragheh_ns_func.sdc
+export SDC_FILE            = $(PROJECT_ROOT)/constraints/maragheh_ns_1g_func.sdc
 export FLOW_SDC            = $(SDC_FILE)
 
 # ---------------------------------------------------------------------------

@@ -14,7 +14,7 @@ export DESIGN_NICKNAME     = ns_tile
 export WORK_HOME           = $(PROJECT_ROOT)/build/flow/ns_tile
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/ns_tile.v
 export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
-export SDC_FILE            = $(PROJECT_ROOT)/constraints/ns_tile_func.sdc
+export SDC_FILE            = $(PROJECT_ROOT)/constraints/ns_tile_1g_func.sdc
 export FLOW_SDC            = $(SDC_FILE)
 
 # ---------------------------------------------------------------------------

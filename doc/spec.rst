@@ -1088,6 +1088,64 @@ behind one enable does, and the equivalence checks prove the gated netlist again
 before. Gates of up to 16 gave more cells (54,442), and of up to 64 more as well (53,367), so 32 is
 kept.
 
+9.7 The 1 GHz grade
+-------------------
+
+Release 1.3 adds a speed grade with ``clk`` at 1,000 ps at SS in ``func`` and ``bist``, in the same
+die and with the same pins. Each level is laid out once, against the 1 GHz constraints, and the
+configurations of both grades sign off the same databases. The constraints of the two grades differ
+only in the ``clk`` period, and scan shift runs at 100 MHz in both. The top's port delays are the
+neighbouring blocks' own, so they keep their values in ps (memory ports 555 ps, seed stream 500 ps,
+sample stream 390 ps, APB and test pins 4,500 ps). The tile's ports keep their 30% share.
+
+Table 18b gives the timing terms of both grades. The uncertainty, derates and SRAM terms of Table 18
+do not change. An SRAM is clocked ahead of its input registers to give its input pins hold at FF
+(section 11.3), so each input budget loses that SRAM's clock lead. The lead is set from hold first and
+does not shrink with the period; at release 1.2's worst input pin it was about 66 ps.
+
+.. table:: Table 18b. Timing budgets of the two grades
+
+   =========================================  ==============  ==============
+   Term                                       900 MHz         1 GHz
+   =========================================  ==============  ==============
+   ``clk`` period                             1,111 ps        1,000 ps
+   after an SRAM output, late derate          748 ps          637 ps
+   into an SRAM pin, before the clock lead    873 ps          762 ps
+   into an SRAM pin, 66 ps lead               807 ps          696 ps
+   tile share of a port path                  333 ps          300 ps
+   spine share (tile input and output delay)  778 ps          700 ps
+   =========================================  ==============  ==============
+
+The SRAM input terms count the launching flop's clock-to-QN at late derate (94.5 ps), the SRAM's
+derated setup and the 55 ps of SRAM pin slack.
+
+**Measurement.** Release 1.2's routed layouts were timed with the 1 GHz constraints first, at both
+levels and flat (run R019, section 2 of its record). The failing paths were sorted by cause, and
+that table decides what changes. A trial layout of the unchanged RTL against the 1 GHz constraints
+(run R020) then closed setup at the tile to within 6 ps and met the SRAM pin slack by 51 ps, so
+release 1.3 changes no RTL and no pipeline stage.
+
+**Pipeline and throughput.** With no RTL change, the dedup probe's result stays due three cycles
+after issue, which the RTL assertion of section 5.4 checks, and the workload keeps release 1.2's
+samples per 1,000 cycles at every seed. Samples per second therefore rise with the clock, by 11.1%.
+
+**Threshold voltage.** Synthesis maps to LVT and RVT, as at 900 MHz. The layout's repairs may swap
+cells on failing paths to SLVT. The specification's bar is 25% of the cells at each level and over
+the die; the plan keeps SLVT under 10% at each level, because SLVT leaks most and the power outside
+the SRAMs may rise only 18% over release 1.2's (section 9.1's workload at TT).
+
+**Clock.** The clock plan of section 11 stays. The tile pins take ``clk`` from the top of the
+spine's tree, and the spine's registers are balanced to the tiles' mean arrival. The SRAM clock
+leads are set from hold at FF as before. The top's mean arrival at SS must stay at or below
+release 1.2's 413.8 ps, and port skew at or below 12.4 ps in the tile and 14.8 ps at the top.
+
+**Outline.** The tile outline is derived again by section 10.4 from the 1 GHz synthesis. It must
+fit the fixed die of 468.72 x 334.8 um: two tiles stand under the notch, so the tile keeps the
+119.88 um height, and a spine of at least 28 um leaves it at most 218.16 um of width. That bounds
+the synthesized cell area (flops at their scan twins' size) at about 10,600 um2. Two SRAMs stacked
+in one column now stand one row step (2.16 um) further apart than the row grid leaves them, to give
+the wires that cross the prefetch column room between the banks (run R021).
+
 10 Floorplan
 ============
 

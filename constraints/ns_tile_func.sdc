@@ -50,8 +50,8 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # ---------------------------------------------------------------------------
 # Port budgets
 # ---------------------------------------------------------------------------
-# Every port is registered inside the tile, which spends at most 30% of the period
-# on it. The spine's wires and registers own the other 70%.
+# The tile spends at most 30% of the period between a port and its first register.
+# The spine's wires and registers own the other 70%.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set budget  [expr {0.70 * $period}]

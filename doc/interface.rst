@@ -489,9 +489,10 @@ Maragheh-NS Specification, section 5.4.
 -------------
 
 The tile ``ns_tile`` is one hardened partition placed four times. Table 12 lists its ports as the
-spine sees them. Every port is registered inside the tile, which spends at most 333 ps of the period
-on the path between the port and its register (Maragheh-NS Specification, section 9.3). All pins lie
-on the spine-facing edge.
+spine sees them. The tile spends at most 30% of the period (333 ps at 900 MHz, 300 ps at 1 GHz) on
+the path between a port and its first register. Every output leaves a register, and every input but
+the skid buffers' handshake inputs meets one at the port (Maragheh-NS Specification, section 9.3).
+All pins lie on the spine-facing edge.
 
 .. list-table:: Table 12. Tile ports
    :header-rows: 1

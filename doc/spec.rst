@@ -562,8 +562,9 @@ still finishes and sends its end-of-batch record.
 6.1 Units
 ---------
 
-The tile is one hardened partition with every signal port registered inside it. Its units are given
-in Table 13 in data-flow order.
+The tile is one hardened partition. Every signal output leaves a register, and every input but the
+skid buffers' handshake inputs meets one at the port (section 9.3). Its units are given in Table 13
+in data-flow order.
 
 .. list-table:: Table 13. Tile units
    :header-rows: 1
@@ -989,8 +990,7 @@ characterized view exists.
 9.3 Tile port budgets
 ---------------------
 
-Every tile port is registered inside the tile, and the tile spends at most 30% of the period on the
-path between the port and its register:
+The tile spends at most 30% of the period on the path between a port and its first register:
 
 ::
 
@@ -998,11 +998,75 @@ path between the port and its register:
    spine share    0.70 x 1,111 ps = 778 ps   (input and output delay of the tile)
    tile path      333 - 33 uncertainty = 300 ps
 
-An input's wire, buffers and register setup, and an output's clock-to-QN, buffers and wire, must each
-fit in 300 ps inside the tile. The spine's 778 ps hold the launching register's clock-to-QN, the wires
-along the spine, the capturing register's setup and the derated difference of the two clock paths
-beyond their common point (about a tenth of T, 45 ps at T = 450 ps). Flat timing checks the sum. The minimum input and output delay is 0 ps, so
-hold at the tile ports is checked against the spine's shortest path in flat timing.
+An input's wire, buffers, logic and register setup, and an output's clock-to-QN, buffers and wire,
+must each fit in 300 ps inside the tile. The spine's 778 ps hold the launching register's clock-to-QN,
+the wires along the spine, the capturing register's setup and the derated difference of the two clock
+paths beyond their common point (about a tenth of T, 45 ps at T = 450 ps). Flat timing checks the sum.
+The minimum input and output delay is 0 ps, so hold at the tile ports is checked against the spine's
+shortest path in flat timing.
+
+Every output is driven from a register, and most inputs meet one at the port. The handshake inputs
+of the skid buffers are the exception, because a skid decides its next occupancy in the cycle the
+handshake arrives. Table 18a gives the logic between each port group and its first register in the
+RTL.
+
+.. list-table:: Table 18a. Tile ports and their first register
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Ports
+     - First register
+     - Logic between port and register
+   * - ``rst_n``
+     - ``core_rst_n``
+     - none
+   * - ``cfg_*``, ``bist_start``
+     - one ``_q`` register per bit
+     - the synchronous reset's gate
+   * - ``seed_node``, ``seed_batch``, ``seed_last``, ``seed_close``
+     - the seed skid's two data entries, stored inverted
+     - an inverter and the entry select
+   * - ``seed_valid``
+     - the seed skid's ready and valid flags, ``batch_ready_q``
+     - the skid's occupancy logic, a few gates
+   * - ``rec_ready``, ``mem_arready``
+     - the record and AR skids' flags and data entries (129 and 48 bits)
+     - the skid's occupancy logic, and the load enable of its data entries, which synthesis makes
+       a clock gate's enable
+   * - ``mem_rvalid``
+     - ``r_valid_q``
+     - an AND with ``mem_rready``'s register
+   * - ``mem_rdata``, ``mem_rresp``, ``mem_rlast``
+     - the R beat register (data stored inverted)
+     - an inverter on the data, the reset's gate
+   * - ``scan_in``
+     - the first flop of each chain
+     - none
+   * - ``scan_en``
+     - none
+     - drives the scan enable of every flop and clock gate and holds the SRAM enables low in the
+       collars. It is held constant in every mode (0 in ``func`` and ``bist``, 1 in ``shift``),
+       so it takes no part in the budget.
+   * - ``scan_mode``
+     - none
+     - no load in the tile
+   * - ``seed_ready``, ``batch_ready``, ``idle``, ``resp_error``, ``bist_busy``, ``bist_done``,
+       ``bist_pass``, ``mem_rready``, ``mem_arvalid``
+     - driven by a register
+     - none
+   * - ``rec_valid``
+     - driven by the record skid's valid flag
+     - bit 1 through one AND gate with a data entry
+   * - ``rec_data``, ``mem_araddr``, ``mem_arlen``
+     - driven by the skids' data entries, on the flops' inverting outputs
+     - none
+   * - ``scan_out``
+     - driven by the last flop of each chain
+     - none
+
+In run R013 ``seed_valid`` into the seed skid's ready flag was the tile's worst setup path at SS
+(+31.5 ps), and ``mem_arready`` into the AR skid's valid flag the worst at TT and FF. No closure run
+brought ``mem_arready`` within 10 ps of its budget, so the handshake inputs were left unregistered.
 
 9.4 Top port budgets
 --------------------

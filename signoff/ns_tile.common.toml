@@ -16,8 +16,11 @@ gds   = "build/flow/ns_tile/results/asap7/ns_tile/base/6_final.gds"
 # ---------------------------------------------------------------------------
 # Port budgets
 # ---------------------------------------------------------------------------
-# Every port is registered inside the tile, which spends at most 30% of the
-# period on it; the spine's wires take the other 70%.
+# The tile spends at most 30% of the period between a port and its first
+# register, and the spine's wires take the other 70%. Outputs leave registers
+# and most inputs meet one at the port, but seed_valid, rec_ready and
+# mem_arready drive their skid buffers' occupancy logic first, and scan_en
+# is held constant in every mode.
 [[timing.port]]
 name       = "*"
 input_pct  = [0, 70]

@@ -70,6 +70,12 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/check_placed.tcl
 # pin are routed again before the fill cells go in (wall_clear.tcl).
 export PRE_FILLCELL_TCL      = $(TOP_FLOW)/wall_clear.tcl
 
+# Setup repair removes no buffer. At 1 GHz its buffer removal took the port
+# buffer off sample_tready, which then drove two gates straight from the pin,
+# and sign-off's electrical check failed on it (R020). Every top port keeps
+# the buffer that placement put there.
+export SKIP_BUFFER_REMOVAL   = 1
+
 # Repairs aim 20% under the slew and load limits. At the limit itself, the
 # scan_en branches to the memory ports' read registers came out 5 ps over
 # the SDC's 320 ps once sign-off extracted the routed wires (R011).

@@ -58,6 +58,12 @@ export TILE_CHANNEL_UM      = 18.0
 # prefetch banks). At 4.32 um 10 edges were left, at 6.48 um none (with the
 # slew and load margins below).
 export TILE_FLOOR_UM        = 6.48
+# Two macros stacked in one column stand one row step (2.16 um) further apart
+# than their row snap leaves them (0.96 um between the prefetch banks). At
+# 1 GHz the wires that cross the prefetch column from its channel to the
+# register files and the logic strip filled that gap and the M6 tracks over
+# the banks, and global routing ended 3 tracks over on 3 gcell edges there.
+export TILE_STACK_GAP_UM    = 2.16
 # The top's outline as the tile's height is chosen for it: its south strip,
 # least gap between tiles and least spine (flow/maragheh_ns/config.mk).
 export TILE_FIT_STRIP_UM    = 12.96

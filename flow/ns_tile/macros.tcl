@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] columns.tcl]
 
 set channel $::env(TILE_CHANNEL_UM)
 set floor   $::env(TILE_FLOOR_UM)
+set stack_gap $::env(TILE_STACK_GAP_UM)
 set core    [[ord::get_db_block] getCoreArea]
 set core_x  [um [$core xMin]]
 set core_y  [um [$core yMin]]
@@ -20,7 +21,7 @@ foreach column $tile_columns {
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
         $inst setPlacementStatus FIRM
         set width [expr {max($width, [um [$master getWidth]])}]
-        set y [expr {$core_y + [snap_up [expr {$y - $core_y + [um [$master getHeight]]}] $macro_step_y]}]
+        set y [expr {$core_y + [snap_up [expr {$y - $core_y + [um [$master getHeight]]}] $macro_step_y] + $stack_gap}]
     }
     set x [expr {$x + $width}]
     if {$column ne $last} {

@@ -28,6 +28,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # ---------------------------------------------------------------------------
 # Column sizes
 # ---------------------------------------------------------------------------
+set stack_gap    $::env(TILE_STACK_GAP_UM)
 set region_width 0.0
 set core_height  0.0
 set blocked      0.0
@@ -38,7 +39,10 @@ foreach column $tile_columns {
     foreach inst [column_macros $column] {
         set master [$inst getMaster]
         set width  [expr {max($width, [um [$master getWidth]])}]
-        set height [expr {[snap_up $height $macro_step_y] + [um [$master getHeight]]}]
+        if {$height > 0.0} {
+            set height [expr {[snap_up $height $macro_step_y] + $stack_gap}]
+        }
+        set height [expr {$height + [um [$master getHeight]]}]
     }
     set core_height [expr {max($core_height, $::env(TILE_FLOOR_UM) + $height)}]
     set blocked [expr {$blocked + ($width + 2 * $halo_x) * ($height + $halo_y)}]

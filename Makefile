@@ -7,8 +7,10 @@ include tools/tools.mk
 
 LEVELS := ns_tile maragheh_ns
 
-# Sign-off configurations of the release
-RELEASE_CONFIGS := ns_tile maragheh_ns
+# Sign-off configurations of the release: both speed grades of each level,
+# the tiles first, since each top's levels check reads its grade's tile run
+GRADES          := ns_tile ns_tile_1g maragheh_ns maragheh_ns_1g
+RELEASE_CONFIGS := $(GRADES)
 
 # ---------------------------------------------------------------------------
 # Model and directed cases
@@ -34,6 +36,12 @@ lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module maragheh_ns \
 	    $(RTL_FILES) rtl/macros/*.sv -v $(KIT_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
 	    -v $(KIT_MODELS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+
+# The 1 GHz grade's constraints are generated from the 900 MHz ones and may
+# differ only in the clk period.
+.PHONY: check-grades
+check-grades:
+	python3 scripts/grade_sdc.py check
 
 # Each of these runs writes a folder of its own, so that they can run side
 # by side, and each is given its cores, which would otherwise be all of the
@@ -171,50 +179,60 @@ MODES   := func shift bist
 # ---------------------------------------------------------------------------
 # Stand-alone constraints
 # ---------------------------------------------------------------------------
-# Each level's SDC per mode, its port budgets' reference registers written
-# out, from a session of the level's sign-off run at SS. Each is read again
-# without the helper at SS and FF and held to sign-off's slack. The tile's
-# timing views must be the ones the top's sign-off read.
-HANDOFF_SDC_RUNS            ?= build/handoff-sdc
-HANDOFF_SIGNOFF_ns_tile     ?= build/signoff/ns_tile
-HANDOFF_SIGNOFF_maragheh_ns ?= build/signoff/maragheh_ns
+# Each level's SDC per grade and mode, its port budgets' reference registers
+# written out, from a session of that grade's sign-off run. Each is read again
+# without the helper and held to sign-off's slack. The tile's timing views
+# must be the ones the top's sign-off read. The 1 GHz grade's files carry
+# _1g after the level's name; its shift constraints are the 900 MHz grade's.
+HANDOFF_SDC_RUNS               ?= build/handoff-sdc
+HANDOFF_SIGNOFF_ns_tile        ?= build/signoff/ns_tile
+HANDOFF_SIGNOFF_maragheh_ns    ?= build/signoff/maragheh_ns
+HANDOFF_SIGNOFF_ns_tile_1g     ?= build/signoff/ns_tile_1g
+HANDOFF_SIGNOFF_maragheh_ns_1g ?= build/signoff/maragheh_ns_1g
+HANDOFF_GRADES                 := _1g
 HANDOFF_TILE_VIEWS          ?= $(TILE_RESULTS)
 HANDOFF_STA                 := sta -no_splash -threads 1 -exit
 
-HANDOFF_LEVEL_ns_tile     = STA_TOP=ns_tile STA_TOP_DIR=$(HANDOFF_SIGNOFF_ns_tile) \
-                            STA_TILE_DIR= HANDOFF_TILE_VIEWS=
-HANDOFF_LEVEL_maragheh_ns = STA_TOP=maragheh_ns STA_TOP_DIR=$(HANDOFF_SIGNOFF_maragheh_ns) \
-                            STA_TILE_DIR= HANDOFF_TILE_VIEWS=$(HANDOFF_TILE_VIEWS)
+HANDOFF_LEVEL_ns_tile     = STA_TOP=ns_tile STA_TILE_DIR= HANDOFF_TILE_VIEWS=
+HANDOFF_LEVEL_maragheh_ns = STA_TOP=maragheh_ns STA_TILE_DIR= HANDOFF_TILE_VIEWS=$(HANDOFF_TILE_VIEWS)
+
+# The constraints of level $(1), grade suffix $(2), mode $(3)
+handoff_constraints = constraints/$(1)$(if $(filter shift,$(3)),,$(2))_$(3).sdc
 
 # One level, mode and corner: the SDC, then its check at that corner. The
 # reference register of each corner is the one that sign-off's session of
 # that corner chose, so each corner has its own file.
 HANDOFF_CORNERS := SS TT FF
 
+# Arguments: level, mode, corner, grade suffix (empty at 900 MHz)
 define handoff_sdc
-$(HANDOFF_SDC_RUNS)/$(1)_$(2)_$(3).sdc: constraints/$(1)_$(2).sdc $(HANDOFF_SIGNOFF_$(1))/layout/final.v scripts/handoff_sdc.tcl
-	@rm -rf $(HANDOFF_SDC_RUNS)/write/$(1)_$(2)_$(3) && mkdir -p $(HANDOFF_SDC_RUNS)/write/$(1)_$(2)_$(3)
-	$(HANDOFF_LEVEL_$(1)) STA_MODE=$(2) STA_CORNER=$(3) STA_ROOT=$(CURDIR) \
-	    STA_OUT=$(HANDOFF_SDC_RUNS)/write/$(1)_$(2)_$(3) HANDOFF_SDC=$$@ \
-	    $(HANDOFF_STA) scripts/handoff_sdc.tcl > $(HANDOFF_SDC_RUNS)/write/$(1)_$(2)_$(3)/session.log 2>&1 \
-	    || { rm -f $$@; grep -h '^error' $(HANDOFF_SDC_RUNS)/write/$(1)_$(2)_$(3)/facts.tsv; exit 1; }
+$(HANDOFF_SDC_RUNS)/$(1)$(4)_$(2)_$(3).sdc: $(call handoff_constraints,$(1),$(4),$(2)) $(HANDOFF_SIGNOFF_$(1)$(4))/layout/final.v scripts/handoff_sdc.tcl
+	@rm -rf $(HANDOFF_SDC_RUNS)/write/$(1)$(4)_$(2)_$(3) && mkdir -p $(HANDOFF_SDC_RUNS)/write/$(1)$(4)_$(2)_$(3)
+	$(HANDOFF_LEVEL_$(1)) STA_TOP_DIR=$(HANDOFF_SIGNOFF_$(1)$(4)) STA_SDC=$(CURDIR)/$(call handoff_constraints,$(1),$(4),$(2)) \
+	    STA_MODE=$(2) STA_CORNER=$(3) STA_ROOT=$(CURDIR) \
+	    STA_OUT=$(HANDOFF_SDC_RUNS)/write/$(1)$(4)_$(2)_$(3) HANDOFF_SDC=$$@ \
+	    $(HANDOFF_STA) scripts/handoff_sdc.tcl > $(HANDOFF_SDC_RUNS)/write/$(1)$(4)_$(2)_$(3)/session.log 2>&1 \
+	    || { rm -f $$@; grep -h '^error' $(HANDOFF_SDC_RUNS)/write/$(1)$(4)_$(2)_$(3)/facts.tsv; exit 1; }
 	test -s $$@
 
-.PHONY: handoff-check-$(1)-$(2)-$(3)
-handoff-check-$(1)-$(2)-$(3): $(HANDOFF_SDC_RUNS)/$(1)_$(2)_$(3).sdc
-	@rm -rf $(HANDOFF_SDC_RUNS)/check/$(1)_$(2)_$(3) && mkdir -p $(HANDOFF_SDC_RUNS)/check/$(1)_$(2)_$(3)
-	$(HANDOFF_LEVEL_$(1)) STA_MODE=$(2) STA_CORNER=$(3) STA_ROOT=$(CURDIR) \
-	    STA_OUT=$(HANDOFF_SDC_RUNS)/check/$(1)_$(2)_$(3) HANDOFF_SDC=$$< \
-	    $(HANDOFF_STA) scripts/handoff_check.tcl > $(HANDOFF_SDC_RUNS)/check/$(1)_$(2)_$(3)/session.log 2>&1; \
+.PHONY: handoff-check-$(1)$(4)-$(2)-$(3)
+handoff-check-$(1)$(4)-$(2)-$(3): $(HANDOFF_SDC_RUNS)/$(1)$(4)_$(2)_$(3).sdc
+	@rm -rf $(HANDOFF_SDC_RUNS)/check/$(1)$(4)_$(2)_$(3) && mkdir -p $(HANDOFF_SDC_RUNS)/check/$(1)$(4)_$(2)_$(3)
+	$(HANDOFF_LEVEL_$(1)) STA_TOP_DIR=$(HANDOFF_SIGNOFF_$(1)$(4)) STA_SDC=$(CURDIR)/$(call handoff_constraints,$(1),$(4),$(2)) \
+	    STA_MODE=$(2) STA_CORNER=$(3) STA_ROOT=$(CURDIR) \
+	    STA_OUT=$(HANDOFF_SDC_RUNS)/check/$(1)$(4)_$(2)_$(3) HANDOFF_SDC=$$< \
+	    $(HANDOFF_STA) scripts/handoff_check.tcl > $(HANDOFF_SDC_RUNS)/check/$(1)$(4)_$(2)_$(3)/session.log 2>&1; \
 	    status=$$$$?; grep -hP '^(warnings|worst|endpoints|failed|error|verdict)\t' \
-	    $(HANDOFF_SDC_RUNS)/check/$(1)_$(2)_$(3)/facts.tsv | sed 's/^/$(1) $(2) $(3)  /'; exit $$$$status
+	    $(HANDOFF_SDC_RUNS)/check/$(1)$(4)_$(2)_$(3)/facts.tsv | sed 's/^/$(1)$(4) $(2) $(3)  /'; exit $$$$status
 
-HANDOFF_SDC_FILES  += $(HANDOFF_SDC_RUNS)/$(1)_$(2)_$(3).sdc
-HANDOFF_SDC_CHECKS += handoff-check-$(1)-$(2)-$(3)
+HANDOFF_SDC_FILES  += $(HANDOFF_SDC_RUNS)/$(1)$(4)_$(2)_$(3).sdc
+HANDOFF_SDC_CHECKS += handoff-check-$(1)$(4)-$(2)-$(3)
 endef
 
+$(foreach grade,$(HANDOFF_GRADES),$(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call handoff_sdc,$(level),$(mode),$(corner),$(grade)))))))
 $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-    $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+    $(eval $(call handoff_sdc,$(level),$(mode),$(corner),)))))
 
 .PHONY: handoff-sdc handoff-sdc-check tile-budgets
 handoff-sdc: $(HANDOFF_SDC_FILES)
@@ -232,7 +250,7 @@ tile-budgets: $(HANDOFF_SDC_RUNS)/ns_tile_func_SS.sdc
 
 HANDOFF_VIEWS = $(1).gds $(1).v $(1).lef $(foreach corner,WC TC BC,$(1)_$(corner).lib) \
                 $(foreach corner,SS TT FF,$(1)_$(corner).spef) \
-                $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).sdc)) \
+                $(foreach grade,_ $(HANDOFF_GRADES:%=%_),$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)$(grade)$(mode)_$(corner).sdc))) \
                 scan_chains.txt
 
 # One level's views from its final layout
@@ -271,13 +289,14 @@ handoff-verify:
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
-.PHONY: early early-ns_tile early-maragheh_ns signoff
+EARLY_RUNS := $(addprefix early-,$(GRADES))
+.PHONY: early $(EARLY_RUNS) signoff
 EARLY_CORES ?= 4
-early: early-ns_tile early-maragheh_ns
-early-ns_tile: $(TILE_RESULTS)/3_place.def
-	signoff run -j $(EARLY_CORES) signoff/ns_tile.toml --early $< --out build/signoff/ns_tile.early
-early-maragheh_ns: $(TOP_RESULTS)/3_place.def
-	signoff run -j $(EARLY_CORES) signoff/maragheh_ns.toml --early $< --out build/signoff/maragheh_ns.early
+early: $(EARLY_RUNS)
+early-ns_tile early-ns_tile_1g: early-%: $(TILE_RESULTS)/3_place.def
+	signoff run -j $(EARLY_CORES) signoff/$*.toml --early $< --out build/signoff/$*.early
+early-maragheh_ns early-maragheh_ns_1g: early-%: $(TOP_RESULTS)/3_place.def
+	signoff run -j $(EARLY_CORES) signoff/$*.toml --early $< --out build/signoff/$*.early
 
 # The whole sign-off: both levels rebuilt to GDS where their inputs changed,
 # the top's abstract written, the tile's run to its verdict, then the top's,
@@ -315,8 +334,8 @@ signoff:
 CI_LOGS := build/ci
 CI_JOBS ?= 3
 
-CI_PARTS := ci-mutants ci-tile ci-early-ns_tile ci-top ci-early-maragheh_ns ci-equivalence \
-            ci-check-floorplan $(addprefix ci-,$(BENCH_RUNS) $(COVERAGE_RUNS)) ci-lint
+CI_PARTS := ci-mutants ci-tile ci-top $(addprefix ci-,$(EARLY_RUNS)) ci-equivalence \
+            ci-check-floorplan ci-check-grades $(addprefix ci-,$(BENCH_RUNS) $(COVERAGE_RUNS)) ci-lint
 
 # A part runs the target of its name, but for the two layout parts
 CI_GOALS = $(@:ci-%=%)
@@ -325,8 +344,8 @@ ci-top:  CI_GOALS = top-place $(TOP_RESULTS)/3_place.def
 
 # The top's synthesis reads the tile's timing view, and every part that reads
 # a placed level waits until it has been written as DEF.
-ci-top ci-equivalence ci-early-ns_tile: ci-tile
-ci-early-maragheh_ns: ci-top
+ci-top ci-equivalence ci-early-ns_tile ci-early-ns_tile_1g: ci-tile
+ci-early-maragheh_ns ci-early-maragheh_ns_1g: ci-top
 ci-check-floorplan: ci-tile ci-top
 
 .PHONY: ci ci-parts $(CI_PARTS)

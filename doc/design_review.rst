@@ -287,3 +287,58 @@ record gives the figures of the runs that cover them.
      - low
      - The text now gives the measured figures of run R016 and the 2.16 um core margin.
      - none; text
+
+4 Review of the 1 GHz grade
+===========================
+
+The 1 GHz grade's plan and its limits (Specification, section 9.7) were read once, before the limits
+were filed, by a reviewer who had no part in them and read only the requirements, the plan and the
+limits. The grade changes no RTL and no pipeline stage, so the plan needed no further review as an
+architecture change. The four findings are those of the design review's section on the speed grade,
+DR-12 to DR-15, and each fix is part of the specification and the grade's limits. Table 4 lists
+them with the check that covers each.
+
+.. list-table:: Table 4. Findings on the 1 GHz grade's plan
+   :header-rows: 1
+   :widths: 7 33 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-12
+     - The plan let the tile's cell area grow 6%. At H = 334.8 um the tile cannot take one more
+       1.08 um step (the north tile would reach 267.84 um against 265.68 um under the notch), and a
+       28 um spine leaves at most 218.16 um of width, so at 54% the synthesized area can grow only
+       to about 10,620 um2. At 6% the outline would narrow the spine to 23.8 um or pick the 345.6 um
+       die.
+     - high
+     - The tile is bounded at 218.16 x 119.88 um and the synthesized area (scan twins) at about
+       10,600 um2, and the placed area may rise at most 5% (section 9.7).
+     - the grade's tile outline goals and the top's die goal in both 1 GHz sign-off runs; the
+       outline log of each layout (10,169.4 um2, tile 211.68 x 119.88 um in R021)
+   * - DR-13
+     - A goal on the tile's area alone passes the release 1.1 tile of 214.704 x 123.12 um, whose
+       height forces the 345.6 um die, and a 220.32 x 119.88 um tile that leaves a 23.8 um spine.
+     - high
+     - The 1 GHz tile limits bound the die height (119.89 um), width (218.17 um) and area
+       (26,153.1 um2).
+     - the tile's 1 GHz sign-off run, goals
+   * - DR-14
+     - A budget of 767 ps into an SRAM pin takes the 90 ps clock-to-QN before derate and no SRAM
+       clock lead. At late derate the clock-to-QN is 94.5 ps, and the SRAMs are clocked about 66 ps
+       early to meet hold on their read data at FF, so a path sized to 767 ps misses by about
+       70 ps.
+     - high
+     - The budget is 762 ps less each SRAM's lead, about 696 ps, with the lead set from hold at FF
+       first (Table 18b).
+     - the SRAM pin slack check at 1 GHz in ``func`` at SS (106.6 ps at the worst pin in R020)
+   * - DR-15
+     - The clock alone raises the tile's power outside the SRAMs from 17.07 to 18.96 mW. A 15% cap
+       (19.63 mW) leaves 0.66 mW, while 6% more cells with their clock load cost about 1.1 to
+       1.5 mW.
+     - medium
+     - Both caps come from one assumption: placed area at most 5% and power at most 18% above
+       release 1.2's (1.111 x about 1.06).
+     - the target check on the 1 GHz sign-off runs' power and the placed cell area goal

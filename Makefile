@@ -82,12 +82,15 @@ SRAM_DRC_RUN ?= build/signoff/maragheh_ns/drc
 check-sram-drc:
 	python3 scripts/check_sram_drc.py --drc $(SRAM_DRC_RUN) --top-def $(TOP_RESULTS)/6_final.def
 
-# Final layouts against the targets, with the sign-off runs' IR figures; the
-# top's sample pins must end on the notch wall
+# Final layouts against the targets, once with each grade's sign-off runs.
+# Both grades run before the target fails on either.
+CHECK_TARGET_GRADES := 900 1g
 .PHONY: check-targets
 check-targets:
-	python3 scripts/check_targets.py --final --top-def $(TOP_RESULTS)/6_final.def \
-	    --top-lef $(TOP_RESULTS)/maragheh_ns.lef --top-signoff build/signoff/maragheh_ns
+	failed=0; for grade in $(CHECK_TARGET_GRADES); do \
+	    python3 scripts/check_targets.py --final --grade $$grade --top-def $(TOP_RESULTS)/6_final.def \
+	        --top-lef $(TOP_RESULTS)/maragheh_ns.lef || failed=1; \
+	done; exit $$failed
 	python3 scripts/bist_map.py --top-netlist $(TOP_RESULTS)/6_final.v --out build/signoff/bist_map.txt
 
 # DRC windows along the notch wall. The deck runs on a sample of the windows,

@@ -31,6 +31,9 @@ SLVT_MAX_SHARE        = 0.25
 CHANNEL_MAX_UM        = 10.0
 RAIL_BUDGET_PCT       = 3.0
 
+# Speed grades by the suffix of their sign-off configurations
+GRADES = {"900": "", "1g": "_1g"}
+
 # Cells left out of the threshold-voltage mix, by LEF class
 PHYSICAL_CLASSES = {"CORE SPACER": "fillers and decaps", "CORE WELLTAP": "taps and row ends",
                     "ENDCAP": "taps and row ends"}
@@ -258,6 +261,9 @@ class Report:
         if not passed:
             self.failures += 1
         return passed
+
+    def note(self, text):
+        print(f"      {text}")
 
 
 # ---------------------------------------------------------------------------
@@ -530,9 +536,10 @@ def check_ir(report, level, source, limits_path, run_name=None):
         return None
     report.check(run["name"] == (run_name or level), f"{level}: sign-off report {run['path']} is of {run['name']}"
                  f" ({run_name or level} expected)")
+    bar = f"at most {limit:g}% in {Path(limits_path).name}"
     for net, drop in sorted(run["drops"].items()):
-        report.check(drop <= limit, f"{level}: static IR drop on {net} {drop:.3f}% (at most {limit:g}%)")
-    report.check(run["figure"] <= limit, f"{level}: ir_drop_pct {run['figure']:.3f}% over all rails (at most {limit:g}%)")
+        report.check(drop <= limit, f"{level}: static IR drop on {net} {drop:.3f}% in {run['name']} ({bar})")
+    report.check(run["figure"] <= limit, f"{level}: ir_drop_pct {run['figure']:.3f}% over all rails in {run['name']} ({bar})")
     return run["drops"]
 
 
@@ -586,13 +593,19 @@ def check_tile(report, def_path, settings):
 
 
 # The die is 1.4:1 exactly, with its north-east corner cut out, a quarter of
-# the width by a fifth of the height.
+# the width by a fifth of the height. Both grades keep release 1.2's die
+# (run R018), so either drops into the same place.
+DIE_UM = (468.72, 334.8)
+
+
 def check_outline(report, layout):
     xs = sorted({point[0] for point in layout.outline})
     ys = sorted({point[1] for point in layout.outline})
     width, height = xs[-1] - xs[0], ys[-1] - ys[0]
     report.check(len(layout.outline) == 6 and len(xs) == 3 and len(ys) == 3,
                  f"maragheh_ns: outline of {len(layout.outline)} corners (a rectangle less one corner has 6)")
+    report.check(abs(width - DIE_UM[0]) < 0.001 and abs(height - DIE_UM[1]) < 0.001,
+                 f"maragheh_ns: die {width:.3f} x {height:.3f} um ({DIE_UM[0]:g} x {DIE_UM[1]:g}, release 1.2's)")
     if len(xs) != 3 or len(ys) != 3:
         return
     report.check(abs(width - 1.4 * height) < 0.001,
@@ -743,19 +756,31 @@ def check_notch_pins(report, layout, lef_path):
 
 
 # ---------------------------------------------------------------------------
-# Release 1.2 targets against release 1.1 (run R016)
+# Release 1.3 targets against release 1.2 (commit cbf6fc5, run R018)
 # ---------------------------------------------------------------------------
-# Hold buffers at most half of release 1.1's, power outside the SRAMs at TT
-# at least 10% below, and no global-route overflow at the end of the step.
-HOLD_BUFFERS_MAX = {"ns_tile": 1855, "maragheh_ns": 2490}
-POWER_OUTSIDE_SRAMS_MAX_MW = {"ns_tile": 0.9 * 21.172, "die": 0.9 * 98.501}
+# Hold buffers at most 10% above release 1.2's 1,169 and 1,911
+HOLD_BUFFERS_MAX = {"ns_tile": 1286, "maragheh_ns": 2102}
+HOLD_BUFFERS_R018 = {"ns_tile": 1169, "maragheh_ns": 1911}
 HOLD_NAME = re.compile(r"hold\d+")
+
+# Power outside the 40 SRAMs at TT on the bench workload, at most 18% above
+# release 1.2's 80.780 mW for the die. The bar applies to the 1 GHz runs only.
+# The tile's share (release 1.2 17.066 mW) is a goal of the tile's 1 GHz
+# sign-off configuration, so it is reported here and not judged.
+POWER_OUTSIDE_SRAMS_MAX_MW = 95.32
+POWER_OUTSIDE_SRAMS_R018_MW = {"ns_tile": 17.066, "die": 80.780}
+
+# Samples per 1,000 cycles at most 2.5% below release 1.2's 5,356 and 5,404
+# at seeds 2 and 3 on the final netlists. Seed 1 is a sign-off goal.
+WORKLOAD_MIN = {2: 5223, 3: 5269}
+WORKLOAD_R018 = {2: 5356, 3: 5404}
 
 
 def check_hold_buffers(report, level, layout):
     count = sum(1 for name in layout.components if HOLD_NAME.fullmatch(name))
     report.check(count <= HOLD_BUFFERS_MAX[level],
-                 f"{level}: {count} hold buffers (at most {HOLD_BUFFERS_MAX[level]}, half of release 1.1's)")
+                 f"{level}: {count} hold buffers in {layout.path} (at most {HOLD_BUFFERS_MAX[level]}, "
+                 f"10% above release 1.2's {HOLD_BUFFERS_R018[level]})")
 
 
 # The end of the global-route step is its last incremental route. The router
@@ -786,55 +811,100 @@ def signoff_figures(report, run):
     path = Path(run)
     path = path / "report.json" if path.is_dir() else path
     if not report.check(path.is_file(), f"sign-off report {path}"):
-        return None
-    return json.loads(path.read_text()).get("figures", {})
+        return None, None
+    try:
+        data = json.loads(path.read_text())
+    except ValueError as error:
+        report.check(False, f"sign-off report {path} cannot be read ({error})")
+        return None, None
+    return data.get("name", path.parent.name), data.get("figures", {})
 
 
-def check_power(report, tile_run, top_run):
-    tile = signoff_figures(report, tile_run)
-    top = signoff_figures(report, top_run)
+def check_power(report, tile_run, top_run, grade):
+    tile_name, tile = signoff_figures(report, tile_run)
+    top_name, top = signoff_figures(report, top_run)
     if tile is None or top is None:
         return
     needed = ["power_mw", "macro_power_mw"]
     if not report.check(all(key in tile and key in top for key in needed),
-                        "power figures power_mw and macro_power_mw in both sign-off reports"):
+                        f"power figures power_mw and macro_power_mw in the runs {tile_name} and {top_name}"):
         return
+
     # The tile's SRAMs are its macros; the top's macros are the four tiles,
     # whose own SRAMs are counted from the tile's run.
     tile_outside = tile["power_mw"] - tile["macro_power_mw"]
     tiles = top["macro_power_mw"] / tile["power_mw"]
     die_outside = top["power_mw"] - tiles * tile["macro_power_mw"]
     report.check(abs(tiles - round(tiles)) < 1e-6 and round(tiles) == 4,
-                 f"maragheh_ns: macro power {top['macro_power_mw']:.3f} mW is {tiles:.4f} tiles' runs (4)")
-    report.check(tile_outside <= POWER_OUTSIDE_SRAMS_MAX_MW["ns_tile"],
-                 f"ns_tile: {tile_outside:.3f} mW outside the SRAMs at TT "
-                 f"(at most {POWER_OUTSIDE_SRAMS_MAX_MW['ns_tile']:.3f}, release 1.1 21.172)")
-    report.check(die_outside <= POWER_OUTSIDE_SRAMS_MAX_MW["die"],
-                 f"design: {die_outside:.3f} mW outside the 40 SRAMs at TT "
-                 f"(at most {POWER_OUTSIDE_SRAMS_MAX_MW['die']:.3f}, release 1.1 98.501)")
+                 f"maragheh_ns: macro power {top['macro_power_mw']:.3f} mW in {top_name} is "
+                 f"{tiles:.4f} times the tile's {tile['power_mw']:.3f} mW in {tile_name} (4)")
+    report.note(f"ns_tile: {tile_outside:.3f} mW outside the SRAMs at TT in {tile_name} "
+                f"(release 1.2 {POWER_OUTSIDE_SRAMS_R018_MW['ns_tile']:.3f}, a sign-off goal at 1 GHz)")
+    text = f"design: {die_outside:.3f} mW outside the 40 SRAMs at TT in {top_name} with {tile_name}"
+    if grade == "1g":
+        report.check(die_outside <= POWER_OUTSIDE_SRAMS_MAX_MW,
+                     f"{text} (at most {POWER_OUTSIDE_SRAMS_MAX_MW:.2f}, 18% above release 1.2's "
+                     f"{POWER_OUTSIDE_SRAMS_R018_MW['die']:.3f})")
+    else:
+        report.note(f"{text} (release 1.2 {POWER_OUTSIDE_SRAMS_R018_MW['die']:.3f}, judged at 1 GHz only)")
+
+
+# The gates-bist step leaves one log and exit code a run. A workload run that
+# did not pass gives no figure to judge.
+def check_workload(report, runs):
+    runs = Path(runs)
+    for seed, minimum in sorted(WORKLOAD_MIN.items()):
+        log = runs / f"gates.workload.{seed}.log"
+        code = runs / f"gates.workload.{seed}.rc"
+        if not report.check(log.is_file() and code.is_file(),
+                            f"maragheh_ns: workload run of seed {seed} on the final netlists, {log} and its exit code"):
+            continue
+        text = log.read_text(errors="replace")
+        status = code.read_text().strip()
+        bench = re.search(r"^BENCH PASS$", text, re.M) and not re.search(r"^BENCH FAIL", text, re.M)
+        figure = re.search(r"^FIGURE samples_per_kcycle (\d+)$", text, re.M)
+        if not report.check(status == "0" and bench and figure,
+                            f"maragheh_ns: workload seed {seed} in {log} exited {status or 'without a code'}"
+                            f"{'' if bench else ', no BENCH PASS'}{'' if figure else ', no samples_per_kcycle figure'}"):
+            continue
+        value = int(figure.group(1))
+        report.check(value >= minimum,
+                     f"maragheh_ns: {value} samples per 1,000 cycles at seed {seed} in {log} "
+                     f"(at least {minimum}, 2.5% below release 1.2's {WORKLOAD_R018[seed]})")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--final", action="store_true", help="routed layouts and their sign-off reports")
+    parser.add_argument("--grade", choices=GRADES, default="900",
+                        help="speed grade whose sign-off runs and limits the final checks read")
     parser.add_argument("--tile-def")
     parser.add_argument("--top-def")
     parser.add_argument("--tile-config", default=ROOT / "flow" / "ns_tile" / "config.mk")
     parser.add_argument("--top-config", default=ROOT / "flow" / "maragheh_ns" / "config.mk")
     parser.add_argument("--tile-lef", default=TILE_RESULTS / "ns_tile.lef")
-    parser.add_argument("--tile-signoff", default=ROOT / "build" / "signoff" / "ns_tile",
-                        help="sign-off folder or report.json of the tile")
-    parser.add_argument("--top-signoff", default=ROOT / "build" / "signoff" / "maragheh_ns",
-                        help="sign-off folder or report.json of the top")
-    parser.add_argument("--top-run", default="maragheh_ns",
-                        help="configuration whose sign-off run the top's IR figures come from")
+    parser.add_argument("--tile-signoff", help="sign-off folder or report.json of the tile (the grade's run)")
+    parser.add_argument("--top-signoff", help="sign-off folder or report.json of the top (the grade's run)")
+    parser.add_argument("--tile-run", help="configuration whose sign-off run the tile's figures come from")
+    parser.add_argument("--top-run", help="configuration whose sign-off run the top's figures come from")
     parser.add_argument("--top-lef", default=TOP_RESULTS / "maragheh_ns.lef",
                         help="the top's abstract, with --final")
+    parser.add_argument("--gates-runs", default=ROOT / "build" / "gates" / "bist" / "runs",
+                        help="logs and exit codes of the workload runs on the final netlists")
     parser.add_argument("--tile-only", action="store_true")
     options = parser.parse_args()
     stage = "6_final.def" if options.final else "3_place.def"
     tile_def = Path(options.tile_def or TILE_RESULTS / stage)
     top_def = Path(options.top_def or TOP_RESULTS / stage)
+
+    # Sign-off runs and limits of the grade
+    suffix = GRADES[options.grade]
+    tile_run = options.tile_run or f"ns_tile{suffix}"
+    top_run = options.top_run or f"maragheh_ns{suffix}"
+    tile_signoff = options.tile_signoff or ROOT / "build" / "signoff" / tile_run
+    top_signoff = options.top_signoff or ROOT / "build" / "signoff" / top_run
+    tile_limits = ROOT / "signoff" / f"ns_tile{suffix}.limits.toml"
+    top_limits = ROOT / "signoff" / f"maragheh_ns{suffix}.limits.toml"
 
     report = Report()
     tile = top = None
@@ -861,24 +931,25 @@ def main():
         check_slvt(report, f"design (top and {copies} tiles)", whole)
 
     if options.final:
+        print(f"grade {options.grade}: sign-off runs {tile_run} ({tile_signoff}) and {top_run} ({top_signoff})")
         for level, def_path in (("ns_tile", tile_def), ("maragheh_ns", top_def)):
             if def_path.is_file() and not (options.tile_only and level == "maragheh_ns"):
                 check_hold_buffers(report, level, Def(def_path))
                 check_overflow(report, level, def_path.parent.parent.parent.parent.parent / "logs" / "asap7"
                                / level / def_path.parent.name / "5_1_grt.log")
         if not options.tile_only:
-            check_power(report, options.tile_signoff, options.top_signoff)
-        drops = {"ns_tile": check_ir(report, "ns_tile", options.tile_signoff, ROOT / "signoff" / "ns_tile.limits.toml")}
+            check_power(report, tile_signoff, top_signoff, options.grade)
+            check_workload(report, options.gates_runs)
+        drops = {"ns_tile": check_ir(report, "ns_tile", tile_signoff, tile_limits, tile_run)}
         if not options.tile_only:
-            drops["maragheh_ns"] = check_ir(report, "maragheh_ns", options.top_signoff,
-                                            ROOT / "signoff" / "maragheh_ns.limits.toml", options.top_run)
+            drops["maragheh_ns"] = check_ir(report, "maragheh_ns", top_signoff, top_limits, top_run)
             # Both levels' drops add on each rail
             if drops["ns_tile"] and drops["maragheh_ns"]:
                 for net in sorted(drops["maragheh_ns"].keys() & drops["ns_tile"].keys()):
                     total = drops["maragheh_ns"][net] + drops["ns_tile"][net]
                     report.check(total <= RAIL_BUDGET_PCT, f"design: static IR drop on {net}, top and tile, "
-                                 f"{total:.3f}% (at most {RAIL_BUDGET_PCT:g}%)")
-    print(f"check_targets: {report.failures} failed")
+                                 f"{total:.3f}% in {top_run} and {tile_run} (at most {RAIL_BUDGET_PCT:g}%)")
+    print(f"check_targets: {report.failures} failed" + (f" (grade {options.grade})" if options.final else ""))
     return 1 if report.failures else 0
 
 

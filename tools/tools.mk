@@ -289,3 +289,4 @@ top-image: $(TOP_RESULTS)/$(IMAGE_STAGE).def
 # ---------------------------------------------------------------------------
 include $(TOOLS_ROOT)/tools/sim.mk
 include $(TOOLS_ROOT)/tools/sta.mk
+include $(TOOLS_ROOT)/tools/prove_mutants.mk

@@ -463,7 +463,35 @@ if {[info exists ::env(MODE_REGISTERS)]} {
 # Port buffers
 # Repair at global route folded port inverters into the gates behind them,
 # and sign-off asks for a buffer at every port, so those buffers stay as they
-# are from here on.
+# are from here on. At 1 GHz the repairs before the tree left sample_tready
+# at the top driving an OR2 beside its buffer (R021), so an input's loads
+# other than buffers and inverters get a buffer of their own here first.
+proc is_port_cell {master} {
+    expr {[lib_fact $master "" is_buffer] || [lib_fact $master "" is_inverter]}
+}
+set restored 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set bare {}
+    foreach iterm [$net getITerms] {
+        if {![is_port_cell [[[$iterm getInst] getMaster] getName]]} {
+            lappend bare "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    if {![llength $bare]} {
+        continue
+    }
+    insert_buffer -load_pins [get_pins $bare] -buffer_cell $::env(PORT_BUFFER_CELL) -buffer_name port_buffer
+    incr restored
+}
+if {$restored} {
+    detailed_placement
+}
+puts "cts_finish: $restored port buffers restored"
+
 set kept 0
 foreach port [$block getBTerms] {
     set net [$port getNet]

@@ -70,12 +70,6 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/check_placed.tcl
 # pin are routed again before the fill cells go in (wall_clear.tcl).
 export PRE_FILLCELL_TCL      = $(TOP_FLOW)/wall_clear.tcl
 
-# Setup repair removes no buffer. At 1 GHz its buffer removal took the port
-# buffer off sample_tready, which then drove two gates straight from the pin,
-# and sign-off's electrical check failed on it (R020). Every top port keeps
-# the buffer that placement put there.
-export SKIP_BUFFER_REMOVAL   = 1
-
 # Repairs aim 20% under the slew and load limits. At the limit itself, the
 # scan_en branches to the memory ports' read registers came out 5 ps over
 # the SDC's 320 ps once sign-off extracted the routed wires (R011).
@@ -107,6 +101,10 @@ export TILE_CLOCK_FILE        = $(TILE_VIEWS)/ns_tile_WC.clock
 export TILE_TRUNK_BUFFER      = BUFx16f_ASAP7_75t_R
 export TILE_TRUNK_STEP_UM     = 80
 export TILE_CLOCK_BUFFER      = BUFx4_ASAP7_75t_R
+
+# An input port that the repairs before the tree left without a buffer gets
+# this one back when the tree is finished (flow/cts_finish.tcl).
+export PORT_BUFFER_CELL       = BUFx4_ASAP7_75t_R
 
 # Clock gates are sized before the tree, and scan chains walked again in the
 # order of the built tree, as in the tile.

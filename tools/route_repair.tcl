@@ -16,18 +16,11 @@
 # no repair saw the slew on their nets, which sign-off checks in every mode: in
 # the tile an INVx2 drove 208 um to 16 SE pins at 426 ps at SS against 320 ps.
 # They are freed for this repair and held again after it.
-#
-# Where a level keeps its port buffers (SKIP_BUFFER_REMOVAL), this repair
-# removes no buffer either.
 set held_ports [get_ports -quiet {scan_en scan_mode}]
 if {[llength $held_ports]} {
     unset_case_analysis $held_ports
 }
-set repair_args {}
-if {[info exists ::env(SKIP_BUFFER_REMOVAL)] && $::env(SKIP_BUFFER_REMOVAL)} {
-    lappend repair_args -skip_buffer_removal
-}
-repair_routed_timing -rounds 3 -more_rounds -skip_hold -repair_args $repair_args \
+repair_routed_timing -rounds 3 -more_rounds -skip_hold \
     -design_args [list -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)] \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 if {[llength $held_ports]} {

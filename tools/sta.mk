@@ -3,8 +3,6 @@
 # ---------------------------------------------------------------------------
 STA_ROOT         := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 STA_RUNS         ?= $(STA_ROOT)/build/sta
-STA_TILE_SIGNOFF ?= $(STA_ROOT)/build/signoff/ns_tile
-STA_TOP_SIGNOFF  ?= $(STA_ROOT)/build/signoff/maragheh_ns
 STA_TIMER        ?= sta
 STA_THREADS      ?= 1
 
@@ -13,6 +11,36 @@ STA_CORNERS        := SS FF
 STA_SRAM_MARGIN    ?= 55
 STA_CLOCK_PIN_SLEW ?= 60
 STA_UNANNOTATED    ?= 5
+
+# ---------------------------------------------------------------------------
+# Speed grades
+# ---------------------------------------------------------------------------
+# Both grades sign off one layout per level, each from its own sign-off run.
+# The 1 GHz grade reads the generated func and bist constraints; shift runs
+# at 100 MHz in both grades and reads the shared file. The 900 MHz grade
+# leaves the choice to sta_load.tcl, as before the grades.
+STA_GRADES ?= 900m 1g
+
+STA_TILE_SIGNOFF    ?= $(STA_ROOT)/build/signoff/ns_tile
+STA_TOP_SIGNOFF     ?= $(STA_ROOT)/build/signoff/maragheh_ns
+STA_TILE_SIGNOFF_1G ?= $(STA_ROOT)/build/signoff/ns_tile_1g
+STA_TOP_SIGNOFF_1G  ?= $(STA_ROOT)/build/signoff/maragheh_ns_1g
+
+STA_GRADE_900m = 900 MHz
+STA_GRADE_1g   = 1 GHz
+STA_TILE_DIR_900m = $(STA_TILE_SIGNOFF)
+STA_TOP_DIR_900m  = $(STA_TOP_SIGNOFF)
+STA_TILE_DIR_1g   = $(STA_TILE_SIGNOFF_1G)
+STA_TOP_DIR_1g    = $(STA_TOP_SIGNOFF_1G)
+
+STA_DESIGN_tile = ns_tile
+STA_DESIGN_top  = maragheh_ns
+STA_SDC_1g_func  = 1g_func
+STA_SDC_1g_bist  = 1g_bist
+STA_SDC_1g_shift = shift
+
+# grade, level, mode
+sta_sdc = $(if $(STA_SDC_$(1)_$(3)),STA_SDC=$(STA_ROOT)/constraints/$(STA_DESIGN_$(2))_$(STA_SDC_$(1)_$(3)).sdc)
 
 # ---------------------------------------------------------------------------
 # Timers
@@ -26,8 +54,9 @@ STA_UNANNOTATED    ?= 5
 STA_SESSION_sta    = sta -no_splash -threads $(STA_THREADS) -exit
 STA_SESSION_laypnr = $(or $(LAYPNR),laypnr) -no_splash -threads $(STA_THREADS) -exit
 
-STA_LEVEL_tile = STA_TOP=ns_tile STA_TOP_DIR=$(STA_TILE_SIGNOFF) STA_TILE_DIR=
-STA_LEVEL_top  = STA_TOP=maragheh_ns STA_TOP_DIR=$(STA_TOP_SIGNOFF) STA_TILE_DIR=$(STA_TILE_SIGNOFF)
+# grade, level
+sta_level_tile = STA_TOP=ns_tile STA_TOP_DIR=$(STA_TILE_DIR_$(1)) STA_TILE_DIR=
+sta_level_top  = STA_TOP=maragheh_ns STA_TOP_DIR=$(STA_TOP_DIR_$(1)) STA_TILE_DIR=$(STA_TILE_DIR_$(1))
 
 STA_SETTINGS_flat_timing    =
 STA_SETTINGS_sram_pin_slack = STA_SRAM_MARGIN=$(STA_SRAM_MARGIN)
@@ -35,58 +64,54 @@ STA_SETTINGS_clock_slew_SS  = STA_CLOCK_PIN_SLEW=0
 STA_SETTINGS_clock_slew_FF  = STA_CLOCK_PIN_SLEW=0
 STA_SETTINGS_clock_slew_TT  = STA_CLOCK_PIN_SLEW=$(STA_CLOCK_PIN_SLEW)
 
-# One session: level, script, mode, corner. A failed session leaves facts
-# without an end line, which the summary counts as a miss.
+# One session: grade, level, script, mode, corner. A failed session leaves
+# facts without an end line, which the summary counts as a miss.
 define sta_run
-$(STA_RUNS)/$(1)/$(2)/$(3)_$(4)/facts.tsv:
+$(STA_RUNS)/$(1)/$(2)/$(3)/$(4)_$(5)/facts.tsv:
 	@rm -rf $$(dir $$@) && mkdir -p $$(dir $$@)
-	-cd $(STA_ROOT) && $(STA_LEVEL_$(1)) STA_MODE=$(3) STA_CORNER=$(4) STA_ROOT=$(STA_ROOT) STA_OUT=$$(dir $$@) \
-	    $(STA_SETTINGS_$(2)) $(STA_SETTINGS_$(2)_$(4)) \
-	    $(STA_SESSION_$(STA_TIMER)) scripts/$(2).tcl > $$(dir $$@)session.log 2>&1
-STA_ALL_RUNS += $(STA_RUNS)/$(1)/$(2)/$(3)_$(4)/facts.tsv
+	-cd $(STA_ROOT) && $(call sta_level_$(2),$(1)) STA_MODE=$(4) STA_CORNER=$(5) $(call sta_sdc,$(1),$(2),$(4)) \
+	    STA_ROOT=$(STA_ROOT) STA_OUT=$$(dir $$@) $(STA_SETTINGS_$(3)) $(STA_SETTINGS_$(3)_$(5)) \
+	    $(STA_SESSION_$(STA_TIMER)) scripts/$(3).tcl > $$(dir $$@)session.log 2>&1
+STA_ALL_RUNS += $(STA_RUNS)/$(1)/$(2)/$(3)/$(4)_$(5)/facts.tsv
 endef
 
-runs = $(foreach mode,$(3),$(foreach corner,$(4),$(STA_RUNS)/$(1)/$(2)/$(mode)_$(corner)/facts.tsv))
+# grade, level, script, modes, corners
+sta_runs = $(foreach mode,$(4),$(foreach corner,$(5),$(STA_RUNS)/$(1)/$(2)/$(3)/$(mode)_$(corner)/facts.tsv))
 
-STA_TILE_TIMING := $(call runs,tile,flat_timing,$(STA_MODES),$(STA_CORNERS))
-STA_TOP_TIMING  := $(call runs,top,flat_timing,$(STA_MODES),$(STA_CORNERS))
-STA_SRAM_PINS   := $(call runs,tile,sram_pin_slack,func,SS)
-STA_TILE_CLOCKS := $(call runs,tile,clock_slew,$(STA_MODES),SS TT FF)
-STA_TOP_CLOCKS  := $(call runs,top,clock_slew,$(STA_MODES),SS TT FF)
-
-$(foreach level,tile top,$(foreach mode,$(STA_MODES),$(foreach corner,$(STA_CORNERS),\
-    $(eval $(call sta_run,$(level),flat_timing,$(mode),$(corner))))))
-$(eval $(call sta_run,tile,sram_pin_slack,func,SS))
-$(foreach level,tile top,$(foreach mode,$(STA_MODES),$(foreach corner,SS TT FF,\
-    $(eval $(call sta_run,$(level),clock_slew,$(mode),$(corner))))))
+$(foreach grade,$(STA_GRADES),$(foreach level,tile top,$(foreach mode,$(STA_MODES),\
+    $(foreach corner,$(STA_CORNERS),$(eval $(call sta_run,$(grade),$(level),flat_timing,$(mode),$(corner)))) \
+    $(foreach corner,SS TT FF,$(eval $(call sta_run,$(grade),$(level),clock_slew,$(mode),$(corner)))))) \
+    $(eval $(call sta_run,$(grade),tile,sram_pin_slack,func,SS)))
 
 .PHONY: $(STA_ALL_RUNS)
 
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
+# Each check takes every grade's sessions, and writes and judges each grade's
+# summary on its own; it fails if any grade does.
+comma := ,
 STA_SUMMARY = python3 $(STA_ROOT)/scripts/sta_summary.py --unannotated $(STA_UNANNOTATED)
 
+STA_TITLE_tile = $(STA_TILE_DIR_$(1))
+STA_TITLE_top  = $(STA_TOP_DIR_$(1)) with $(STA_TILE_DIR_$(1))
+
+# target, summary kind, level, script, modes, corners, title
+define sta_check
+$(1): $(foreach grade,$(STA_GRADES),$(call sta_runs,$(grade),$(3),$(4),$(5),$(6)))
+	status=0; $(foreach grade,$(STA_GRADES),\
+	$(STA_SUMMARY) $(2) $(dir $(call sta_runs,$(grade),$(3),$(4),$(5),$(6))) \
+	    --report $(STA_RUNS)/$(grade)/$(3)/$(4).rpt \
+	    --title "$(7), $(STA_GRADE_$(grade)), $(call STA_TITLE_$(3),$(grade)), $(STA_TIMER)" || status=1;) \
+	exit $$$$status
+endef
+
 .PHONY: sta-tile-timing sta-top-timing sta-sram-pins sta-tile-clocks sta-top-clocks sta-tile sta-top
-sta-tile-timing: $(STA_TILE_TIMING)
-	$(STA_SUMMARY) flat $(dir $^) --report $(STA_RUNS)/tile/flat_timing.rpt \
-	    --title "ns_tile alone, $(STA_TILE_SIGNOFF), $(STA_TIMER)"
-
-sta-top-timing: $(STA_TOP_TIMING)
-	$(STA_SUMMARY) flat $(dir $^) --report $(STA_RUNS)/top/flat_timing.rpt \
-	    --title "maragheh_ns flat, $(STA_TOP_SIGNOFF) with $(STA_TILE_SIGNOFF), $(STA_TIMER)"
-
-sta-sram-pins: $(STA_SRAM_PINS)
-	$(STA_SUMMARY) sram $(dir $^) --report $(STA_RUNS)/tile/sram_pin_slack.rpt \
-	    --title "SRAM pin setup slack, ns_tile func SS, $(STA_TILE_SIGNOFF), $(STA_TIMER)"
-
-sta-tile-clocks: $(STA_TILE_CLOCKS)
-	$(STA_SUMMARY) clock $(dir $^) --report $(STA_RUNS)/tile/clock_slew.rpt \
-	    --title "Clock slew, ns_tile, $(STA_TILE_SIGNOFF), $(STA_TIMER)"
-
-sta-top-clocks: $(STA_TOP_CLOCKS)
-	$(STA_SUMMARY) clock $(dir $^) --report $(STA_RUNS)/top/clock_slew.rpt \
-	    --title "Clock slew, maragheh_ns flat, $(STA_TOP_SIGNOFF) with $(STA_TILE_SIGNOFF), $(STA_TIMER)"
+$(eval $(call sta_check,sta-tile-timing,flat,tile,flat_timing,$(STA_MODES),$(STA_CORNERS),ns_tile alone))
+$(eval $(call sta_check,sta-top-timing,flat,top,flat_timing,$(STA_MODES),$(STA_CORNERS),maragheh_ns flat))
+$(eval $(call sta_check,sta-sram-pins,sram,tile,sram_pin_slack,func,SS,SRAM pin setup slack$(comma) ns_tile func SS))
+$(eval $(call sta_check,sta-tile-clocks,clock,tile,clock_slew,$(STA_MODES),SS TT FF,Clock slew$(comma) ns_tile))
+$(eval $(call sta_check,sta-top-clocks,clock,top,clock_slew,$(STA_MODES),SS TT FF,Clock slew$(comma) maragheh_ns flat))
 
 sta-tile: sta-tile-timing sta-sram-pins sta-tile-clocks
 sta-top: sta-top-timing sta-top-clocks

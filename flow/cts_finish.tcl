@@ -466,6 +466,9 @@ if {[info exists ::env(MODE_REGISTERS)]} {
 # are from here on. At 1 GHz the repairs before the tree left sample_tready
 # at the top driving an OR2 beside its buffer (R021), so an input's loads
 # other than buffers and inverters get a buffer of their own here first.
+# The test inputs that every mode holds by case analysis are left as they
+# are (PORT_BUFFER_EXCEPT): at the top scan_mode reaches the reset
+# synchronizers' bypass cells, which are kept as they were drawn.
 proc is_port_cell {master} {
     expr {[lib_fact $master "" is_buffer] || [lib_fact $master "" is_inverter]}
 }
@@ -473,6 +476,9 @@ set restored 0
 foreach port [$block getBTerms] {
     set net [$port getNet]
     if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    if {[$port getName] in $::env(PORT_BUFFER_EXCEPT)} {
         continue
     }
     set bare {}

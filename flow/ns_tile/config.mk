@@ -124,6 +124,7 @@ export MODE_REGISTERS         = u_mbist.active_q*
 # An input port that the repairs before the tree left without a buffer gets
 # this one back when the tree is finished (flow/cts_finish.tcl).
 export PORT_BUFFER_CELL       = BUFx4_ASAP7_75t_R
+export PORT_BUFFER_EXCEPT     = scan_en scan_mode
 
 # Synthesis gives every clock gate ICGx1, too weak for even 3 to 6 registers;
 # the gates are sized before the tree, so that no buffer hangs below a small

@@ -105,6 +105,7 @@ export TILE_CLOCK_BUFFER      = BUFx4_ASAP7_75t_R
 # An input port that the repairs before the tree left without a buffer gets
 # this one back when the tree is finished (flow/cts_finish.tcl).
 export PORT_BUFFER_CELL       = BUFx4_ASAP7_75t_R
+export PORT_BUFFER_EXCEPT     = scan_en scan_mode
 
 # Clock gates are sized before the tree, and scan chains walked again in the
 # order of the built tree, as in the tile.

@@ -124,7 +124,12 @@ MEASURE_FLOW    := $(MEASURE_ROOT)/build/flow
 MEASURE_SIGNOFF := $(MEASURE_ROOT)/build/signoff
 MEASURE_TILE    := $(MEASURE_FLOW)/ns_tile/results/asap7/ns_tile/base
 MEASURE_TOP     ?= $(MEASURE_FLOW)/maragheh_ns/results/asap7/maragheh_ns/base
-MEASURE_TOP_RUN ?= $(MEASURE_SIGNOFF)/maragheh_ns
+# The grade's sign-off runs give the power; the 1 GHz grade's by default, as
+# release 1.3's cost targets are taken at 1 GHz. MEASURE_GRADE= reads the
+# 900 MHz runs, as release 1.2's were.
+MEASURE_GRADE   ?= _1g
+MEASURE_TILE_RUN := $(MEASURE_SIGNOFF)/ns_tile$(MEASURE_GRADE)
+MEASURE_TOP_RUN ?= $(MEASURE_SIGNOFF)/maragheh_ns$(MEASURE_GRADE)
 MEASURE_CORNERS ?= SS TT
 MEASURE_THREADS ?= 1
 
@@ -141,22 +146,24 @@ $(MEASURE_OUT)/cells.txt: $(MEASURE_FLOW)/ns_tile/synth/ns_tile.v $(MEASURE_TILE
 	    --level ns_tile=$(MEASURE_FLOW)/ns_tile/synth/ns_tile.v,$(MEASURE_TILE)/6_final.def \
 	    --level maragheh_ns=$(MEASURE_FLOW)/maragheh_ns/synth/maragheh_ns.v,$(MEASURE_TOP)/6_final.def
 
-$(MEASURE_OUT)/power_tile.txt: $(MEASURE_SIGNOFF)/ns_tile/power/instances.tsv
+$(MEASURE_OUT)/power_tile.txt: $(MEASURE_TILE_RUN)/power/instances.tsv
 	@mkdir -p $(dir $@)
-	python3 $(MEASURE_SCRIPTS)/measure_power.py $(MEASURE_SIGNOFF)/ns_tile --output $@ \
-	    --limits $(MEASURE_ROOT)/signoff/ns_tile.limits.toml
+	python3 $(MEASURE_SCRIPTS)/measure_power.py $(MEASURE_TILE_RUN) --output $@ \
+	    --limits $(MEASURE_ROOT)/signoff/ns_tile$(MEASURE_GRADE).limits.toml
 
-$(MEASURE_OUT)/power_top.txt: $(MEASURE_TOP_RUN)/power/instances.tsv $(MEASURE_SIGNOFF)/ns_tile/report.json
+$(MEASURE_OUT)/power_top.txt: $(MEASURE_TOP_RUN)/power/instances.tsv $(MEASURE_TILE_RUN)/report.json
 	@mkdir -p $(dir $@)
 	python3 $(MEASURE_SCRIPTS)/measure_power.py $(MEASURE_TOP_RUN) $(MEASURE_BLOCK) --output $@ \
-	    --block-run $(MEASURE_SIGNOFF)/ns_tile
+	    --block-run $(MEASURE_TILE_RUN)
 
 # One timer session a level and corner, func mode. The session's facts end in
 # an end line only when every group was filled.
-MEASURE_LEVEL_tile = STA_TOP=ns_tile STA_TOP_DIR=$(MEASURE_SIGNOFF)/ns_tile STA_TILE_DIR=
-MEASURE_LEVEL_top  = STA_TOP=maragheh_ns STA_TOP_DIR=$(MEASURE_TOP_RUN) STA_TILE_DIR=$(MEASURE_SIGNOFF)/ns_tile
-MEASURE_INPUTS_tile = $(MEASURE_SIGNOFF)/ns_tile/report.json
-MEASURE_INPUTS_top  = $(MEASURE_TOP_RUN)/report.json $(MEASURE_SIGNOFF)/ns_tile/report.json
+MEASURE_LEVEL_tile = STA_TOP=ns_tile STA_TOP_DIR=$(MEASURE_TILE_RUN) STA_TILE_DIR= \
+                     STA_SDC=$(MEASURE_ROOT)/constraints/ns_tile$(MEASURE_GRADE)_func.sdc
+MEASURE_LEVEL_top  = STA_TOP=maragheh_ns STA_TOP_DIR=$(MEASURE_TOP_RUN) STA_TILE_DIR=$(MEASURE_TILE_RUN) \
+                     STA_SDC=$(MEASURE_ROOT)/constraints/maragheh_ns$(MEASURE_GRADE)_func.sdc
+MEASURE_INPUTS_tile = $(MEASURE_TILE_RUN)/report.json
+MEASURE_INPUTS_top  = $(MEASURE_TOP_RUN)/report.json $(MEASURE_TILE_RUN)/report.json
 
 define measure_clock
 $(MEASURE_OUT)/clock_$(1)_$(2).txt: $(MEASURE_INPUTS_$(1))

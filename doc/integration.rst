@@ -20,7 +20,25 @@ The block is the module ``maragheh_ns``, delivered as a hard block (section 8). 
 The width of ``scan_in`` and ``scan_out`` (121) is fixed by the package ``ns_pkg``, and LANES = 3 is
 fixed inside the hardened ``ns_tile``. Each top-level port is registered in the spine at its edge.
 
-1.2 Outline
+1.2 Speed grades
+----------------
+
+The block comes in two speed grades of one layout: ``clk`` at 900 MHz (1,111 ps) and at 1 GHz
+(1,000 ps), at SS in ``func`` and ``bist``. Both grades have the same die, pins, netlists, GDS,
+abstracts, timing views and parasitics, and the same port delays in ps at the top's pins. Only the
+``clk`` period differs. The grades' views therefore differ in these files alone:
+
+* the stand-alone constraints of ``func`` and ``bist`` at each corner (``<level>_1g_<mode>_<corner>.sdc``
+  beside ``<level>_<mode>_<corner>.sdc``), whose ``create_clock`` periods differ and whose reference
+  registers are those that each grade's sign-off session chose;
+* the tile's port budgets (``tile_budgets.*``), given at 900 MHz, where the 30% share of a period is
+  333 ps, and 300 ps at 1 GHz;
+* the power figures, which scale with the clock (section 5.2).
+
+Scan shift runs at 100 MHz in both grades, so the ``shift`` constraints of both grades are equal
+except for their reference registers.
+
+1.3 Outline
 -----------
 
 The outline is a 468.72 x 334.8 um rectangle (1.4:1) whose north-east corner, 117.18 x 66.96 um, is
@@ -45,7 +63,7 @@ y = 267.84 to 334.8 um, and the block covers 149,081 um2 (R018; release 1.1: 483
 Tiles in a column are 1.08 um apart (R018). The top routes signals on M2 to M7 and carries its supply
 on M8 and M9. The tiles route M1 to M6.
 
-1.3 Hard macros
+1.4 Hard macros
 ---------------
 
 The block holds four instances of the hardened tile ``ns_tile``, each 210.384 x 119.88 um (R018; release 1.1: 214.704 x 123.12 um).
@@ -386,7 +404,8 @@ of one level.
    ``<level>.lef``                                abstract with pins and obstructions
    ``<level>_WC.lib``, ``_TC``, ``_BC``           timing views at the slow, typical and fast corners
    ``<level>_SS.spef``, ``_TT``, ``_FF``          parasitics of the sign-off run at each corner
-   ``<level>_<mode>_<corner>.sdc``                stand-alone constraints of each mode and corner
+   ``<level>_<mode>_<corner>.sdc``                stand-alone constraints of each mode and corner, 900 MHz
+   ``<level>_1g_<mode>_<corner>.sdc``             the same at 1 GHz
    ``scan_chains.txt``                            chains traced in the final netlist (section 7)
    ``bist_map.txt``                               pass bit, register and instance of every SRAM, top only
    ``tile_budgets.tsv``, ``.rst``, ``.txt``       port budgets of the tile and their reference, tile only

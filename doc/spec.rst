@@ -1295,7 +1295,8 @@ The outlines are derived by the floorplan scripts from the synthesized tile, in 
 1. The tile's cell area is summed from the synthesized netlist, each flop at the size of its scan
    twin.
 2. The five SRAM columns and their channels fix the width of the macro region and the least core
-   height.
+   height. Two macros stacked in one column stand one 2.16 um row step further apart than the row
+   grid leaves them, and the gap counts as blocked.
 3. The core area is the cell area at 54% utilization plus the area that the columns and their
    halos block. Utilization here is the synthesized cell area, flops at their scan twins' size,
    over the core less the blocked area, taken at the floorplan. The placed figure, after the tree
@@ -1318,19 +1319,22 @@ moves all of them without any edited coordinate.
 
 Table 20a gives the outline of each release. Release 1.1 used the tile of run R010 (LANES = 3).
 Release 1.2's figures are those of its release run R018; the die is set by the height bound, so the
-narrower tile widens the spine (43.63 um) rather than shrinking the die further.
+narrower tile widens the spine (43.63 um) rather than shrinking the die further. The 1 GHz grade's
+synthesis gives 0.4% more cell area, and with the gap between stacked macros the tile grows by
+1.296 um in width; the die does not change and the spine narrows to 41.04 um.
 
 .. table:: Table 20a. Outlines
 
-   ========================  ========================  ========================
-   Quantity                  Release 1.1 (R015)        Release 1.2
-   ========================  ========================  ========================
-   tile cells (synthesized)  57,857                    52,662 (bar 52,000)
-   tile cell area            10,748 um2 (scan twins)   10,126 um2 (scan twins)
-   tile outline              214.704 x 123.12 um       210.384 x 119.88 um
-   die                       483.84 x 345.6 um         468.72 x 334.8 um
-   notch                     120.96 x 69.12 um         117.18 x 66.96 um
-   ========================  ========================  ========================
+   ========================  ========================  ========================  ========================
+   Quantity                  Release 1.1 (R015)        Release 1.2 (R018)        1 GHz layout (R024)
+   ========================  ========================  ========================  ========================
+   tile cells (synthesized)  57,857                    52,662 (bar 52,000)       53,952
+   tile cell area            10,748 um2 (scan twins)   10,126 um2 (scan twins)   10,169 um2 (scan twins)
+   tile outline              214.704 x 123.12 um       210.384 x 119.88 um       211.68 x 119.88 um
+   spine                     --                        43.63 um                  41.04 um
+   die                       483.84 x 345.6 um         468.72 x 334.8 um         468.72 x 334.8 um
+   notch                     120.96 x 69.12 um         117.18 x 66.96 um         117.18 x 66.96 um
+   ========================  ========================  ========================  ========================
 
 11 Clocking
 ===========

@@ -37,12 +37,14 @@ sdc  = ["constraints/maragheh_ns_bist.sdc"]
 # Hardened tile
 # ---------------------------------------------------------------------------
 # Each view is written in a session that holds its corner alone. The levels
-# check reads the tile's 900 MHz run (build/signoff/ns_tile).
+# check reads the tile's 900 MHz run; left to itself it took the newest run of
+# the tile under build/signoff, the 1 GHz one (R024).
 [[macro]]
-name = "ns_tile"
-lef  = "build/flow/ns_tile/results/asap7/ns_tile/base/ns_tile.lef"
-gds  = "build/flow/ns_tile/results/asap7/ns_tile/base/6_final.gds"
-lib  = { slow = "build/flow/ns_tile/results/asap7/ns_tile/base/ns_tile_WC.lib", typical = "build/flow/ns_tile/results/asap7/ns_tile/base/ns_tile_TC.lib", fast = "build/flow/ns_tile/results/asap7/ns_tile/base/ns_tile_BC.lib" }
+name   = "ns_tile"
+lef    = "build/flow/ns_tile/results/asap7/ns_tile/base/ns_tile.lef"
+gds    = "build/flow/ns_tile/results/asap7/ns_tile/base/6_final.gds"
+lib    = { slow = "build/flow/ns_tile/results/asap7/ns_tile/base/ns_tile_WC.lib", typical = "build/flow/ns_tile/results/asap7/ns_tile/base/ns_tile_TC.lib", fast = "build/flow/ns_tile/results/asap7/ns_tile/base/ns_tile_BC.lib" }
+report = "build/signoff/ns_tile/report.json"
 
 # ---------------------------------------------------------------------------
 # Goals

@@ -97,7 +97,11 @@ check-targets:
 # so the top's drc runs again on other draws, and every window that holds
 # a sample pin must have been checked by the sign-off run's draw or by one of
 # these. Run it after make signoff.
-DRC_WALL_SEEDS ?= 2
+# The draw follows the layout a little as well as the seed. With the default
+# draw, seeds 2, 5 and 14 checked all six windows with sample pins on release
+# 1.2's layout. If a later layout drops one, the check names it, and another
+# seed must be added.
+DRC_WALL_SEEDS ?= 2 5 14
 .PHONY: drc-wall
 drc-wall:
 	for seed in $(DRC_WALL_SEEDS); do \

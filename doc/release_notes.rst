@@ -44,7 +44,10 @@ Release 1.2's goals were dropped from the 900 MHz configurations. The goals of r
 the 1 GHz configurations and are set against release 1.2's figures of run R018. The 1 GHz top
 configuration carries the two 'tool:' drc rows of the 900 MHz top, because it reads the same layout.
 
-Release 1.3 has had no release run, and its figures are not yet measured.
+Release 1.3 has had no release run. Its layouts were signed off once as a trial, on a clean clone
+of commit 7eb8165 (runs R024 and R026, whose record gives the verdicts and figures): release 1.2's
+RTL laid out at 1 GHz meets every limit at both grades, with the two 'tool:' drc rows at the top,
+and misses two of release 1.3's targets, the tile's port skew and the top's global-route overflow.
 
 3 Release 1.2
 =============

@@ -53,6 +53,17 @@ stage does not give.
    R017   8505cd0   maragheh_ns  sign-off    --     +50.1     0.0       -3.5 ps   --      0      29,789  r017_trial.rst
    R018   cbf6fc5   ns_tile      release     3      +39.1     0.0       +10.1 ps  0       0      60,728  r018_release.rst
    R018   cbf6fc5   maragheh_ns  release     --     +72.4     0.0       +9.0 ps   1       0      30,781  r018_release.rst
+   R019   cbf6fc5   ns_tile      1 GHz read  3      -64.5     -2.223    +10.1 ps  --      --     60,728  r019_measure.rst
+   R019   cbf6fc5   maragheh_ns  1 GHz read  --     -38.6     -0.101    +9.0 ps   --      --     30,781  r019_measure.rst
+   R020   9e322d2   ns_tile      route       3      -5.6      -0.014    +9.8 ps   3       --     61,556  r020_1g_layouts.rst
+   R020   9e322d2   maragheh_ns  route       --     +30.5     0.0       +11.5 ps  0       --     --      r020_1g_layouts.rst
+   R021   a111532   ns_tile      route       3      +5.6      0.0       +9.9 ps   0       --     --      r020_1g_layouts.rst
+   R022   fee5585   maragheh_ns  route       --     --        --        --        1       --     --      r020_1g_layouts.rst
+   R023   fee5585+  maragheh_ns  route       --     --        --        --        1       --     --      r020_1g_layouts.rst
+   R024   7eb8165   ns_tile      sign-off    3      +38.9     0.0       +9.9 ps   0       0      61,758  r024_trial.rst
+   R025   7eb8165+  ns_tile      route       3      --        --        --        0       --     --      r025_port_skew.rst
+   R026   5af67d6   ns_tile_1g   sign-off    3      +5.6      0.0       +9.9 ps   0       0      61,758  r024_trial.rst
+   R026   5af67d6   maragheh_ns  sign-off    --     +127.7    0.0       +9.8 ps   1       0      30,640  r024_trial.rst
    =====  ========  ===========  ==========  =====  ========  ========  ========  ======  =====  ======  =====================================
 
 Cells of R002 are those at LANES = 3; the record gives the other values. The
@@ -79,4 +90,9 @@ the router, and that its first route overflows by 178 tracks; R013 and R014
 give that figure here. R017 is the first whole sign-off of the release 1.2
 design, on a clean clone of commit 8505cd0; the faults it found were fixed on main after it. R018 is the release of 1.2 on a clean clone of commit cbf6fc5; its
 overflow column gives the tracks left at the end of the global-route step,
-where the earlier rows give the first route's.
+where the earlier rows give the first route's. R019 reads release 1.2's layouts with the 1 GHz
+constraints; R020 to R023 are the first layouts against them, read by ``signoff run --only
+timing`` or the flow's reports alone (a plus after a commit marks settings on trial, not kept);
+R024 is the first whole sign-off of the 1 GHz layouts, on a clean clone, and R026 its runs made
+again after three faults. From R020 on, WNS is at the grade that the row's level names: 1 GHz for
+the layouts and ``ns_tile_1g``, 900 MHz for ``ns_tile`` and ``maragheh_ns``.

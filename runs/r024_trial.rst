@@ -90,7 +90,10 @@ enable. The flat clock arrivals show every tile's registers after the spine's me
 tiles by 18 to 23 ps and the north tiles by 5 to 7 ps. The tree finish balances the trunks on
 placement-estimated wires, which read the north tiles' 212 um trunks about 19 ps slower than the
 routed wires (R018's flat figures) and the south tiles' 91 um trunks about 6 ps slower, so the
-south trunks got two delay cells that the routed wires did not need in full.
+south trunks got two delay cells that the routed wires did not need in full. The offset costs flat
+timing at 1 GHz: the top's pin budgets count from the flat mean, which the tiles' registers hold
+13 ps after the spine's, and the worst flat path, ``mem1_rdata[236]`` into ``r_data_q[495]``, keeps
++1.4 ps (hold +8.8 ps at FF), against +16.7 ps in the top's own sign-off.
 
 Both tops are open on drc alone among their own checks: M4.W.3 with 745 markers and M4.S.2 with
 16 in the default draw, the two 'tool:' rows (``make check-sram-drc``: all 1,134 markers of the

@@ -313,31 +313,53 @@ early-maragheh_ns early-maragheh_ns_1g: early-%: $(TOP_RESULTS)/3_place.def
 	signoff run -j $(EARLY_CORES) signoff/$*.toml --early $< --out build/signoff/$*.early
 
 # The whole sign-off: both levels rebuilt to GDS where their inputs changed,
-# the top's abstract written, the tile's run to its verdict, then the top's,
-# which reads the tile's run, then every own check. Each step runs even when an earlier one failed, and the target fails
-# if any did.
-OWN_CHECKS := gates-scan-tile gates-scan-top gates-reset-tile gates-reset-top gates-bist \
-              sta-tile-timing sta-sram-pins sta-tile-clocks sta-top-timing sta-top-clocks \
-              check-targets check-sram-drc
+# each configuration's run to its verdict, and every own check. The timing
+# checks read the parasitics of the sign-off runs, which each run empties
+# first, so they follow their level's runs. In four steps, with the parts of
+# a step side by side:
+#   1. the tile's layout;
+#   2. the top's layout, the tiles' runs, the tile's netlist checks;
+#   3. the tops' runs (whose levels check reads the tiles' runs), the tile's
+#      timing checks, the top's netlist checks;
+#   4. the top's timing checks and the checks that read the tops' runs.
+# The runs of the configurations stay one at a time. Each step runs even when
+# an earlier one failed, and keeps its log and time in build/signoff/logs; the
+# target fails if any step did.
+TILE_CONFIGS := $(filter ns_tile%,$(RELEASE_CONFIGS))
+TOP_CONFIGS  := $(filter-out ns_tile%,$(RELEASE_CONFIGS))
+OWN_TILE_NETLIST_CHECKS := gates-scan-tile gates-reset-tile
+OWN_TILE_TIMING_CHECKS  := sta-tile-timing sta-sram-pins sta-tile-clocks
+OWN_TOP_NETLIST_CHECKS  := gates-scan-top gates-reset-top gates-bist
+OWN_TOP_RUN_CHECKS      := sta-top-timing sta-top-clocks check-targets check-sram-drc
+OWN_CHECKS := $(OWN_TILE_NETLIST_CHECKS) $(OWN_TILE_TIMING_CHECKS) $(OWN_TOP_NETLIST_CHECKS) $(OWN_TOP_RUN_CHECKS)
 SIGNOFF_SUMMARY := build/signoff/summary.txt
+SIGNOFF_LOGS    := build/signoff/logs
 
 # Sessions of one check side by side; a flat session of the top takes about
-# 3 GB.
-OWN_CHECK_JOBS ?= 3
+# 3 GB. The last step runs alone and takes more.
+OWN_CHECK_JOBS      ?= 3
+OWN_LAST_CHECK_JOBS ?= 6
 
 signoff:
-	@mkdir -p build/signoff; : > $(SIGNOFF_SUMMARY); failed=0; \
-	step() { name=$$1; shift; echo "=== $$name"; \
-	    if "$$@"; then echo "pass  $$name" >> $(SIGNOFF_SUMMARY); \
-	    else echo "FAIL  $$name" >> $(SIGNOFF_SUMMARY); failed=1; fi; }; \
-	step layout $(MAKE) --no-print-directory tile-final top-final top-views; \
-	for config in $(RELEASE_CONFIGS); do \
-	    step "sign-off $$config" signoff run signoff/$$config.toml --record; \
-	done; \
-	for check in $(OWN_CHECKS); do \
-	    step $$check $(MAKE) --no-print-directory -j$(OWN_CHECK_JOBS) $$check; \
-	done; \
-	echo "=== summary"; cat $(SIGNOFF_SUMMARY); exit $$failed
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); : > $(SIGNOFF_SUMMARY); \
+	step() { name=$$1; shift; log=$(SIGNOFF_LOGS)/$${name// /_}.log; start=$$(date +%s); \
+	    echo "=== $$name ($$(date +%T))"; \
+	    if "$$@" > $$log 2>&1; then verdict=pass; else verdict=FAIL; fi; \
+	    printf '%-6s%-28s%6s s\n' $$verdict "$$name" $$(( $$(date +%s) - start )) >> $(SIGNOFF_SUMMARY); \
+	    echo "$$verdict $$name ($$(date +%T)): $$(tail -n 1 $$log)"; }; \
+	runs() { for config in "$$@"; do step "sign-off $$config" signoff run signoff/$$config.toml --record; done; }; \
+	checks() { jobs=$$1; shift; for check in "$$@"; do step $$check $(MAKE) --no-print-directory -j$$jobs $$check; done; }; \
+	step layout-tile $(MAKE) --no-print-directory tile-final; \
+	step layout-top $(MAKE) --no-print-directory top-final top-views & top=$$!; \
+	runs $(TILE_CONFIGS) & tiles=$$!; \
+	checks $(OWN_CHECK_JOBS) $(OWN_TILE_NETLIST_CHECKS) & tile_netlist=$$!; \
+	wait $$top $$tiles $$tile_netlist; \
+	runs $(TOP_CONFIGS) & tops=$$!; \
+	checks $(OWN_CHECK_JOBS) $(OWN_TILE_TIMING_CHECKS) & tile_timing=$$!; \
+	checks $(OWN_CHECK_JOBS) $(OWN_TOP_NETLIST_CHECKS) & top_netlist=$$!; \
+	wait $$tops $$tile_timing $$top_netlist; \
+	checks $(OWN_LAST_CHECK_JOBS) $(OWN_TOP_RUN_CHECKS); \
+	echo "=== summary"; cat $(SIGNOFF_SUMMARY); ! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
 
 # ---------------------------------------------------------------------------
 # Continuous integration

@@ -1202,6 +1202,11 @@ the SRAMs may rise only 18% over release 1.2's (section 9.1's workload at TT).
 spine's tree, and the spine's registers are balanced to the tiles' mean arrival. The SRAM clock
 leads are set from hold at FF as before. The top's mean arrival at SS must stay at or below
 release 1.2's 413.8 ps, and port skew at or below 12.4 ps in the tile and 14.8 ps at the top.
+The tiles' registers are aligned with the spine's mean by the delay buffers at each tile's clock
+pin. Whole buffers of about 31 ps left the south tiles' registers 18 to 23 ps after the spine's mean
+in the first 1 GHz layouts (R024), which the top's port budgets, counted from the flat mean, paid
+for on the memory read-data paths; each delay buffer therefore takes the size that brings the
+registers nearest the mean, or is left out.
 
 **Outline.** The tile outline is derived again by section 10.4 from the 1 GHz synthesis. It must
 fit the fixed die of 468.72 x 334.8 um: two tiles stand under the notch, so the tile keeps the

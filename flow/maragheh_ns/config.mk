@@ -97,10 +97,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The tiles are fed from the clk pin by trunks of their own, and the spine's
 # tree or the trunks are delayed until the tiles' registers, by the tile's
 # mean written with its views, meet the spine's mean arrival (cts_finish.tcl).
+# A tile's delay buffers take the size of TILE_CLOCK_BUFFER or of a trim cell,
+# whichever brings its registers nearest the spine's mean.
 export TILE_CLOCK_FILE        = $(TILE_VIEWS)/ns_tile_WC.clock
 export TILE_TRUNK_BUFFER      = BUFx16f_ASAP7_75t_R
 export TILE_TRUNK_STEP_UM     = 80
 export TILE_CLOCK_BUFFER      = BUFx4_ASAP7_75t_R
+export TILE_CLOCK_TRIM_CELLS  = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 
 # An input port that the repairs before the tree left without a buffer gets
 # this one back when the tree is finished (flow/cts_finish.tcl).

@@ -140,22 +140,91 @@ puts [format "cts_finish: spine tree delayed by %d buffers, mean %.1f ps against
     $added $spine_mean $latest]
 
 # Tiles against the spine
+# Each tile's pin is delayed by buffers while that brings its registers
+# nearer the spine's mean. A buffer of TILE_CLOCK_BUFFER moves them by about
+# 31 ps at the slow corner, so each new buffer is tried in every size of
+# TILE_CLOCK_TRIM_CELLS as well and the size that brings them nearest is
+# kept; where none brings them nearer than they were without it, it is taken
+# out again. Whole TILE_CLOCK_BUFFER steps alone had left the south tiles
+# 10.5 ps after the spine's mean at this stage (R024), and 18 to 23 ps after
+# it once routed.
+set ::trim_spine_mean $spine_mean
+set ::trim_tile_mean  $tile_mean
+proc tile_offset {pin} {
+    return [expr {$::trim_spine_mean - $::trim_tile_mean - [slow_arrival $pin]}]
+}
+proc undo_buffer {inst} {
+    set block [ord::get_db_block]
+    set input ""
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        if {[$iterm getIoType] eq "INPUT"} {
+            set input [$iterm getNet]
+        } elseif {[$iterm getIoType] eq "OUTPUT"} {
+            set output [$iterm getNet]
+        }
+    }
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+proc pin_driver {pin} {
+    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+set trim_masters {}
+foreach name $::env(TILE_CLOCK_TRIM_CELLS) {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+        error "cts_finish: no cell $name"
+    }
+    lappend trim_masters $master
+}
 foreach pin [tile_pins] {
     set start [slow_arrival $pin]
-    set step  40.0
     set added 0
-    while {$added < 4} {
-        set early [expr {$spine_mean - $tile_mean - [slow_arrival $pin]}]
-        if {$early < $step / 2} {
+    while {$added < 6} {
+        set early [tile_offset $pin]
+        if {$early <= 0.0} {
             break
         }
-        set before [slow_arrival $pin]
         insert_buffer -load_pins $pin -buffer_cell $::env(TILE_CLOCK_BUFFER)
         estimate_parasitics -placement
-        set step [expr {[slow_arrival $pin] - $before}]
+        set inst [pin_driver $pin]
+        set best_master [$inst getMaster]
+        set best [expr {abs([tile_offset $pin])}]
+        foreach master $trim_masters {
+            $inst swapMaster $master
+            estimate_parasitics -placement
+            set offset [expr {abs([tile_offset $pin])}]
+            if {$offset < $best} {
+                set best $offset
+                set best_master $master
+            }
+        }
+        $inst swapMaster $best_master
+        estimate_parasitics -placement
+        if {$best >= abs($early)} {
+            undo_buffer $inst
+            estimate_parasitics -placement
+            break
+        }
         incr added
     }
-    set early [expr {$spine_mean - $tile_mean - [slow_arrival $pin]}]
+    set early [tile_offset $pin]
     puts [format "cts_finish: %s clk %.1f -> %.1f ps by %d buffers, registers %.1f ps ahead of the spine's %.1f ps" \
         [get_full_name $pin] $start [slow_arrival $pin] $added $early $spine_mean]
 }

@@ -103,11 +103,16 @@ check-targets:
 # seed must be added.
 DRC_WALL_SEEDS ?= 2 5 14
 .PHONY: drc-wall
+# The draws run side by side, each with its log beside its folder.
 drc-wall:
+	status=0; pids=; \
 	for seed in $(DRC_WALL_SEEDS); do \
 	    signoff run signoff/maragheh_ns.toml --only drc --seed $$seed \
-	        --out build/signoff/maragheh_ns.seed$$seed || exit 1; \
-	done
+	        --out build/signoff/maragheh_ns.seed$$seed > build/signoff/maragheh_ns.seed$$seed.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for seed in $(DRC_WALL_SEEDS); do echo "seed $$seed: $$(tail -n 1 build/signoff/maragheh_ns.seed$$seed.log)"; done; \
+	exit $$status
 	python3 scripts/drc_windows.py --top-def $(TOP_RESULTS)/6_final.def \
 	    --drc default=build/signoff/maragheh_ns/drc \
 	    $(foreach seed,$(DRC_WALL_SEEDS),seed$(seed)=build/signoff/maragheh_ns.seed$(seed)/drc)

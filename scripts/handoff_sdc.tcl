@@ -56,7 +56,14 @@ if {[catch {
     }}
     close $channel
 
-    set project_sdc [file normalize [file join $::env(STA_ROOT) constraints $::env(STA_TOP)_$::env(STA_MODE).sdc]]
+    # The grade's constraints of the mode: STA_SDC where the caller names them
+    # (the 1 GHz files), else the level's own. The release run R028 found the
+    # 1 GHz hand-off written from the 900 MHz files, with a 1,111 ps clock.
+    if {[info exists ::env(STA_SDC)] && $::env(STA_SDC) ne ""} {
+        set project_sdc [file normalize $::env(STA_SDC)]
+    } else {
+        set project_sdc [file normalize [file join $::env(STA_ROOT) constraints $::env(STA_TOP)_$::env(STA_MODE).sdc]]
+    }
     set channel [open $project_sdc]
     set text [read $channel]
     close $channel

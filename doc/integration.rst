@@ -42,11 +42,11 @@ except for their reference registers.
 -----------
 
 The outline is a 468.72 x 334.8 um rectangle (1.4:1) whose north-east corner, 117.18 x 66.96 um, is
-cut out for the feature-gather engine (R018). In R0 the notch spans x = 351.54 to 468.72 um and
+cut out for the feature-gather engine (R018, unchanged in release 1.3, R028). In R0 the notch spans x = 351.54 to 468.72 um and
 y = 267.84 to 334.8 um, and the block covers 149,081 um2 (R018; release 1.1: 483.84 x 345.6 um and
 158,854 um2). The regions inside the outline are placed as Table 1 shows.
 
-.. table:: Table 1. Regions of the outline (R018)
+.. table:: Table 1. Regions of the outline (release 1.3, R028)
 
    ============  ===========  ==========================================================
    Region        Orientation  Placement
@@ -56,17 +56,17 @@ y = 267.84 to 334.8 um, and the block covers 149,081 um2 (R018; release 1.1: 483
    ``u_tile2``   MY           east column, south, below the notch
    ``u_tile3``   MY           east column, north, below the notch
    south strip                15.12 um of rows along the south edge, memory port registers
-   spine                      43.63 um between the columns, ``clk`` tree root and trunks
+   spine                      41.04 um between the columns, ``clk`` tree root and trunks
    north strip                74.52 um above the west tiles, APB, seed dealer, record packer
    ============  ===========  ==========================================================
 
-Tiles in a column are 1.08 um apart (R018). The top routes signals on M2 to M7 and carries its supply
+Tiles in a column are 1.08 um apart (R028). The top routes signals on M2 to M7 and carries its supply
 on M8 and M9. The tiles route M1 to M6.
 
 1.4 Hard macros
 ---------------
 
-The block holds four instances of the hardened tile ``ns_tile``, each 210.384 x 119.88 um (R018; release 1.1: 214.704 x 123.12 um).
+The block holds four instances of the hardened tile ``ns_tile``, each 211.68 x 119.88 um (release 1.3, R028; release 1.2: 210.384 x 119.88 um; release 1.1: 214.704 x 123.12 um).
 Every tile holds the ten SRAMs of Table 2, 40 in the block. The index numbers the BIST pass bits
 (section 6).
 
@@ -168,10 +168,12 @@ The constraints take 33 ps of setup and 8 ps of hold uncertainty on both clocks.
 own ``clk`` tree from the pin: one tree up the spine for the spine's registers, and a trunk of its own
 from the pin to each tile's clock pin, with a BUFx16f at least every 80 um. The spine's tree or the
 trunks are delayed at their root until the mean arrival at the tiles' registers meets that of the
-spine's. The registers of the spine see ``clk`` 413.8 ps after the pin on average at the slow corner
-(R018; release 1.1: 622 ps), and a tile's registers 256.0 ps after its own clock pin. The trunks reach the south tiles' clock
-pins about 20 ps later than the north tiles', so the north tiles' registers run 13 to 19 ps ahead of
-the spine's mean (R018, flat at SS).
+spine's, and each delay buffer at a tile's pin takes the size that brings the tile's registers
+nearest that mean. The registers of the spine see ``clk`` 402.5 ps after the pin on average at the
+slow corner (release 1.3, R028; release 1.2: 413.8 ps), and a tile's registers 262.2 ps after its
+own clock pin. Flat at SS, the tiles' registers sit 1.7 to 10.5 ps after the spine's mean (R028),
+the south tiles the later ones; what is left is the placement estimate of the trunks against their
+routed wires.
 
 3.2 Resets
 ----------
@@ -286,28 +288,29 @@ and the grid of the tile 1% (6.3 mV). The drops of the two levels add. Table 10 
 that measured them. Power is an estimate on the bench workload's activity, because the SRAM power is
 the models' abstract Liberty power plus the locked estimate of 3 mW or 1.5 mW per instance.
 
-.. table:: Table 10. Static IR drop and power (R018, release 1.2)
+.. table:: Table 10. Static IR drop and power (release 1.3, R028)
 
-   ====================================  =================  ======
-   Figure                                Value              Run
-   ====================================  =================  ======
-   tile grid, VDD and VSS                0.697%, 0.665%     R018
-   top grid with the tiles, VDD and VSS  1.434%, 1.495%     R018
-   one tile                              78.18 mW           R018
-   SRAMs of one tile                     61.1 mW            R018
-   block, tiles included                 325.2 mW           R018
-   ====================================  =================  ======
+   ====================================  ==================  ==================
+   Figure                                900 MHz             1 GHz
+   ====================================  ==================  ==================
+   tile grid, worse rail                 0.700%              0.777%
+   top grid with the tiles, worse rail   1.506%              1.667%
+   one tile                              78.10 mW            86.46 mW
+   SRAMs of one tile                     61.11 mW            67.84 mW
+   one tile outside its SRAMs            16.99 mW            18.63 mW
+   top level without the tiles           12.87 mW            14.26 mW
+   block, tiles included                 325.3 mW            360.1 mW
+   ====================================  ==================  ==================
 
-The top level without the tiles draws about 12.5 mW of the 325.2 mW (R018; release 1.1: 13.8 mW of
-343.0 mW). A rail's drop over both grids is 2.131% for VDD and 2.160% for VSS, against 3%. A tile
-draws more than three times the 21 mW planned for its SRAMs, and the grids are sized for the
-measured figure.
+Power is taken at TT on the bench workload at each grade's own period. Outside the 40 SRAMs the block
+draws 80.83 mW at 900 MHz and 88.77 mW at 1 GHz (release 1.2: 80.78 mW at 900 MHz). A tile draws more
+than three times the 21 mW planned for its SRAMs, and the grids are sized for the measured figure.
 
 6 Memory BIST
 =============
 
 The BIST runs March C- with two data backgrounds on all 40 SRAMs, the four tiles in parallel, with
-``clk`` at 900 MHz, ``scan_en`` = 0 and ``scan_mode`` = 0. It is started and read over APB. Table 11
+``clk`` at 900 MHz or 1 GHz, ``scan_en`` = 0 and ``scan_mode`` = 0. It is started and read over APB. Table 11
 lists the registers involved.
 
 .. table:: Table 11. BIST registers
@@ -338,9 +341,9 @@ The procedure runs as follows:
 4. Poll STATUS until APPLY_PENDING reads 0 and BIST_DONE reads 1. BIST_PASS = 1 means every instance
    passed.
 5. Read BIST_CYCLES. The testbench's bist run reads 5,129 cycles on the RTL and on the final
-   netlists (R018, as in R015), about 5.7 us at 1,111 ps.
+   netlists (R028, as in R015 and R018), about 5.7 us at 1,111 ps and 5.1 us at 1,000 ps.
 
-On the final netlists of both levels (``make gates-bist``, R018), the BIST passed at three
+On the final netlists of both levels (``make gates-bist``, R028), the BIST passed at three
 seeds. In 40 more runs, one SRAM at a time had bit 0 of word 5 stuck at 1, and each run reported
 exactly that SRAM's pass bit as 0 and no other.
 
@@ -367,14 +370,14 @@ chip enables low. Table 12 gives the chains and their lengths in the final layou
    ===================  ==========  ===================  ==================  ======
    Domain               Chains      Port index           Length (flops)      Run
    ===================  ==========  ===================  ==================  ======
-   tile t, ``clk``      28 a tile   28 t + c, 0 to 111   591 or 592          R018
-   spine, ``clk``       8           112 to 119           502                 R018
-   spine, ``pclk``      1           120                  169                 R018
+   tile t, ``clk``      28 a tile   28 t + c, 0 to 111   591 or 592          R028
+   spine, ``clk``       8           112 to 119           502                 R028
+   spine, ``pclk``      1           120                  169                 R028
    ===================  ==========  ===================  ==================  ======
 
 The block has 121 ``scan_in`` and 121 ``scan_out`` pins, 244 test pins with ``scan_en`` and
 ``scan_mode``. The chains of the tile are stitched once in the partition and are the same in all
-four tiles. All 121 chains shifted through the gate-level scan bench (R013 to R015, and R018).
+four tiles. All 121 chains shifted through the gate-level scan bench (R013 to R015, R018 and R028).
 
 Each SDFH flop drives the next stage from its inverting output QN, so the value held in a flop is
 inverted once for every inversion between it and ``scan_in``, buffer-tree inverters included. The
@@ -418,9 +421,11 @@ sign-off run at each corner (SS, TT, FF), in which every port delay counts from 
 sign-off session of that corner chose as nearest the mean clock arrival (``-reference_pin``), so each
 corner has its own file and names that register by its instance. Each file was read
 again on the final netlist and parasitics, and its worst setup and hold slack compared with the
-sign-off run's (``make handoff``). In the release run R018 all 18 files loaded in OpenSTA with no
-warning, and each gave the sign-off run's worst setup and hold slack within 0.001 ps. Both levels'
-views come from their final layouts; release 1.2 has no ECO. The writer drops the comments of the project's constraints, so
+sign-off run's (``make handoff``). In release 1.3 there are 36 such files, 18 a grade. In the
+release run R028 (``make handoff`` run again at commit 436bc91, which reads each grade's own
+constraints) all 36 loaded in OpenSTA with no warning, and each gave its sign-off run's worst setup
+and hold slack within 0.001 ps.
+Both levels' views come from their final layouts; release 1.3 has no ECO. The writer drops the comments of the project's constraints, so
 the reasons for the exceptions are in ``constraints/``.
 
 The abstract of the top leaves the notch free on every layer. Its obstructions cover the rest of the
@@ -429,7 +434,7 @@ outline, the pins on the notch wall included, as those of every other edge do.
 9 Known limits
 ==============
 
-The items in Table 14 are open at the release run R018 (release 1.2, commit cbf6fc5).
+The items in Table 14 are open at the release run R028 (release 1.3, commit 5687e31).
 
 .. list-table:: Table 14. Known limits and open items
    :header-rows: 1
@@ -439,33 +444,36 @@ The items in Table 14 are open at the release run R018 (release 1.2, commit cbf6
      - State
      - Run
    * - DRC of the top, rules M4.W.3 and M4.S.2
-     - 612 and 16 markers, all on the V4 pads by which the tile's straps meet the SRAMs' M4 supply
+     - 745 and 16 markers, all on the V4 pads by which the tile's straps meet the SRAMs' M4 supply
        bars, and between those pads and the wires on the pins beside them. The sign-off command
        draws the SRAMs' LEF pins under them in the tile's run, which passes, and not at the top. A
-       project check finds every marker on an SRAM. The top is not signed off on these two rules.
-     - R013 to R015, R018
+       project check finds every marker on an SRAM. The top is not signed off on these two rules at
+       either grade; they were tried again with the sign-off command 1.6d in R028
+     - R013 to R015, R018, R028
    * - DRC sampling
      - the deck runs on a sample of windows in each draw. The tile ran the default draw and the top
-       the default draw and a second one, whose windows along the notch wall together cover every
-       pin of the sample stream; other windows were not checked
-     - R018
-   * - tile goals of release 1.2
-     - 52,652 synthesized cells against 52,000 and 10,868 um2 of placed cell area against 10,849 um2;
-       the tile's sign-off is open on them, and the top's on the tile's verdict
-     - R018
+       the default draw and three more (``make drc-wall``), whose windows along the notch wall
+       together cover every pin of the sample stream; other windows were not checked
+     - R028
+   * - tile port skew at 1 GHz
+     - the tile's port registers lie up to 16.8 ps from its mean clock arrival, against release 1.3's
+       goal of 12.4 ps (the limit is 55.5 ps); the 1 GHz tile's sign-off is open on it, and the
+       1 GHz top's on the tile's verdict
+     - R024, R028
    * - global-route overflow
-     - one track over the 10% reserve on one gcell edge of the top, above tile 3's north-west corner;
+     - 2 tracks over the 10% reserve on 2 gcell edges of the top, above tile 3's north-west corner;
        detailed routing ends with no marker
-     - R018
+     - R028
    * - SRAM views
      - typical-only timing and abstract power, so SRAM pin slack, power and IR drop are estimates
      - R013
-   * - hold at the memory read-data inputs
-     - the flat design's worst hold is +3.6 ps at FF, at ``mem0_rdata[22]`` into the spine's read
-       register; the block's own timing reads +9.0 ps. The inputs' 0 ps minimum delay counts from the
-       spine's mean clock arrival
-     - R018
+   * - hold in flat timing
+     - the flat design's worst hold is +11.4 ps at FF, on a scan path in tile 0
+       (``u_rowptr_cache.pend_node[1004]``); the tile's own timing reads +9.9 ps and the block's
+       +16.4 ps. The memory read-data inputs' 0 ps minimum delay counts from the spine's mean clock
+       arrival
+     - R028
    * - memory port load
      - 5,356 to 5,404 samples per 1,000 cycles at seeds 1 to 3 against 5,000, on the RTL and the
        final netlists alike; the AR channel was 84% busy in R007
-     - R007, R018
+     - R007, R028

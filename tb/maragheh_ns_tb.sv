@@ -51,6 +51,21 @@ module maragheh_ns_tb;
   always @(posedge pclk)
     pclk_cycles <= pclk_cycles + 1;
 
+  // Time of the last rising clk edge and the period between the last two
+  realtime clk_rise_time;
+  realtime clk_rise_period;
+
+  initial begin
+    clk_rise_time   = 0.0;
+    clk_rise_period = 0.0;
+  end
+
+  always @(posedge clk) begin
+    if (clk_rise_time > 0.0)
+      clk_rise_period = $realtime - clk_rise_time;
+    clk_rise_time = $realtime;
+  end
+
   // -------------------------------------------------------------------------
   // Design ports
   // -------------------------------------------------------------------------
@@ -885,6 +900,81 @@ module maragheh_ns_tb;
   // -------------------------------------------------------------------------
   // bist
   // -------------------------------------------------------------------------
+  // A clk-domain read captures its value at the third clk edge after its
+  // request rises, which is the second pclk edge after the read is issued.
+  // The held sample beat keeps a BIST request in its drain until it is
+  // released, lead clk edges before that capture edge.
+  task automatic bist_start_try(input int lead, output bit running);
+    logic [31:0] status;
+    bit          slverr;
+    bit          done;
+    realtime     request_edge;
+    real         edges;
+    int          capture_edges;
+    sample_hold_cycles = 1000000;
+    push_seed(graph_node(), 1'b1);
+    for (int k = 0; k < 5000 && !sample_tvalid; k++)
+      @(posedge clk);
+    if (!sample_tvalid)
+      fail("no sample beat for the BIST start");
+    clk_wait(400);
+    u_checker.close_request();
+    apb_write(REG_CTRL, {29'b0, 3'b101});
+    pclk_wait(8);
+
+    // Skip a pclk edge that lies too close to a clk edge for a sure count
+    do begin
+      @(posedge pclk);
+      request_edge = $realtime + 6 * pclk_period;
+      edges        = (request_edge - clk_rise_time) / clk_rise_period;
+    end while (edges - $floor(edges) < 0.01 || edges - $floor(edges) > 0.99 ||
+               ($realtime - clk_rise_time) / clk_rise_period < 0.01);
+    capture_edges      = int'($floor(edges)) + 3;
+    sample_hold_cycles = capture_edges - lead;
+    pclk_wait(4);
+    apb_read(REG_STATUS, status, slverr);
+    running = !slverr && status[STATUS_BIST_RUNNING];
+    if (running && status[STATUS_BIST_DONE])
+      fail($sformatf("STATUS %h: BIST_RUNNING with the previous test's BIST_DONE", status));
+
+    done = 1'b0;
+    for (int k = 0; k < 400 && !done; k++) begin
+      read_status(status);
+      done = status != 32'hFFFF_FFFF && status[STATUS_BIST_DONE] && !status[STATUS_APPLY_PENDING];
+    end
+    if (!done)
+      fail("BIST did not finish");
+  endtask
+
+  // The release lead that first shows BIST_RUNNING is found by bisection,
+  // so the read is captured in the first cycle of the test.
+  task automatic check_bist_start_status();
+    bit running;
+    int early;
+    int late;
+    int middle;
+    bit early_seen;
+    early      = 56;
+    late       = 0;
+    early_seen = 1'b0;
+    while (early - late > 1) begin
+      middle = (early + late) / 2;
+      bist_start_try(middle, running);
+      if (running) begin
+        early      = middle;
+        early_seen = 1'b1;
+      end else begin
+        late = middle;
+      end
+    end
+    if (!early_seen) begin
+      bist_start_try(early, running);
+      if (!running)
+        fail("no STATUS read caught the start of a BIST");
+    end
+    $display("BIST start: first seen running with a lead of %0d clk edges", early);
+  endtask
+
   task automatic run_bist();
     logic [31:0] status;
     logic [31:0] pass_low;
@@ -911,6 +1001,12 @@ module maragheh_ns_tb;
     foreach (nodes[k])
       push_seed(nodes[k], 1'b0);
     drain();
+
+    // STATUS in the first cycle of a BIST, one record beat held in the drain
+    configure(graph_config(1, 1, 32'h0BAD_CAFE));
+    check_bist_start_status();
+    drain();
+    configure(graph_config(10, 5, 32'h0BAD_CAFE));
 
     // BIST requested while seeds keep arriving
     seed_auto              = 1'b1;
@@ -1993,7 +2089,8 @@ module maragheh_ns_tb;
   // -------------------------------------------------------------------------
   // Runs, selected by +test=NAME, with the review findings and cases each one covers:
   //   workload     sustained rate on the bench graph (DR-1, DR-3), record order (case 4)
-  //   bist         BIST of all 40 instances, before and after traffic, under traffic, with APPLY
+  //   bist         BIST of all 40 instances, before and after traffic, under traffic, with APPLY, and
+  //                STATUS read in the first cycle of a test
   //   bist_fault   instances made faulty by +sram_fault=PATH, named by +fault_instance=N or +fault_mask=HEX
   //   resets       rst_n alone, presetn alone and both in mid-traffic, from the power-up state (DR-8, DR-9),
   //                core reset seen on APB while the reset pipeline runs, both resets and traffic in scan_mode

@@ -190,8 +190,8 @@ through a two-flop synchronizer in its own domain. Table 6 gives the minimum len
    ``presetn``  ``pclk``  80 ns
    ===========  ========  ==============  =============================================
 
-``rst_n`` is also ARESETn of the four memory ports and both streams. After its release the core leaves
-reset about 5 ``clk`` cycles later, and the APB side sees it about 3 ``pclk`` cycles after that. Until
+``rst_n`` is also ARESETn of the four memory ports and both streams. When the core leaves reset after
+its release, and when the APB side sees it, is given in Maragheh-NS Interface, section 1.6. Until
 then STATUS[6] (CORE_RESET) reads 1. A reset of one domain alone has the effects in Table 7.
 
 .. list-table:: Table 7. Effect of one reset alone

@@ -131,7 +131,7 @@ The sample stream is an AXI4-Stream master on ``clk`` with the signals in Table 
      - 1
      - the beat holds at least one end-of-batch record
 
-Every beat is full. Record 0 is the earliest, and null records appear only at the end of a beat, as
+Record 0 is the earliest, and null records appear only at the end of a beat, as
 padding. Once ``sample_tvalid`` is high, data and last are held until ``sample_tready`` is high. The
 record format and the order rule are in Maragheh-NS Specification, sections 4.2 and 4.3, and the
 rules for sending a partial beat in section 7.1. ``sample_tready`` may stay low for any time, and
@@ -274,10 +274,11 @@ during each reset and in the first cycles after it.
      - a transfer in progress at the release completes normally. STATUS[0] reads 1 until the
        acknowledge is seen low (section 3).
 
-The ``pclk`` side learns of ``rst_n`` through a synchronizer. After ``rst_n`` rises, the core leaves
-reset about 5 ``clk`` cycles later (reset synchronizer, reset pipeline, tile edge register), and the
-``pclk`` side sees it about 3 ``pclk`` cycles after that. Until then STATUS[6] reads 1 and
-clk-domain reads other than STATUS end with PSLVERR.
+The ``pclk`` side learns of ``rst_n`` through a synchronizer, and sees ``rst_n`` at the second
+``pclk`` edge after it falls. After ``rst_n`` rises, the core leaves reset at the fifth ``clk``
+edge (reset synchronizer, reset pipeline, tile edge register), and the ``pclk`` side sees that at the
+second ``pclk`` edge after it. A synchronizer that resolves late adds one edge. Until then STATUS[6]
+reads 1 and clk-domain reads other than STATUS end with PSLVERR.
 
 2 Registers
 ===========
@@ -331,7 +332,8 @@ CTRL holds the staged enable and the two request bits described in Table 8.
 A CTRL write with neither request bit only updates the staged ENABLE. A write with APPLY or
 BIST_START starts the request handshake of Maragheh-NS Specification, section 3.2. STATUS holds the
 bits described in Table 9. Bit 0 and bit 6 are kept on the ``pclk`` side, and the others are read
-from the core.
+from the core. Bit 0 is sampled as the read completes, after the core bits, so the first read that
+shows APPLY_PENDING 0 may still carry core bits from before the request ended.
 
 .. table:: Table 9. STATUS
 
@@ -340,7 +342,7 @@ from the core.
    =====  ==============  ======  =====================================================================
    0      APPLY_PENDING   pclk    a configuration or BIST request is in flight
    1      ENABLED         clk     the core's ENABLE
-   2      BUSY            clk     batches in flight or records not yet sent
+   2      BUSY            clk     batches in flight, records not yet sent, or a tile running its BIST
    3      BIST_RUNNING    clk     the BIST is running
    4      BIST_DONE       clk     a BIST has finished since ``rst_n``. Held until the next start.
    5      BIST_PASS       clk     all 40 instances passed, valid with BIST_DONE
@@ -378,9 +380,8 @@ Every access has a fixed path, given in Table 10.
 
 A clk-domain read crosses to the core and back. The request is synchronized to ``clk``, the value is
 captured into a holding register in one ``clk`` cycle, and the acknowledge is synchronized back. A
-read takes 4 wait states when the previous read's handshake has returned to idle and 5 when it
-follows another read directly. The upper bound of Table 10 adds one cycle of synchronizer
-resolution. A read of a counter returns its value in the capture cycle.
+read takes 4 wait states, also directly after another read. Each of its two synchronizers can add
+one when it resolves late, which gives the upper bound of Table 10. A read of a counter returns its value in the capture cycle.
 
 2.4 Error responses
 -------------------
@@ -456,8 +457,8 @@ Maragheh-NS Specification, section 5.4.
      - Staging writes do not touch the running core. An APPLY stops seed acceptance, closes the
        partial batch with the seeds it already has, drains and then copies. Every batch is sampled
        entirely with one configuration, batches dealt before the request with the old one and later
-       batches with the new one. The seeds taken in the last cycles before ``seed_tready`` fell may
-       fall on either side. ``seed_tready`` falls within 8 ``clk`` cycles after the edge that
+       batches with the new one. Every seed taken before ``seed_tready`` falls is sampled with the old
+       configuration. ``seed_tready`` falls within 8 ``clk`` cycles after the edge that
        completes the APB write.
    * - ``presetn`` during a pending request
      - The staging registers keep their values. A request that the core has taken completes with
@@ -578,7 +579,8 @@ All pins lie on the spine-facing edge.
    * - ``rec_ready``
      - in
      - 1
-     - the spine takes every valid slot
+     - the spine takes every valid slot in a cycle with ``rec_ready`` high, and the tile holds its
+       slots while it is low
    * - ``mem_arvalid``, ``mem_arready``
      - out, in
      - 1
@@ -610,7 +612,8 @@ All pins lie on the spine-facing edge.
    * - ``idle``
      - out
      - 1
-     - no batch, nothing in flight and no record waiting
+     - no batch, nothing in flight, no record waiting and no BIST running. It can still read 1 in
+       the cycle after a seed or close-marker handshake.
    * - ``resp_error``
      - out
      - 1
@@ -636,7 +639,8 @@ The spine keeps the tile's inputs to these rules:
 * the ``cfg_*`` inputs change only while ``idle`` is 1, since a configuration is applied only after
   every tile is idle,
 * a new batch starts on a tile only while its ``batch_ready`` is 1, and all seeds of a batch go to
-  that tile in order, the last one with ``seed_last`` = 1,
+  that tile in order, the last one with ``seed_last`` = 1. ``batch_ready`` is 0 from the cycle after
+  a seed or close-marker handshake, so it needs no wait,
 * a close marker is sent only for an open batch that has at least one seed,
 * ``bist_start`` is pulsed only while every tile is idle, and no seed is sent until ``bist_done``.
 

@@ -645,7 +645,8 @@ Two dependent memory round trips separate a seed from its first hop-1 probe. To 
 time a dedup context is held, the tile runs the next batch ahead. The tile has four batch slots and
 three dedup contexts. A slot is FREE, RUNAHEAD or ACTIVE (holding context 0, 1 or 2), so up to three
 batches are ACTIVE and one more is RUNAHEAD. Seeds of a new batch take a free slot, and
-``batch_ready`` is high while a slot is free and no batch is RUNAHEAD. A RUNAHEAD batch passes
+``batch_ready`` is high while a slot is free and no batch is RUNAHEAD. A slot returns to FREE when
+its batch's end-of-batch record is made, which can be before that record leaves the tile. A RUNAHEAD batch passes
 through the cache, the lanes and fetch like any other, but its picks wait in the run-ahead pick FIFO
 and gather does not read them. The batch becomes ACTIVE when a context is free and the hop-1 queue
 can reserve its entries (section 6.4). On activation its seed probe tokens, one per seed in seed
@@ -768,7 +769,8 @@ The spine is ordinary logic at the top level. It contains:
 The dealer loads its output register only when the register is empty, so it sends at most one seed
 or close marker every other cycle. A tile needs about one seed per dozen cycles, and the rule keeps
 the tiles' ``seed_ready`` out of the load path. A tile that has just taken a seed or close marker is
-left out of the choice of a new batch for 8 cycles, because its ``batch_ready`` lags its slot state.
+left out of the choice of a new batch for 8 cycles, because the dealer sees ``batch_ready`` through
+its own registers.
 
 The read data channel of each memory port passes one plain register, without a skid buffer. The tiles
 never lower ``memN_rready`` after reset, so no beat can be caught in flight, and the spine holds

@@ -35,6 +35,9 @@ notes.
 | sample stream pins | on the notch wall | 0 nm, all 515 | the same |
 | power outside the SRAMs, TT | at 1 GHz at most 20.14 mW a tile, 95.32 mW the die | 16.99 mW, 80.83 mW | 18.63 mW, 88.77 mW |
 | tile placed cell area | at most 11,411 um2 | 10,859 um2 | the same |
+| tile utilization | 54% | outline derived at 54% from 10,169.4 um2 of synthesized cells (the specification's definition); 59.9% placed, as sign-off reads it | the same |
+| channels between tiles | at most 10 um | 1.08 um | the same |
+| cells, tile and spine | estimates 26,000 and 14,000; locked tile ceiling 52,000 | 53,942 a tile and 15,293 in the spine (missed: both over the estimates, and the tile over the ceiling, which it passes only on sign-off's 1.5 margin) | the same |
 | hold buffers, tile and top | at most 1,286 and 2,102 | 1,118 and 1,958 | the same |
 | global-route overflow | none at either level | tile 0, top 2 tracks (missed) | the same |
 | top mean clock arrival, SS | at most 413.8 ps | 402.5 ps | the same |

@@ -198,16 +198,23 @@ module ns_core_ctrl #(
             configured_q  <= 1'b1;
             clear_q       <= 1'b1;
           end
-          state_q <= stage_bist ? BIST_START : RELEASE;
+          // The results clear as the start state is entered, since STATUS
+          // counts that state as running: no read shows BIST_RUNNING beside
+          // the previous test's BIST_DONE, BIST_PASS or cycle count.
+          if (stage_bist) begin
+            bist_done_flag_q <= 1'b0;
+            bist_pass_q      <= '0;
+            bist_cycles_q    <= '0;
+            state_q          <= BIST_START;
+          end else begin
+            state_q          <= RELEASE;
+          end
         end
 
         BIST_START: begin
-          bist_start_q     <= 1'b1;
-          bist_seen_q      <= '0;
-          bist_done_flag_q <= 1'b0;
-          bist_pass_q      <= '0;
-          bist_cycles_q    <= '0;
-          state_q          <= BIST_RUN;
+          bist_start_q <= 1'b1;
+          bist_seen_q  <= '0;
+          state_q      <= BIST_RUN;
         end
 
         BIST_RUN: begin

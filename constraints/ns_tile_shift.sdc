@@ -33,10 +33,14 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM models have a typical view only, so they take 10% either way at every corner.
+# The SRAM models have a typical view only, so they take 10% either way at every corner:
+# their delays 10% less or more, and their setup and hold checks 10% more (50 ps
+# becomes the specification's 55 ps derated).
 set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32 */fakeram7_256x34 */fakeregfile_128x64 */fakeregfile_64x64}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
+set_timing_derate -early 1.10 -cell_check $sram_cells
+set_timing_derate -late  1.10 -cell_check $sram_cells
 
 # ---------------------------------------------------------------------------
 # Port budgets

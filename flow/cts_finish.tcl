@@ -366,8 +366,9 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------------------
 # Macro clock lead
 # ---------------------------------------------------------------------------
-# The SRAM inputs need 50 ps of hold at every corner, while their read data
-# leaves about 218 ps after the clock. A macro whose inputs miss hold has its
+# The SRAM inputs need 55 ps of hold at every corner (their 50 ps, derated
+# by the SDC), while their read data leaves about 218 ps after the clock
+# (240 ps derated). A macro whose inputs miss hold has its
 # clock driver moved up the tree a level at a time, as long as its inputs keep
 # MACRO_PIN_SLACK of setup, its read data keeps hold and the driver's input
 # keeps the clock slew limit. The functional mode alone is judged here, since

@@ -171,7 +171,8 @@ set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
 # The top's SDC sees each tile as one cell. Flat, the tile's own mode settings
-# are added: its SRAMs keep the 10% derate of a typical-only view, and in
+# are added: its SRAMs keep the 10% derate of a typical-only view (delays and
+# setup and hold checks, as in the tile's SDC), and in
 # functional and BIST modes its collar registers are held as the tile's SDC
 # holds them. Note that the helper's mean clock arrival now counts the tiles'
 # registers too, so the top's port budgets can move by a few ps from sign-off's.
@@ -179,6 +180,8 @@ if {[llength $run_tiles]} {
     set sram_cells [get_lib_cells [lmap sram $run_srams { string cat */ $sram }]]
     set_timing_derate -early 0.90 -cell_delay $sram_cells
     set_timing_derate -late  1.10 -cell_delay $sram_cells
+    set_timing_derate -early 1.10 -cell_check $sram_cells
+    set_timing_derate -late  1.10 -cell_check $sram_cells
     foreach tile $run_tiles {
         if {$run_mode ni {func bist}} continue
         set held [get_pins -of_objects [get_cells $tile/u_mbist.active_q*] -filter "direction == output"]

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# clock_slew.tcl: slew on every clock pin and clock net
+# clock_slew.tcl: slew at every pin of the clock trees against one limit
 # ---------------------------------------------------------------------------
 source [file join [file dirname [info script]] sta_load.tcl]
 
@@ -27,8 +27,11 @@ proc net_of {pin} {
 # ---------------------------------------------------------------------------
 # Clock network
 # ---------------------------------------------------------------------------
-# From each clock's source through buffers and clock gates, down to the
-# register and macro clock pins.
+# From each clock's source through buffers, inverters, muxes and clock gates,
+# down to the register and SRAM clock pins. A cell is part of the tree where
+# one of its outputs carries a clock (a clock gate's latch clock pin counts as
+# a register clock pin, but its gated output goes on); a register's output
+# carries none, so the walk ends at its clock pin.
 set queue {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] { lappend queue $source }
@@ -50,12 +53,18 @@ while {[llength $queue]} {
         }
         dict set network $label $pin
         if {[get_property $pin direction] ne "input"} continue
-        if {[get_property $pin is_register_clock] || ![llength [get_property $pin clocks]]} {
+        set onward {}
+        if {[llength [get_property $pin clocks]]} {
+            foreach out [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+                if {[llength [get_property $out clocks]]} { lappend onward $out }
+            }
+        }
+        if {![llength $onward]} {
             dict set sinks $label $pin
             continue
         }
-        foreach out [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
-            if {[llength [get_property $out clocks]] && ![dict exists $seen [get_full_name $out]]} {
+        foreach out $onward {
+            if {![dict exists $seen [get_full_name $out]]} {
                 dict set seen [get_full_name $out] 1
                 dict set network [get_full_name $out] $out
                 lappend queue $out
@@ -64,40 +73,53 @@ while {[llength $queue]} {
     }
 }
 if {![dict size $sinks]} { error "no clock pin reached" }
+# Every register clock pin that carries a clock must lie on the walk.
+set registers 0
+set unclocked 0
+foreach pin [all_registers -clock_pins] {
+    if {![llength [get_property $pin clocks]]} { incr unclocked; continue }
+    if {![dict exists $network [get_full_name $pin]]} {
+        error "register clock pin [get_full_name $pin] is not on the walked clock network"
+    }
+    incr registers
+}
 fact clock_network_pins [dict size $network]
 fact clock_sinks [dict size $sinks]
+fact clock_register_pins $registers
+fact clock_register_pins_unclocked $unclocked
 
 # ---------------------------------------------------------------------------
-# Worst slews
+# Worst slews and the limit
 # ---------------------------------------------------------------------------
-# Register clock pins are what sign-off holds to its typical-corner limit.
-# Macro clock pins answer to their own Liberty limit.
-set worst(network) {0 none}
-set worst(register) {0 none}
-set worst(macro) {0 none}
+# Every pin of the tree is held to one limit, at every corner and in every
+# mode: the slew that the trees are built to (STA_CLOCK_SLEW, ps). The pins
+# fall into three kinds: tree pins (the buffers', inverters', muxes' and clock
+# gates' inputs and outputs), register clock pins and SRAM clock pins.
+set limit [setting STA_CLOCK_SLEW]
+if {![string is double -strict $limit] || $limit <= 0} { error "no clock slew limit (STA_CLOCK_SLEW '$limit')" }
+fact clock_slew_limit $limit
+foreach kind {tree register macro} { set worst($kind) {0 none} }
+set over 0
 dict for {label pin} $network {
     set value [slew $pin]
-    set kinds network
-    if {[dict exists $sinks $label]} {
-        lappend kinds [expr {[on_sram $pin] ? "macro" : "register"}]
+    if {![dict exists $sinks $label]} {
+        set kind tree
+    } elseif {[on_sram $pin]} {
+        set kind macro
+    } else {
+        set kind register
     }
-    foreach kind $kinds {
-        if {$value > [lindex $worst($kind) 0]} { set worst($kind) [list $value $label] }
+    if {$value > [lindex $worst($kind) 0]} { set worst($kind) [list $value $label] }
+    if {$value > $limit} {
+        incr over
+        fact clock_pin_over [format %.3f $value] $limit $label $kind
     }
 }
-foreach kind {network register macro} {
+foreach kind {tree register macro} {
+    if {[lindex $worst($kind) 1] eq "none"} { error "no $kind pin on the clock network" }
     fact clock_worst_$kind [format %.3f [lindex $worst($kind) 0]] [lindex $worst($kind) 1]
 }
-
-set limit [setting STA_CLOCK_PIN_SLEW 0]
-fact clock_pin_limit $limit
-if {$limit > 0} {
-    dict for {label pin} $sinks {
-        if {[on_sram $pin]} continue
-        set value [slew $pin]
-        if {$value > $limit} { fact clock_pin_over [format %.3f $value] $limit $label }
-    }
-}
+fact clock_pins_over $over
 
 # ---------------------------------------------------------------------------
 # Liberty and SDC limits

@@ -113,13 +113,19 @@ def clock(runs, args, lines, misses):
         try:
             facts = read_facts(run)
             loaded(facts, args.unannotated, misses, name)
-            worst = {kind: facts[f"clock_worst_{kind}"][0] for kind in ("network", "register", "macro")}
+            worst = {kind: facts[f"clock_worst_{kind}"][0] for kind in ("tree", "register", "macro")}
             for kind in worst:
                 float(worst[kind][0])
-            limit = value(facts, "clock_pin_limit")
+            limit = value(facts, "clock_slew_limit")
+            if limit <= 0:
+                raise ValueError(f"clock slew limit {limit:g}")
+            counted = int(value(facts, "clock_pins_over"))
             sdc_limits = int(value(facts, "sdc_limits"))
-            over = sorted(facts.get("clock_pin_over", []) + facts.get("clock_limit_over", []),
-                          key=lambda row: -float(row[0]))
+            pins = int(value(facts, "clock_network_pins"))
+            over = sorted([row[:3] for row in facts.get("clock_pin_over", [])] +
+                          facts.get("clock_limit_over", []), key=lambda row: -float(row[0]))
+            if counted != len(facts.get("clock_pin_over", [])):
+                raise ValueError(f"{counted} pins over, {len(facts.get('clock_pin_over', []))} listed")
         except (ValueError, KeyError, IndexError) as error:
             misses.append(f"{name}: cannot read ({error})")
             continue
@@ -127,13 +133,14 @@ def clock(runs, args, lines, misses):
             misses.append(f"{name}: clock slew {slew} ps over {bound} ps at {pin}")
         if len(over) > 10:
             misses.append(f"{name}: {len(over) - 10} more clock slew violations")
-        rows.append([facts["top"][0][0], facts["mode"][0][0], facts["corner"][0][0],
-                     f"{float(worst['network'][0]):.1f} {worst['network'][1]}",
+        rows.append([facts["top"][0][0], facts["mode"][0][0], facts["corner"][0][0], str(pins),
+                     f"{float(worst['tree'][0]):.1f} {worst['tree'][1]}",
                      f"{float(worst['register'][0]):.1f} {worst['register'][1]}",
                      f"{float(worst['macro'][0]):.1f} {worst['macro'][1]}",
-                     f"{limit:g}" if limit else "-", str(sdc_limits), str(len(over))])
-    lines += table(["level", "mode", "corner", "worst clock net pin (ps)", "worst register clock pin (ps)",
-                    "worst SRAM clock pin (ps)", "pin limit", "SDC limits", "violations"], rows)
+                     f"{limit:g}", str(sdc_limits), str(len(over))])
+    lines += table(["level", "mode", "corner", "network pins", "worst buffer or gate pin (ps)",
+                    "worst register clock pin (ps)", "worst SRAM clock pin (ps)", "limit (ps)",
+                    "SDC limits", "violations"], rows)
 
 
 def main():

@@ -9,7 +9,9 @@ STA_THREADS      ?= 1
 STA_MODES          := func shift bist
 STA_CORNERS        := SS FF
 STA_SRAM_MARGIN    ?= 55
-STA_CLOCK_PIN_SLEW ?= 60
+# Every pin of both clock trees, at every corner and in every mode, is held to
+# the slew that the trees are built to (CLOCK_MAX_SLEW of both levels, ps).
+STA_CLOCK_SLEW     ?= 55
 STA_UNANNOTATED    ?= 5
 
 # ---------------------------------------------------------------------------
@@ -60,9 +62,7 @@ sta_level_top  = STA_TOP=maragheh_ns STA_TOP_DIR=$(STA_TOP_DIR_$(1)) STA_TILE_DI
 
 STA_SETTINGS_flat_timing    =
 STA_SETTINGS_sram_pin_slack = STA_SRAM_MARGIN=$(STA_SRAM_MARGIN)
-STA_SETTINGS_clock_slew_SS  = STA_CLOCK_PIN_SLEW=0
-STA_SETTINGS_clock_slew_FF  = STA_CLOCK_PIN_SLEW=0
-STA_SETTINGS_clock_slew_TT  = STA_CLOCK_PIN_SLEW=$(STA_CLOCK_PIN_SLEW)
+STA_SETTINGS_clock_slew     = STA_CLOCK_SLEW=$(STA_CLOCK_SLEW)
 
 # One session: grade, level, script, mode, corner. A failed session leaves
 # facts without an end line, which the summary counts as a miss.
@@ -70,7 +70,7 @@ define sta_run
 $(STA_RUNS)/$(1)/$(2)/$(3)/$(4)_$(5)/facts.tsv:
 	@rm -rf $$(dir $$@) && mkdir -p $$(dir $$@)
 	-cd $(STA_ROOT) && $(call sta_level_$(2),$(1)) STA_MODE=$(4) STA_CORNER=$(5) $(call sta_sdc,$(1),$(2),$(4)) \
-	    STA_ROOT=$(STA_ROOT) STA_OUT=$$(dir $$@) $(STA_SETTINGS_$(3)) $(STA_SETTINGS_$(3)_$(5)) \
+	    STA_ROOT=$(STA_ROOT) STA_OUT=$$(dir $$@) $(STA_SETTINGS_$(3)) \
 	    $(STA_SESSION_$(STA_TIMER)) scripts/$(3).tcl > $$(dir $$@)session.log 2>&1
 STA_ALL_RUNS += $(STA_RUNS)/$(1)/$(2)/$(3)/$(4)_$(5)/facts.tsv
 endef

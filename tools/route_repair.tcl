@@ -20,7 +20,10 @@ set held_ports [get_ports -quiet {scan_en scan_mode}]
 if {[llength $held_ports]} {
     unset_case_analysis $held_ports
 }
-repair_routed_timing -rounds 3 -more_rounds -skip_hold \
+# ROUTED_SETUP_MARGIN (ps) is the setup slack that the repair aims for, where
+# the level's settings give one (see its config.mk for the reason).
+set setup_margin [expr {[info exists ::env(ROUTED_SETUP_MARGIN)] ? $::env(ROUTED_SETUP_MARGIN) : 0}]
+repair_routed_timing -rounds 3 -more_rounds -skip_hold -setup_margin $setup_margin \
     -design_args [list -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)] \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 if {[llength $held_ports]} {

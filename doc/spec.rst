@@ -1430,8 +1430,8 @@ the capturing registers' hold.
 
 ``pclk`` drives a small tree at the west edge for the APB block and the ``pclk`` halves of the
 crossings. In ``shift`` both trees carry their 100 MHz shift clocks. ``scan_en`` gets its own buffer
-tree with at most 64 loads a driver. Clock slew is measured on the final layout at every pin of both
-trees, in every corner and mode, and the trees are built to meet the limit at SS.
+tree with at most 64 loads a driver. Clock slew is held to the trees' limit of 55 ps on the final layout at every
+pin of both trees, in every corner and mode, and the trees are built to meet it at SS.
 
 12 Power
 ========

@@ -117,8 +117,8 @@ export SCAN_TREE_ORDER        = 1
 export CLOCK_WIRE_LAYER       = M5
 export MACRO_CLOCK_BUFFER     = BUFx24_ASAP7_75t_R
 
-# Sign-off holds clock pins to 60 ps at the typical corner; the tree aims
-# lower at the slow one. Hold is repaired with 20 ps in hand: the routed
+# The tree aims at the clock slew limit that every pin of it keeps at every
+# corner and in every mode (make sta-top-clocks). Hold is repaired with 20 ps in hand: the routed
 # layout is not repaired for hold (tools/route_repair.tcl), and with 10 ps the
 # memory read-data inputs came out of routing 3.5 ps short (R017), and with
 # clock gates of up to 32 registers 1.2 ps over at FF (sign-off slack check).

@@ -115,9 +115,11 @@ export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_WIRE_LAYER       = M5
 
-# Each SRAM's clock driver: a BUFx12f drives its two clock pins sharply
-# enough, and the BUFx24 of release 1.1 drew the tile's worst static drop.
-export MACRO_CLOCK_BUFFER     = BUFx12f_ASAP7_75t_R
+# Each SRAM's clock driver. The clock slew limit holds at every pin and corner:
+# an RVT BUFx12f drove the two clock pins of a 1R1W SRAM (about 50 fF) at 77 ps
+# at SS, 60 ps at the pins. The BUFx24 of release 1.1 drew the tile's worst
+# static drop, so the driver is an LVT BUFx16f.
+export MACRO_CLOCK_BUFFER     = BUFx16f_ASAP7_75t_L
 export MACRO_CLOCK_OFFSET_UM  = 4.0
 export MODE_REGISTERS         = u_mbist.active_q*
 
@@ -139,9 +141,10 @@ export MACRO_PIN_SLACK        = 55
 # path joins flops under one branch and needs no hold buffer.
 export SCAN_TREE_ORDER        = 1
 
-# Sign-off holds clock pins to 60 ps at the typical corner; the tree aims
-# lower at the slow one. Hold is repaired with 10 ps in hand, since flat
-# timing reads hold inside a block a few ps worse than the block alone.
+# The tree aims at the clock slew limit that every pin of it keeps at every
+# corner and in every mode (make sta-tile-clocks). Hold is repaired with 10 ps
+# in hand, since flat timing reads hold inside a block a few ps worse than the
+# block alone.
 export CLOCK_MAX_SLEW         = 55
 export HOLD_SLACK_MARGIN      = 10
 
@@ -158,3 +161,10 @@ export MAX_ROUTING_LAYER   = M6
 # Global routing keeps 10% of the tracks in reserve (flow/grt_layers.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/grt_layers.tcl
 export GRT_LAYER_RESERVE    = 0.10
+
+# The repair on the routed wires aims for this much setup slack (ps). The
+# router's timer picks another register near the mean clock arrival as the
+# reference of the port budgets than sign-off does: it read +5.4 ps where
+# sign-off read -1.5 ps on two memory read-data inputs (R029's first layout),
+# whose paths carry four hold buffers against 35 ps of hold slack at FF.
+export ROUTED_SETUP_MARGIN  = 10

@@ -117,12 +117,14 @@ export SCAN_TREE_ORDER        = 1
 export CLOCK_WIRE_LAYER       = M5
 export MACRO_CLOCK_BUFFER     = BUFx24_ASAP7_75t_R
 
-# The tree aims at the clock slew limit that every pin of it keeps at every
-# corner and in every mode (make sta-top-clocks). Hold is repaired with 20 ps in hand: the routed
+# Every pin of the tree keeps the 55 ps clock slew limit at every corner and
+# in every mode (make sta-top-clocks). The tree aims 5 ps under it: aimed at
+# the limit, two trunk buffers' inputs behind a 15 fF wire read 59.8 ps at SS
+# once routed (R029's second layout). Hold is repaired with 20 ps in hand: the routed
 # layout is not repaired for hold (tools/route_repair.tcl), and with 10 ps the
 # memory read-data inputs came out of routing 3.5 ps short (R017), and with
 # clock gates of up to 32 registers 1.2 ps over at FF (sign-off slack check).
-export CLOCK_MAX_SLEW         = 55
+export CLOCK_MAX_SLEW         = 50
 export HOLD_SLACK_MARGIN      = 20
 
 # Every driver keeps to the scan-enable tree's fanout target.

@@ -10,7 +10,8 @@ STA_MODES          := func shift bist
 STA_CORNERS        := SS FF
 STA_SRAM_MARGIN    ?= 55
 # Every pin of both clock trees, at every corner and in every mode, is held to
-# the slew that the trees are built to (CLOCK_MAX_SLEW of both levels, ps).
+# the clock slew limit (ps), at or under which both levels' trees are built
+# (CLOCK_MAX_SLEW of each level).
 STA_CLOCK_SLEW     ?= 55
 STA_UNANNOTATED    ?= 5
 

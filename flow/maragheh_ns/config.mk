@@ -152,6 +152,13 @@ export GRT_UPPER_RESERVE    = 0.05
 # then overflows by one track in place of two.
 export GLOBAL_ROUTE_ARGS   = -congestion_iterations 100 -congestion_report_iter_step 5 -critical_nets_percentage 0 -verbose
 
+# The repair on the routed wires aims for this much setup slack (ps). Flat
+# timing counts the tiles' registers into the mean clock arrival that the
+# memory ports' budgets start from, and reads those ports about 7 ps worse
+# than the top's own sign-off: R029's third layout read +3.1 ps at 1 GHz at
+# sign-off and -3.8 ps flat (mem1_rdata[191] to r_data_q[450]).
+export ROUTED_SETUP_MARGIN = 15
+
 # ---------------------------------------------------------------------------
 # Final report
 # ---------------------------------------------------------------------------

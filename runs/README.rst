@@ -69,6 +69,15 @@ stage does not give.
    R028  5687e31   ns_tile_1g      sign-off    3      +5.6      0.0       +9.9 ps   0       0     61,758  r028_release.rst
    R028  5687e31   maragheh_ns     sign-off    --     +124.8    0.0       +16.4 ps  2       761   31,246  r028_release.rst
    R028  5687e31   maragheh_ns_1g  sign-off    --     +13.8     0.0       +16.4 ps  2       761   31,246  r028_release.rst
+   R029  f4b9c17+  ns_tile_1g      route       3      -1.5      -0.002    +10.4 ps  0       --    --      r029_repairs.rst
+   R029  35eff40   ns_tile_1g      route       3      +4.1      0.0       +10.0 ps  0       --    61,525  r029_repairs.rst
+   R029  35eff40   maragheh_ns_1g  route       --     +12.6     0.0       +6.5 ps   2       --    --      r029_repairs.rst
+   R029  c64eee2   maragheh_ns_1g  route       --     +3.1      0.0       +9.8 ps   1       --    --      r029_repairs.rst
+   R029  0d56c22   maragheh_ns_1g  route       --     +17.5     0.0       +9.8 ps   1       --    32,261  r029_repairs.rst
+   R031  0d56c22   ns_tile         sign-off    3      +37.4     0.0       +10.0 ps  0       0     61,525  r029_repairs.rst
+   R031  0d56c22   ns_tile_1g      sign-off    3      +4.1      0.0       +10.0 ps  0       0     61,525  r029_repairs.rst
+   R031  0d56c22   maragheh_ns     sign-off    --     +128.5    0.0       +9.8 ps   1       594   32,261  r029_repairs.rst
+   R031  0d56c22   maragheh_ns_1g  sign-off    --     +17.5     0.0       +9.8 ps   1       594   32,261  r029_repairs.rst
    ====  ========  ==============  ==========  =====  ========  ========  ========  ======  ====  ======  =================================
 
 Cells of R002 are those at LANES = 3; the record gives the other values. The
@@ -104,4 +113,7 @@ the layouts and ``ns_tile_1g``, 900 MHz for ``ns_tile`` and ``maragheh_ns``. R02
 again in a scratch clone with the tile delay buffers sized to the spine's mean, read by ``signoff run
 --only timing`` at 1 GHz; its layout is R028's. R028 is the release of 1.3 on a clean clone of
 commit 5687e31, with one row for each of the four configurations; its DRC column counts the deck's
-markers of the two 'tool:' rows.
+markers of the two 'tool:' rows. R029 is the layouts of release 1.3's repairs in the working copy,
+read by ``signoff run --only slack,electrical`` (f4b9c17+ is that commit's constraints with the RTL
+fix of 31b158f, before the clock slew changes). R030, a ``make signoff`` of 5726160 stopped after its
+tile runs, has no row. R031 is ``make signoff`` on a clean clone of commit 0d56c22.

@@ -128,6 +128,25 @@ At 1 GHz the bench workload gives the same samples per 1,000 cycles, so samples 
 - The SRAMs have typical-only timing views and abstract power, so SRAM pin slack, power and IR drop
   are estimates.
 
+2.5 Repairs on the main line
+----------------------------
+
+Three faults of release 1.3 are repaired on the main line, whose layouts were signed off in run R031
+(commit 0d56c22, ``make signoff`` on a clean clone; no ``--release`` run):
+
+- STATUS no longer reads BIST_RUNNING beside the previous test's BIST_DONE and BIST_PASS in a test's
+  first cycle: the results clear as the request enters the start state (RTL).
+- The SRAMs' setup and hold checks are derated to 55 ps in every constraint file and in flat timing.
+- Clock slew is held to 55 ps at every pin of both trees at SS, TT and FF in every mode. The tile's
+  SRAM clock drivers are LVT BUFx16f, the top's tree aims at 50 ps, and the routed repair aims for
+  10 ps of setup in the tile and 15 ps at the top.
+
+R031 gave ``ns_tile`` SIGNOFF PASS, ``ns_tile_1g`` OPEN (goals: port skew 17.4 ps, pending),
+``maragheh_ns`` OPEN (the 'tool:' drc rows) and ``maragheh_ns_1g`` FAIL on two goals that release 1.3
+met: the top's mean clock arrival (439.1 ps against 413.8 ps) and port skew (15.3 ps against 14.8 ps),
+which the top's tree aimed under the slew limit costs. Its figures against R028 are in the run's
+record.
+
 3 Release 1.2
 =============
 

@@ -122,6 +122,13 @@ ports about 7 ps worse than the top's sign-off.
 **Layout 4** (0d56c22). The top's routed repair aims for 15 ps: its first round reached 15.8 ps by
 the router's timer, and sign-off read +17.5 ps, flat +9.9 ps.
 
+**Layout 5** (a trial after R031, not kept). The top's tree aimed at the limit again (55 ps), with
+the routed repair given a clock-path limit of 50 ps and the 15 ps setup aim: ``maragheh_ns_1g``
+read +16.7 ps setup, +6.9 ps hold, a mean arrival of 426.6 ps and a port skew of 18.6 ps (``signoff
+run --only slack,clocks``). The aim under the limit thus costs about 12 ps of the mean arrival; the
+rest of the rise from R028's 402.5 ps follows the tile, whose registers sit 285.4 ps after its clock
+pin at SS in R031 against 262.2 ps in R028. What made the tile's tree later was not traced.
+
 **R030.** ``make signoff`` in a clean clone of 5726160 (layout 3) gave ``ns_tile`` SIGNOFF PASS (28
 passed) and ``ns_tile_1g`` SIGNOFF OPEN on goals, with the scan, reset and BIST netlist checks
 passed. Its ``maragheh_ns`` run was stopped by the kernel's out-of-memory killer at 04:26, while a
@@ -152,8 +159,10 @@ empty ``build/``. Its tile and top databases match those of layout 4 byte for by
 
 The top's tree aims at 50 ps since layout 3, and the tree finish delays the spine's tree at its root
 by five BUFx16f (about 125 ps at SS, ``buf8468`` to ``buf8472``) to meet the tiles' trunks, so the
-spine's registers sit 439.1 ps after the pin on average (R028: 402.5 ps). No repair of this was
-tried; both goals are in the pending list now, which they were not when R031 ran.
+spine's registers sit 439.1 ps after the pin on average (R028: 402.5 ps). The tile's own insertion
+delay rose too, from 262.2 to 285.4 ps at SS, and the top's tree follows it (layout 5, section 4).
+No repair of either was tried; both goals are in the pending list now, which they were not when
+R031 ran.
 
 .. table:: Table 3. Steps of make signoff (build/signoff/summary.txt)
 
@@ -221,5 +230,5 @@ gave the same rules.
 * ``--release`` runs of R031's layouts, ``make drc-wall`` and ``make handoff``: the hand-off views
   and integration notes remain release 1.3's of R028.
 * ``make prove-mutants``: the two proved mutants lie in RTL that these repairs do not touch.
-* CI has not been timed with the longer ``bist`` run (about 67 us of simulated time in place of
-  27 us).
+* CI's own run: ``make ci`` on a clean clone of commit 05dfe95 passed in 1,141 s, with a layout
+  and a sign-off run beside it for part of the time (the mutation check took 1,140 s).

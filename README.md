@@ -55,8 +55,9 @@ limit is 55.5 ps) and the top's global-route overflow (1 track over the 10% rese
 above `u_tile3`'s north-west corner) were missed after three attempts each. The top's mean clock
 arrival (439.1 ps against 413.8 ps) and port skew (15.3 ps against 14.8 ps) were met in R028
 (402.5 and 10.3 ps) and are missed since the top's tree aims 5 ps under the 55 ps clock slew limit:
-the tree finish now delays the spine's tree at its root by five BUFx16f to meet the tiles' trunks.
-No repair of these two has been tried yet. The pending list gives each miss with its cause.
+the tree finish now delays the spine's tree at its root by five BUFx16f to meet the tiles' trunks,
+and the tile's own insertion delay rose from 262.2 to 285.4 ps at SS. A trial with the top's tree
+aimed at the limit again read 426.6 ps; no repair of these two has been kept yet. The pending list gives each miss with its cause.
 
 ## Sign-off
 
@@ -118,8 +119,10 @@ through placement, the placed tile's equivalence, `signoff run --early` for all 
 the check that the 1 GHz constraints differ from the 900 MHz ones only in the period, and the
 floorplan check, three parts at a time, with logs in `build/ci`. CI's own run at the stop of commit
 b87f830, on a clean checkout with an empty HOME and after the session's runs had ended, passed in
-874 s (14 min 34 s); the top's mutation check sets the time. The bench's `bist` run now simulates
-about 67 us in place of 27 us, which CI has not yet been timed with. Other targets:
+874 s (14 min 34 s); the top's mutation check sets the time. With the bench's longer `bist` run
+(about 67 us simulated in place of 27 us), `make ci` on a clean clone of commit 05dfe95 passed in
+1,141 s (19 min 1 s) while a layout and a sign-off run shared the machine; the mutation check took
+1,140 s of it. Other targets:
 
 | target | result |
 |---|---|

@@ -11,7 +11,13 @@
 # Slew and load are repaired with the flow's margins, as in the earlier
 # stages: at the limit itself, a buffer driving 89 um into a tile stayed at
 # 465 ps by sign-off's extraction.
-#
+
+# A level's settings may name a script that sizes leaf clock drivers on the
+# routed wires first (ROUTED_CLOCK_TRIM_TCL); this repair then extracts anew.
+if {[info exists ::env(ROUTED_CLOCK_TRIM_TCL)] && $::env(ROUTED_CLOCK_TRIM_TCL) ne ""} {
+    source $::env(ROUTED_CLOCK_TRIM_TCL)
+}
+
 # The flow's constraints hold scan_en and scan_mode at 0 by case analysis, so
 # no repair saw the slew on their nets, which sign-off checks in every mode: in
 # the tile an INVx2 drove 208 um to 16 SE pins at 426 ps at SS against 320 ps.

@@ -98,9 +98,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # tree or the trunks are delayed until the tiles' registers, by the tile's
 # mean written with its views, meet the spine's mean arrival (cts_finish.tcl).
 # A tile's delay buffers take the size of TILE_CLOCK_BUFFER or of a trim cell,
-# whichever brings its registers nearest the spine's mean.
+# whichever brings its registers nearest the spine's mean. The trunks and the
+# spine's delay buffers are LVT, as the tree's own buffers are: with RVT the
+# trunk to a north tile took 158 ps at SS, and every register of the top
+# waited for it (R031's mean arrival 439.1 ps; 405.8 ps with LVT, R032
+# layout 2).
 export TILE_CLOCK_FILE        = $(TILE_VIEWS)/ns_tile_WC.clock
-export TILE_TRUNK_BUFFER      = BUFx16f_ASAP7_75t_R
+export TILE_TRUNK_BUFFER      = BUFx16f_ASAP7_75t_L
 export TILE_TRUNK_STEP_UM     = 80
 export TILE_CLOCK_BUFFER      = BUFx4_ASAP7_75t_R
 export TILE_CLOCK_TRIM_CELLS  = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
@@ -158,6 +162,16 @@ export GLOBAL_ROUTE_ARGS   = -congestion_iterations 100 -congestion_report_iter_
 # than the top's own sign-off: R029's third layout read +3.1 ps at 1 GHz at
 # sign-off and -3.8 ps flat (mem1_rdata[191] to r_data_q[450]).
 export ROUTED_SETUP_MARGIN = 15
+
+# Leaf clock drivers whose registers lie more than ROUTED_CLOCK_BOUND (ps) from
+# the mean arrival at SS on the routed wires are sized again before the routed
+# repair (route_clock_trim.tcl). The router's extraction reads single
+# registers up to 4 ps apart from sign-off's (R032 layout 2), and the release
+# 1.3 target holds port registers within 14.8 ps of the mean.
+export ROUTED_CLOCK_TRIM_TCL   = $(TOP_FLOW)/route_clock_trim.tcl
+export ROUTED_CLOCK_BOUND      = 8
+export ROUTED_CLOCK_TRIM_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+                                 BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 
 # ---------------------------------------------------------------------------
 # Final report

@@ -115,44 +115,6 @@ proc tile_pins {} {
     }
     return $pins
 }
-set latest 0.0
-foreach pin [tile_pins] {
-    set latest [expr {max($latest, [slow_arrival $pin] + $tile_mean)}]
-}
-set spine_mean [mean_clock_arrival clk slow]
-set delay_step 30.0
-set added 0
-while {$added < 6 && $latest - $spine_mean > $delay_step / 2} {
-    insert_buffer -load_pins [get_pins $spine_roots] -buffer_cell $::env(TILE_TRUNK_BUFFER)
-    estimate_parasitics -placement
-    set before $spine_mean
-    set spine_mean [mean_clock_arrival clk slow]
-    set delay_step [expr {max(10.0, $spine_mean - $before)}]
-    set spine_roots {}
-    foreach iterm [$port_net getITerms] {
-        if {[$iterm getIoType] eq "INPUT" && ![string match tile_trunk_* [[$iterm getInst] getName]]} {
-            lappend spine_roots "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
-    }
-    incr added
-}
-puts [format "cts_finish: spine tree delayed by %d buffers, mean %.1f ps against the latest tile's %.1f ps" \
-    $added $spine_mean $latest]
-
-# Tiles against the spine
-# Each tile's pin is delayed by buffers while that brings its registers
-# nearer the spine's mean. A buffer of TILE_CLOCK_BUFFER moves them by about
-# 31 ps at the slow corner, so each new buffer is tried in every size of
-# TILE_CLOCK_TRIM_CELLS as well and the size that brings them nearest is
-# kept; where none brings them nearer than they were without it, it is taken
-# out again. Whole TILE_CLOCK_BUFFER steps alone had left the south tiles
-# 10.5 ps after the spine's mean at this stage (R024), and 18 to 23 ps after
-# it once routed.
-set ::trim_spine_mean $spine_mean
-set ::trim_tile_mean  $tile_mean
-proc tile_offset {pin} {
-    return [expr {$::trim_spine_mean - $::trim_tile_mean - [slow_arrival $pin]}]
-}
 proc undo_buffer {inst} {
     set block [ord::get_db_block]
     set input ""
@@ -192,6 +154,71 @@ foreach name $::env(TILE_CLOCK_TRIM_CELLS) {
         error "cts_finish: no cell $name"
     }
     lappend trim_masters $master
+}
+set latest 0.0
+foreach pin [tile_pins] {
+    set latest [expr {max($latest, [slow_arrival $pin] + $tile_mean)}]
+}
+set spine_mean [mean_clock_arrival clk slow]
+# A buffer of TILE_TRUNK_BUFFER moves the spine by about 25 ps at the slow
+# corner, so whole buffers alone left it up to half a step past the latest
+# tile: 11.8 ps in R031, which every register of the top then carried. Each
+# delay buffer that would take the spine past the latest tile is tried in the
+# sizes of TILE_CLOCK_TRIM_CELLS too, and the size that brings the two nearest
+# is kept; where none brings them nearer than they were, it is taken out.
+set added 0
+while {$added < 7 && $latest - $spine_mean > 0.0} {
+    set gap [expr {$latest - $spine_mean}]
+    insert_buffer -load_pins [get_pins $spine_roots] -buffer_cell $::env(TILE_TRUNK_BUFFER)
+    estimate_parasitics -placement
+    set inst [pin_driver [lindex [get_pins $spine_roots] 0]]
+    set spine_mean [mean_clock_arrival clk slow]
+    if {$latest - $spine_mean < 0.0} {
+        set best_master [$inst getMaster]
+        set best [expr {abs($latest - $spine_mean)}]
+        foreach master $trim_masters {
+            $inst swapMaster $master
+            estimate_parasitics -placement
+            set offset [expr {abs($latest - [mean_clock_arrival clk slow])}]
+            if {$offset < $best} {
+                set best $offset
+                set best_master $master
+            }
+        }
+        $inst swapMaster $best_master
+        estimate_parasitics -placement
+        if {$best >= $gap} {
+            undo_buffer $inst
+            estimate_parasitics -placement
+            set spine_mean [mean_clock_arrival clk slow]
+            break
+        }
+        set spine_mean [mean_clock_arrival clk slow]
+    }
+    set spine_roots {}
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && ![string match tile_trunk_* [[$iterm getInst] getName]]} {
+            lappend spine_roots "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    incr added
+}
+puts [format "cts_finish: spine tree delayed by %d buffers, mean %.1f ps against the latest tile's %.1f ps" \
+    $added $spine_mean $latest]
+
+# Tiles against the spine
+# Each tile's pin is delayed by buffers while that brings its registers
+# nearer the spine's mean. A buffer of TILE_CLOCK_BUFFER moves them by about
+# 31 ps at the slow corner, so each new buffer is tried in every size of
+# TILE_CLOCK_TRIM_CELLS as well and the size that brings them nearest is
+# kept; where none brings them nearer than they were without it, it is taken
+# out again. Whole TILE_CLOCK_BUFFER steps alone had left the south tiles
+# 10.5 ps after the spine's mean at this stage (R024), and 18 to 23 ps after
+# it once routed.
+set ::trim_spine_mean $spine_mean
+set ::trim_tile_mean  $tile_mean
+proc tile_offset {pin} {
+    return [expr {$::trim_spine_mean - $::trim_tile_mean - [slow_arrival $pin]}]
 }
 foreach pin [tile_pins] {
     set start [slow_arrival $pin]

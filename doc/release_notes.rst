@@ -141,11 +141,14 @@ Three faults of release 1.3 are repaired on the main line, whose layouts were si
   SRAM clock drivers are LVT BUFx16f, the top's tree aims at 50 ps, and the routed repair aims for
   10 ps of setup in the tile and 15 ps at the top.
 
-R031 gave ``ns_tile`` SIGNOFF PASS, ``ns_tile_1g`` OPEN (goals: port skew 17.4 ps, pending),
-``maragheh_ns`` OPEN (the 'tool:' drc rows) and ``maragheh_ns_1g`` FAIL on two goals that release 1.3
-met: the top's mean clock arrival (439.1 ps against 413.8 ps) and port skew (15.3 ps against 14.8 ps),
-which the top's tree aimed under the slew limit costs. Its figures against R028 are in the run's
-record.
+R031 gave ``maragheh_ns_1g`` FAIL on two goals that release 1.3 met: the top's mean clock arrival
+(439.1 ps against 413.8 ps) and port skew (15.3 ps against 14.8 ps). The top's clock was repaired
+since: the spine's last delay buffer is sized to the latest tile, the tile trunks are LVT, and leaf
+clock drivers are sized on the routed wires (R032). ``make signoff`` of the new top (R033, commit
+a0d1618) read a mean arrival of 405.8 ps and a port skew of 10.9 ps; its drc and lvs checks failed at
+both levels on a GDS that the merge wrote without the cell library (a build copied into the clone),
+and were run again on the merged GDS: see the record of R032 and R033. No ``--release`` run was
+made.
 
 3 Release 1.2
 =============

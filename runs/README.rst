@@ -78,6 +78,12 @@ stage does not give.
    R031  0d56c22   ns_tile_1g      sign-off    3      +4.1      0.0       +10.0 ps  0       0     61,525  r029_repairs.rst
    R031  0d56c22   maragheh_ns     sign-off    --     +128.5    0.0       +9.8 ps   1       594   32,261  r029_repairs.rst
    R031  0d56c22   maragheh_ns_1g  sign-off    --     +17.5     0.0       +9.8 ps   1       594   32,261  r029_repairs.rst
+   R032  a76d66a+  maragheh_ns_1g  route       --     +24.3     0.0       +15.8 ps  1       --    --      r032_clock.rst
+   R032  a76d66a   maragheh_ns_1g  route       --     +24.3     0.0       +13.1 ps  1       --    31,932  r032_clock.rst
+   R033  a0d1618   ns_tile         sign-off    3      +37.4     0.0       +10.0 ps  0       --    61,525  r032_clock.rst
+   R033  a0d1618   ns_tile_1g      sign-off    3      +4.1      0.0       +10.0 ps  0       --    61,525  r032_clock.rst
+   R033  a0d1618   maragheh_ns     sign-off    --     +135.3    0.0       +13.1 ps  1       --    31,932  r032_clock.rst
+   R033  a0d1618   maragheh_ns_1g  sign-off    --     +24.3     0.0       +13.1 ps  1       --    31,932  r032_clock.rst
    ====  ========  ==============  ==========  =====  ========  ========  ========  ======  ====  ======  =================================
 
 Cells of R002 are those at LANES = 3; the record gives the other values. The

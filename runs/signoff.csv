@@ -1,34 +1,34 @@
 name,figure,value
 maragheh_ns,bench_bist_cycles,5129
 maragheh_ns,bench_samples_per_kcycle,5390
-maragheh_ns,cell_area_um2,4208.59
+maragheh_ns,cell_area_um2,4176.51
 maragheh_ns,core_area_um2,153475
 maragheh_ns,die_area_um2,156927
 maragheh_ns,excepted_endpoints,1716
 maragheh_ns,exceptions,27
-maragheh_ns,hold_slack_ns,0.009825
+maragheh_ns,hold_slack_ns,0.013129
 maragheh_ns,max_delays_ns,32.445
 maragheh_ns,period_ns,1.111
-maragheh_ns,power_mw,326.043
-maragheh_ns,setup_slack_ns,0.128537
+maragheh_ns,power_mw,325.98
+maragheh_ns,setup_slack_ns,0.135311
 maragheh_ns,synth_cells,15555
 maragheh_ns,timed_endpoints,33472
-maragheh_ns,wire_length_um,670595
+maragheh_ns,wire_length_um,668606
 maragheh_ns_1g,bench_bist_cycles,5129
 maragheh_ns_1g,bench_samples_per_kcycle,5390
-maragheh_ns_1g,cell_area_um2,4208.59
+maragheh_ns_1g,cell_area_um2,4176.51
 maragheh_ns_1g,core_area_um2,153475
 maragheh_ns_1g,die_area_um2,156927
 maragheh_ns_1g,excepted_endpoints,1716
 maragheh_ns_1g,exceptions,27
-maragheh_ns_1g,hold_slack_ns,0.009825
+maragheh_ns_1g,hold_slack_ns,0.013129
 maragheh_ns_1g,max_delays_ns,32.445
 maragheh_ns_1g,period_ns,1
-maragheh_ns_1g,power_mw,360.952
-maragheh_ns_1g,setup_slack_ns,0.017537
+maragheh_ns_1g,power_mw,360.886
+maragheh_ns_1g,setup_slack_ns,0.024311
 maragheh_ns_1g,synth_cells,15555
 maragheh_ns_1g,timed_endpoints,33472
-maragheh_ns_1g,wire_length_um,670595
+maragheh_ns_1g,wire_length_um,668606
 maragheh_ns_eco,bench_bist_cycles,5129
 maragheh_ns_eco,bench_samples_per_kcycle,5390
 maragheh_ns_eco,cell_area_um2,4481.57

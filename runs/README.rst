@@ -84,6 +84,10 @@ stage does not give.
    R033  a0d1618   ns_tile_1g      sign-off    3      +4.1      0.0       +10.0 ps  0       --    61,525  r032_clock.rst
    R033  a0d1618   maragheh_ns     sign-off    --     +135.3    0.0       +13.1 ps  1       --    31,932  r032_clock.rst
    R033  a0d1618   maragheh_ns_1g  sign-off    --     +24.3     0.0       +13.1 ps  1       --    31,932  r032_clock.rst
+   R034  ca3765e   ns_tile         sign-off    3      +37.4     0.0       +10.0 ps  0       0     61,525  r034_signoff.rst
+   R034  ca3765e   ns_tile_1g      sign-off    3      +4.1      0.0       +10.0 ps  0       0     61,525  r034_signoff.rst
+   R034  ca3765e   maragheh_ns     sign-off    --     +135.3    0.0       +13.1 ps  1       594   31,932  r034_signoff.rst
+   R034  ca3765e   maragheh_ns_1g  sign-off    --     +24.3     0.0       +13.1 ps  1       594   31,932  r034_signoff.rst
    ====  ========  ==============  ==========  =====  ========  ========  ========  ======  ====  ======  =================================
 
 Cells of R002 are those at LANES = 3; the record gives the other values. The
@@ -122,4 +126,9 @@ commit 5687e31, with one row for each of the four configurations; its DRC column
 markers of the two 'tool:' rows. R029 is the layouts of release 1.3's repairs in the working copy,
 read by ``signoff run --only slack,electrical`` (f4b9c17+ is that commit's constraints with the RTL
 fix of 31b158f, before the clock slew changes). R030, a ``make signoff`` of 5726160 stopped after its
-tile runs, has no row. R031 is ``make signoff`` on a clean clone of commit 0d56c22.
+tile runs, has no row. R031 is ``make signoff`` on a clean clone of commit 0d56c22. R032 is the top's
+clock repairs, laid out in scratch worktrees and read by ``signoff run --only slack,clocks`` (a plus
+marks a layout before the last of them). R033 is ``make signoff`` on a clone of commit a0d1618 whose
+``build/`` was copied from the working copy; its GDS lacked the cell library, so its DRC column is
+empty. R034 is ``make signoff`` on a clean clone of commit ca3765e with an empty ``build/``; its
+layouts are byte for byte R033's.

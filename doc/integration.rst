@@ -42,11 +42,11 @@ except for their reference registers.
 -----------
 
 The outline is a 468.72 x 334.8 um rectangle (1.4:1) whose north-east corner, 117.18 x 66.96 um, is
-cut out for the feature-gather engine (R018, unchanged in release 1.3, R028). In R0 the notch spans x = 351.54 to 468.72 um and
+cut out for the feature-gather engine (R018, unchanged in release 1.3, R028, and in R034). In R0 the notch spans x = 351.54 to 468.72 um and
 y = 267.84 to 334.8 um, and the block covers 149,081 um2 (R018; release 1.1: 483.84 x 345.6 um and
 158,854 um2). The regions inside the outline are placed as Table 1 shows.
 
-.. table:: Table 1. Regions of the outline (release 1.3, R028)
+.. table:: Table 1. Regions of the outline (R034, as in release 1.3)
 
    ============  ===========  ==========================================================
    Region        Orientation  Placement
@@ -60,13 +60,13 @@ y = 267.84 to 334.8 um, and the block covers 149,081 um2 (R018; release 1.1: 483
    north strip                74.52 um above the west tiles, APB, seed dealer, record packer
    ============  ===========  ==========================================================
 
-Tiles in a column are 1.08 um apart (R028). The top routes signals on M2 to M7 and carries its supply
+Tiles in a column are 1.08 um apart (R028, R034). The top routes signals on M2 to M7 and carries its supply
 on M8 and M9. The tiles route M1 to M6.
 
 1.4 Hard macros
 ---------------
 
-The block holds four instances of the hardened tile ``ns_tile``, each 211.68 x 119.88 um (release 1.3, R028; release 1.2: 210.384 x 119.88 um; release 1.1: 214.704 x 123.12 um).
+The block holds four instances of the hardened tile ``ns_tile``, each 211.68 x 119.88 um (R034 and release 1.3, R028; release 1.2: 210.384 x 119.88 um; release 1.1: 214.704 x 123.12 um).
 Every tile holds the ten SRAMs of Table 2, 40 in the block. The index numbers the BIST pass bits
 (section 6).
 
@@ -166,14 +166,15 @@ in each mode.
 
 The constraints take 33 ps of setup and 8 ps of hold uncertainty on both clocks. The block builds its
 own ``clk`` tree from the pin: one tree up the spine for the spine's registers, and a trunk of its own
-from the pin to each tile's clock pin, with a BUFx16f at least every 80 um. The spine's tree or the
-trunks are delayed at their root until the mean arrival at the tiles' registers meets that of the
-spine's, and each delay buffer at a tile's pin takes the size that brings the tile's registers
-nearest that mean. The registers of the spine see ``clk`` 402.5 ps after the pin on average at the
-slow corner (release 1.3, R028; release 1.2: 413.8 ps), and a tile's registers 262.2 ps after its
-own clock pin. Flat at SS, the tiles' registers sit 1.7 to 10.5 ps after the spine's mean (R028),
-the south tiles the later ones; what is left is the placement estimate of the trunks against their
-routed wires.
+from the pin to each tile's clock pin, built of LVT BUFx16f with one at least every 80 um. The
+spine's tree or the trunks are delayed at their root until the mean arrival at the tiles' registers
+meets that of the spine's: each delay buffer at a tile's pin takes the size that brings the tile's
+registers nearest that mean, and the spine's last delay buffer the size that lands it on the latest
+tile. After routing, leaf clock drivers whose registers lie more than 8 ps from the mean are sized
+again on the extracted wires. The registers of the spine see ``clk`` 405.8 ps after the pin on
+average at the slow corner (R034; release 1.3, R028: 402.5 ps; release 1.2: 413.8 ps), and a tile's
+registers 285.4 ps after its own clock pin (R028: 262.2 ps). The spine's port registers lie within
+10.9 ps of that mean (R034), and its clock skew at SS is 20.7 ps.
 
 3.2 Resets
 ----------
@@ -288,22 +289,23 @@ and the grid of the tile 1% (6.3 mV). The drops of the two levels add. Table 10 
 that measured them. Power is an estimate on the bench workload's activity, because the SRAM power is
 the models' abstract Liberty power plus the locked estimate of 3 mW or 1.5 mW per instance.
 
-.. table:: Table 10. Static IR drop and power (release 1.3, R028)
+.. table:: Table 10. Static IR drop and power (R034)
 
    ====================================  ==================  ==================
    Figure                                900 MHz             1 GHz
    ====================================  ==================  ==================
    tile grid, worse rail                 0.700%              0.777%
-   top grid with the tiles, worse rail   1.506%              1.667%
-   one tile                              78.10 mW            86.46 mW
-   SRAMs of one tile                     61.11 mW            67.84 mW
-   one tile outside its SRAMs            16.99 mW            18.63 mW
-   top level without the tiles           12.87 mW            14.26 mW
-   block, tiles included                 325.3 mW            360.1 mW
+   top grid with the tiles, worse rail   1.507%              1.669%
+   one tile                              78.19 mW            86.56 mW
+   SRAMs of one tile                     61.10 mW            67.82 mW
+   one tile outside its SRAMs            17.09 mW            18.73 mW
+   top level without the tiles           13.23 mW            14.66 mW
+   block, tiles included                 326.0 mW            360.9 mW
    ====================================  ==================  ==================
 
 Power is taken at TT on the bench workload at each grade's own period. Outside the 40 SRAMs the block
-draws 80.83 mW at 900 MHz and 88.77 mW at 1 GHz (release 1.2: 80.78 mW at 900 MHz). A tile draws more
+draws 81.57 mW at 900 MHz and 89.59 mW at 1 GHz (release 1.3, R028: 80.83 and 88.77 mW; release
+1.2: 80.78 mW at 900 MHz). A tile draws more
 than three times the 21 mW planned for its SRAMs, and the grids are sized for the measured figure.
 
 6 Memory BIST
@@ -322,7 +324,7 @@ lists the registers involved.
    0x004    CTRL            0       ENABLE, staged by every CTRL write
    0x020    STATUS          0       APPLY_PENDING, the request is in flight
    0x020    STATUS          3       BIST_RUNNING
-   0x020    STATUS          4       BIST_DONE, held until the next start
+   0x020    STATUS          4       BIST_DONE, held until the next start; 0 while BIST_RUNNING is 1
    0x020    STATUS          5       BIST_PASS, all 40 instances passed, valid with BIST_DONE
    0x020    STATUS          6       CORE_RESET
    0x024    BIST_PASS_LO    31:0    pass bits of instances 0 to 31
@@ -341,9 +343,9 @@ The procedure runs as follows:
 4. Poll STATUS until APPLY_PENDING reads 0 and BIST_DONE reads 1. BIST_PASS = 1 means every instance
    passed.
 5. Read BIST_CYCLES. The testbench's bist run reads 5,129 cycles on the RTL and on the final
-   netlists (R028, as in R015 and R018), about 5.7 us at 1,111 ps and 5.1 us at 1,000 ps.
+   netlists (R034, as in R015, R018 and R028), about 5.7 us at 1,111 ps and 5.1 us at 1,000 ps.
 
-On the final netlists of both levels (``make gates-bist``, R028), the BIST passed at three
+On the final netlists of both levels (``make gates-bist``, R034), the BIST passed at three
 seeds. In 40 more runs, one SRAM at a time had bit 0 of word 5 stuck at 1, and each run reported
 exactly that SRAM's pass bit as 0 and no other.
 
@@ -370,14 +372,14 @@ chip enables low. Table 12 gives the chains and their lengths in the final layou
    ===================  ==========  ===================  ==================  ======
    Domain               Chains      Port index           Length (flops)      Run
    ===================  ==========  ===================  ==================  ======
-   tile t, ``clk``      28 a tile   28 t + c, 0 to 111   591 or 592          R028
-   spine, ``clk``       8           112 to 119           502                 R028
-   spine, ``pclk``      1           120                  169                 R028
+   tile t, ``clk``      28 a tile   28 t + c, 0 to 111   591 or 592          R034
+   spine, ``clk``       8           112 to 119           502                 R034
+   spine, ``pclk``      1           120                  169                 R034
    ===================  ==========  ===================  ==================  ======
 
 The block has 121 ``scan_in`` and 121 ``scan_out`` pins, 244 test pins with ``scan_en`` and
 ``scan_mode``. The chains of the tile are stitched once in the partition and are the same in all
-four tiles. All 121 chains shifted through the gate-level scan bench (R013 to R015, R018 and R028).
+four tiles. All 121 chains shifted through the gate-level scan bench (R013 to R015, R018, R028 and R034).
 
 Each SDFH flop drives the next stage from its inverting output QN, so the value held in a flop is
 inverted once for every inversion between it and ``scan_in``, buffer-tree inverters included. The
@@ -421,11 +423,10 @@ sign-off run at each corner (SS, TT, FF), in which every port delay counts from 
 sign-off session of that corner chose as nearest the mean clock arrival (``-reference_pin``), so each
 corner has its own file and names that register by its instance. Each file was read
 again on the final netlist and parasitics, and its worst setup and hold slack compared with the
-sign-off run's (``make handoff``). In release 1.3 there are 36 such files, 18 a grade. In the
-release run R028 (``make handoff`` run again at commit 436bc91, which reads each grade's own
-constraints) all 36 loaded in OpenSTA with no warning, and each gave its sign-off run's worst setup
-and hold slack within 0.001 ps.
-Both levels' views come from their final layouts; release 1.3 has no ECO. The writer drops the comments of the project's constraints, so
+sign-off run's (``make handoff``). There are 36 such files, 18 a grade. In run R034 (commit
+ca3765e) all 36 loaded in OpenSTA with no warning, and each gave its sign-off run's worst setup and
+hold slack within 0.001 ps.
+Both levels' views come from their final layouts of R034, with no ECO. The writer drops the comments of the project's constraints, so
 the reasons for the exceptions are in ``constraints/``.
 
 The abstract of the top leaves the notch free on every layer. Its obstructions cover the rest of the
@@ -434,7 +435,8 @@ outline, the pins on the notch wall included, as those of every other edge do.
 9 Known limits
 ==============
 
-The items in Table 14 are open at the release run R028 (release 1.3, commit 5687e31).
+The items in Table 14 are open in run R034 (commit ca3765e), the sign-off of the layouts that the
+hand-off holds.
 
 .. list-table:: Table 14. Known limits and open items
    :header-rows: 1
@@ -444,36 +446,36 @@ The items in Table 14 are open at the release run R028 (release 1.3, commit 5687
      - State
      - Run
    * - DRC of the top, rules M4.W.3 and M4.S.2
-     - 745 and 16 markers, all on the V4 pads by which the tile's straps meet the SRAMs' M4 supply
-       bars, and between those pads and the wires on the pins beside them. The sign-off command
+     - 578 and 16 markers (R034; 745 and 16 in R028), all on the V4 pads by which the tile's
+       straps meet the SRAMs' M4 supply bars, and between those pads and the wires on the pins beside them. The sign-off command
        draws the SRAMs' LEF pins under them in the tile's run, which passes, and not at the top. A
        project check finds every marker on an SRAM. The top is not signed off on these two rules at
-       either grade; they were tried again with the sign-off command 1.6d in R028
-     - R013 to R015, R018, R028
+       either grade; they were tried again with the sign-off command 1.6d in R028 and R034
+     - R013 to R015, R018, R028, R034
    * - DRC sampling
      - the deck runs on a sample of windows in each draw. The tile ran the default draw and the top
        the default draw and three more (``make drc-wall``), whose windows along the notch wall
        together cover every pin of the sample stream; other windows were not checked
-     - R028
+     - R028, R034
    * - tile port skew at 1 GHz
-     - the tile's port registers lie up to 16.8 ps from its mean clock arrival, against release 1.3's
-       goal of 12.4 ps (the limit is 55.5 ps); the 1 GHz tile's sign-off is open on it, and the
-       1 GHz top's on the tile's verdict
-     - R024, R028
+     - the tile's port registers lie up to 17.4 ps from its mean clock arrival (R034; 16.8 ps in
+       R028), against release 1.3's goal of 12.4 ps (the limit is 55.5 ps); the 1 GHz tile's
+       sign-off is open on it, and the 1 GHz top's on the tile's verdict
+     - R024, R028, R034
    * - global-route overflow
-     - 2 tracks over the 10% reserve on 2 gcell edges of the top, above tile 3's north-west corner;
-       detailed routing ends with no marker
-     - R028
+     - 1 track over the 10% reserve on 1 gcell edge of the top, above tile 3's north-west corner
+       (R034; 2 tracks in R028); detailed routing ends with no marker
+     - R028, R034
    * - SRAM views
      - typical-only timing and abstract power, so SRAM pin slack, power and IR drop are estimates
      - R013
    * - hold in flat timing
-     - the flat design's worst hold is +11.4 ps at FF, on a scan path in tile 0
-       (``u_rowptr_cache.pend_node[1004]``); the tile's own timing reads +9.9 ps and the block's
-       +16.4 ps. The memory read-data inputs' 0 ps minimum delay counts from the spine's mean clock
+     - the flat design's worst hold is +10.0 ps at FF, on a scan path in tile 1
+       (``u_rec_out.rec_data[59]``); the tile's own timing reads +10.0 ps and the block's
+       +13.1 ps. The memory read-data inputs' 0 ps minimum delay counts from the spine's mean clock
        arrival
-     - R028
+     - R034
    * - memory port load
      - 5,356 to 5,404 samples per 1,000 cycles at seeds 1 to 3 against 5,000, on the RTL and the
        final netlists alike; the AR channel was 84% busy in R007
-     - R007, R028
+     - R007, R034

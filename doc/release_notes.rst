@@ -131,8 +131,9 @@ At 1 GHz the bench workload gives the same samples per 1,000 cycles, so samples 
 2.5 Repairs on the main line
 ----------------------------
 
-Three faults of release 1.3 are repaired on the main line, whose layouts were signed off in run R031
-(commit 0d56c22, ``make signoff`` on a clean clone; no ``--release`` run):
+The main line repairs three faults of release 1.3 and the top clock arrival that the repairs cost.
+Its layouts were built from an empty ``build/`` and signed off in run R034 (commit ca3765e, ``make
+signoff`` on a clean clone; no ``--release`` run):
 
 - STATUS no longer reads BIST_RUNNING beside the previous test's BIST_DONE and BIST_PASS in a test's
   first cycle: the results clear as the request enters the start state (RTL).
@@ -140,15 +141,16 @@ Three faults of release 1.3 are repaired on the main line, whose layouts were si
 - Clock slew is held to 55 ps at every pin of both trees at SS, TT and FF in every mode. The tile's
   SRAM clock drivers are LVT BUFx16f, the top's tree aims at 50 ps, and the routed repair aims for
   10 ps of setup in the tile and 15 ps at the top.
+- At the top, the spine's last delay buffer is sized to the latest tile, the tile trunks are LVT,
+  and leaf clock drivers are sized on the routed wires, so that the mean clock arrival (405.8 ps
+  against 413.8 ps) and the port skew (10.9 ps against 14.8 ps) meet release 1.3's goals.
 
-R031 gave ``maragheh_ns_1g`` FAIL on two goals that release 1.3 met: the top's mean clock arrival
-(439.1 ps against 413.8 ps) and port skew (15.3 ps against 14.8 ps). The top's clock was repaired
-since: the spine's last delay buffer is sized to the latest tile, the tile trunks are LVT, and leaf
-clock drivers are sized on the routed wires (R032). ``make signoff`` of the new top (R033, commit
-a0d1618) read a mean arrival of 405.8 ps and a port skew of 10.9 ps; its drc and lvs checks failed at
-both levels on a GDS that the merge wrote without the cell library (a build copied into the clone),
-and were run again on the merged GDS: see the record of R032 and R033. No ``--release`` run was
-made.
+R034 gave ``ns_tile`` SIGNOFF PASS; ``ns_tile_1g`` is OPEN on its port skew goal (17.4 ps against
+12.4 ps), ``maragheh_ns`` on the two 'tool:' drc rows (578 and 16 markers) and ``maragheh_ns_1g`` on
+both through levels, all pending rows. The own checks passed but check-targets, on the top's 1 track
+of global-route overflow (pending). Setup at SS is +37.4 ps in the tile, +135.3 ps at the top and
++134.8 ps flat at 900 MHz, +4.1, +24.3 and +23.8 ps at 1 GHz; hold at FF +10.0, +13.1 and +10.0 ps.
+``make handoff`` and ``make drc-wall`` passed on R034's layouts, and integrators take that hand-off. The record of R034 gives every figure.
 
 3 Release 1.2
 =============

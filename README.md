@@ -7,25 +7,22 @@ lists over its own AXI4 read port, picks up to 16 distinct neighbors per node wi
 deduplicates every mini-batch in a hash scratchpad and returns 64-bit sample records, which the spine
 packs eight to a 512-bit beat. Configuration, status and the memory BIST of all 40 SRAMs are reached
 over APB, and the flops are stitched into 121 scan chains. Release 1.3 (commit 5687e31, run R028)
-is the current release. It runs at 900 MHz or at 1 GHz in the same die and with the same pins: each
-level is laid out once, against the 1 GHz constraints, and the configurations of both grades sign off
-the same databases. The main line holds release 1.3 with three repairs: STATUS no longer shows BIST_RUNNING beside the
-previous test's BIST_DONE, the SRAMs' setup and hold checks are derated to 55 ps, and clock slew is
-held to 55 ps at every pin of both trees at every corner. The top's clock was then repaired for the
-mean arrival and port skew that the first repairs cost, and both levels were signed off in run R033
-(commit a0d1618).
+is the current release. The main line holds release 1.3 with three repairs and a repaired top clock
+tree: STATUS no longer shows BIST_RUNNING beside the previous test's BIST_DONE, the SRAMs' setup and
+hold checks are derated to 55 ps, clock slew is held to 55 ps at every pin of both trees at every
+corner, and the top's mean clock arrival and port skew meet release 1.3's goals. Both levels of the
+main line were built from an empty `build/` and signed off in run R034 (commit ca3765e).
 
-<img src="doc/images/maragheh_ns_final.png" width="360" alt="Routed top level of run R033">
+<img src="doc/images/maragheh_ns_final.png" width="360" alt="Routed top level of run R034">
 
 ## Targets and results
 
-The table gives the targets of the requirements and of release 1.3 against the figures of run R033
-(`make signoff` on a clean clone of commit a0d1618, with the drc and lvs checks run again as the
-Sign-off section says), at each grade on the same layouts. Figures that
-rest on the SRAMs' typical-only views or abstract power are estimates. The figures of releases 1.2
-and 1.3 are in the release notes.
+The table gives the targets of the requirements and of release 1.3 against the figures of run R034
+(`make signoff` on a clean clone of commit ca3765e with an empty `build/`), at each grade on the same
+layouts. Figures that rest on the SRAMs' typical-only views or abstract power are estimates. The
+figures of releases 1.2 and 1.3 are in the release notes.
 
-| target | required | 900 MHz (R033) | 1 GHz (R033) |
+| target | required | 900 MHz (R034) | 1 GHz (R034) |
 |---|---|---|---|
 | setup at SS, every mode | not negative | +37.4 ps tile, +135.3 ps top, +134.8 ps flat | +4.1 ps tile, +24.3 ps top, +23.8 ps flat |
 | hold at FF, every mode | not negative | +10.0 ps tile, +13.1 ps top, +10.0 ps flat | the same (the clock period does not enter hold) |
@@ -48,41 +45,39 @@ and 1.3 are in the release notes.
 | global-route overflow | none at either level | tile 0, top 1 track (missed) | the same |
 | top mean clock arrival, SS | at most 413.8 ps | 405.8 ps | the same |
 | port skew, tile and top | at most 12.4 and 14.8 ps | 17.4 ps (missed) and 10.9 ps | the same |
-| DRC | no error beyond a stock block's | tile 0 (drc run again on the merged GDS); top: that run had not ended, so no figure (R031: the two 'tool:' rules, 578 and 16 markers) | the same |
+| DRC | no error beyond a stock block's | tile 0; top: the two 'tool:' rules alone, 578 and 16 markers in the default draw, all on SRAMs (`make check-sram-drc`) | the same |
 | coverage, lines and branches | 90% | 99.87% and 99.83% tile, 99.70% and 99.35% top | the same |
 | mutants killed, all and control | 85% and 70% | 96.7% and 100% tile, 90.0% and 95.0% top | the same |
 
-Two targets of release 1.3 are missed in R033, each after three attempts: the tile's port skew
+Two targets of release 1.3 are missed in R034, each after three attempts: the tile's port skew
 (17.4 ps against 12.4 ps; its limit is 55.5 ps) and the top's global-route overflow (1 track over the
 10% reserve on 1 gcell edge above `u_tile3`'s north-west corner). The pending list gives each miss
 with its cause.
 
 ## Sign-off
 
-No configuration gives SIGNOFF PASS in R033. `make signoff` in R033 (a clean clone of commit a0d1618,
-3 h 1 min) gave SIGNOFF FAIL for all four configurations, each on its drc and lvs checks (and the
-top's levels check, which reads the tile's verdict), with every other check passed but the tile's
-port skew goal at 1 GHz (pending). Those drc and lvs failures are of the GDS, not of the layout:
-the clone's `build/flow` had been copied from a working copy, and the GDS merge read a layer-map
-file whose relative LEF paths did not fit the clone's folder, so it wrote every cell as an empty
-box. With that file rebuilt and both GDS merged again, sign-off's drc and lvs were run again:
+`make signoff` in R034 (a clean clone of commit ca3765e with an empty `build/`, 2 h 53 min) gave:
 
-| level | drc | lvs |
+| configuration | verdict | open items |
 |---|---|---|
-| `ns_tile` | PASS (3 of 3 items) | PASS (7 of 7) |
-| `maragheh_ns` | not ended when this was written: no verdict | PASS (7 of 7) |
+| `ns_tile` | SIGNOFF PASS, 28 passed | none |
+| `ns_tile_1g` | SIGNOFF OPEN, 27 passed | goals: port skew 17.4 ps against 12.4 ps (pending) |
+| `maragheh_ns` | SIGNOFF OPEN, 28 passed | drc: the two 'tool:' rows, 578 and 16 markers (pending) |
+| `maragheh_ns_1g` | SIGNOFF OPEN, 27 passed | drc as above; levels, which reads `ns_tile_1g`'s OPEN verdict |
 
-A whole `make signoff` with an empty `build/` was not run again, so no verdict of R033 is a
-sign-off; R031 (commit 0d56c22) gave `ns_tile` SIGNOFF PASS on the same tile layout. No `--release`
-run was made. Release 1.3's own release run R028 is in the release notes.
+The 900 MHz tile is signed off; the other three configurations are not, each open only on pending
+rows. lvs passed at both levels. No `--release` run was made: a release run allows no open row.
 
-The own checks at both grades passed: scan shift through all 28 chains of the tile and all 121 of
+The own checks at both grades passed but check-targets, which failed on the top's 1 track of
+global-route overflow alone (pending): scan shift through all 28 chains of the tile and all 121 of
 the top, the four-state reset simulations, BIST and the workload at seeds 1 to 3 on both final
 netlists, flat timing of the tile and the top in every mode at SS and FF, SRAM pin slack, clock slew
 at every pin of both trees in every mode at SS, TT and FF, and the top's SRAM DRC markers (`make
-check-sram-drc`, which stands in for the 'tool:' rows). check-targets failed at both grades on the
-top's 1 track of global-route overflow alone (pending). `make drc-wall` and `make handoff` were not
-run on these layouts; the last runs of both are R028's, on release 1.3's layouts.
+check-sram-drc`, which stands in for the 'tool:' rows). In the same clone after it, `make handoff` passed (all 36
+stand-alone constraint files gave their sign-off runs' worst setup and hold slack to 0.001 ps) and
+`make drc-wall` passed (the six notch wall windows with sample pins each checked by some draw; every
+draw open only on the two 'tool:' rules). The run record is Run R034
+(`runs/r034_signoff.rst`).
 
 ## Pending rows
 
@@ -90,7 +85,7 @@ run on these layouts; the last runs of both are R028's, on release 1.3's layouts
 
 | row | reason |
 |---|---|
-| `maragheh_ns:drc:rule/M4.W.3`, `M4.S.2`, and the same for `maragheh_ns_1g` | tool: the SRAMs inside the tile are not drawn at the top, so strap pads on SRAM bars are judged alone (745 and 16 markers in R028, 578 and 16 in R031); `make check-sram-drc` stands in |
+| `maragheh_ns:drc:rule/M4.W.3`, `M4.S.2`, and the same for `maragheh_ns_1g` | tool: the SRAMs inside the tile are not drawn at the top, so strap pads on SRAM bars are judged alone (745 and 16 markers in R028, 578 and 16 in R031 and R034); `make check-sram-drc` stands in |
 | `ns_tile_1g:goals:port_skew_ns` | the tile's port registers 17.4 ps from the mean against 12.4 ps, after three attempts |
 | `targets:global-route-overflow-top` | 1 track over the reserve where the spine's wires turn (2 in R028), after three attempts |
 | `bench:reset-release-on-clock-edge` | the reset release can fall on a clock edge, which simulators may order differently |
@@ -108,7 +103,9 @@ proofs.
 Maragheh-NS Release Notes (`doc/release_notes.rst`) give each release's commit, run, verdicts,
 figures and open items. Releases 1.0, 1.1 and 1.2 build from their own commits (8bc80e9, 9ee2ea9 and
 cbf6fc5) with the lock of their time, which is the current lock without the two 1 GHz limits files.
-Main need not build them.
+Main need not build them. Scripts of earlier ECOs that the current layouts do not need stay in
+`eco/`, outside the build and CI, each with the commit at which it runs (Maragheh-NS earlier ECOs,
+`eco/README.rst`): release 1.1's ECO of the routed top runs at commit 9ee2ea9 (`make top-eco`).
 
 ## Use
 
@@ -120,11 +117,7 @@ It runs the lint, the bench and coverage at both levels, the top's mutation chec
 through placement, the placed tile's equivalence, `signoff run --early` for all four configurations,
 the check that the 1 GHz constraints differ from the 900 MHz ones only in the period, and the
 floorplan check, three parts at a time, with logs in `build/ci`. CI's own run at the stop of commit
-b87f830, on a clean checkout with an empty HOME and after the session's runs had ended, passed in
-874 s (14 min 34 s); the top's mutation check sets the time. With the bench's longer `bist` run
-(about 67 us simulated in place of 27 us), `make ci` on a clean clone of commit 05dfe95 passed in
-1,141 s (19 min 1 s) while a layout and a sign-off run shared the machine; the mutation check took
-1,140 s of it. Other targets:
+ca3765e, on a clean checkout with an empty HOME, passed in 1,079 s (18 min). Other targets:
 
 | target | result |
 |---|---|

@@ -132,8 +132,8 @@ At 1 GHz the bench workload gives the same samples per 1,000 cycles, so samples 
 ----------------------------
 
 The main line repairs three faults of release 1.3 and the top clock arrival that the repairs cost.
-Its layouts were built from an empty ``build/`` and signed off in run R034 (commit ca3765e, ``make
-signoff`` on a clean clone; no ``--release`` run):
+Its layouts were built from an empty ``build/`` and went through ``make signoff`` in run R034
+(commit ca3765e, on a clean clone; no ``--release`` run):
 
 - STATUS no longer reads BIST_RUNNING beside the previous test's BIST_DONE and BIST_PASS in a test's
   first cycle: the results clear as the request enters the start state (RTL).

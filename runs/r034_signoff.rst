@@ -6,7 +6,7 @@
 R034: ``make signoff`` of release 1.3's repairs from an empty build
 =====================================================================
 
-R033 signed off the layouts of release 1.3's repairs (R029 to R032) in a clone whose ``build/``
+R033 ran sign-off on the layouts of release 1.3's repairs (R029 to R032) in a clone whose ``build/``
 had been copied from the working copy, and its GDS lacked the cell library (Run R032 and R033,
 section 4). R034 is ``make signoff`` on a clean clone of commit ca3765e with an empty ``build/``:
 synthesis, both layouts, the tops' views, the four configurations' runs with ``--record`` and every

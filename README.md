@@ -11,7 +11,9 @@ is the current release. The main line holds release 1.3 with three repairs and a
 tree: STATUS no longer shows BIST_RUNNING beside the previous test's BIST_DONE, the SRAMs' setup and
 hold checks are derated to 55 ps, clock slew is held to 55 ps at every pin of both trees at every
 corner, and the top's mean clock arrival and port skew meet release 1.3's goals. Both levels of the
-main line were built from an empty `build/` and signed off in run R034 (commit ca3765e).
+main line were built from an empty `build/` and went through `make signoff` in run R034 (commit
+ca3765e): the 900 MHz tile is signed off, and the other three configurations are open on pending
+rows alone.
 
 <img src="doc/images/maragheh_ns_final.png" width="360" alt="Routed top level of run R034">
 
